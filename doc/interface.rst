@@ -1,0 +1,243 @@
+Interface of the burst-mode sample aligner
+==========================================
+
+This note gives everything that is seen at the ports and registers of bsa_top and of its partition bsa_port, fully
+enough to build a testbench from. The function behind the ports (detector arithmetic, alignment, block dealing) is in
+the plan, whose section numbers are cited as "plan, Detector" and so on.
+
+Conventions
+-----------
+
+* A cycle is one period of clk_smp unless clk_cfg is named. Every port is sampled and driven on the rising edge.
+* "Word t" is the 384-bit word that is present at rxP_data in the cycle in which the timebase reads t. Sample s of a
+  word (s = 0 is the earliest) is bits [24s+23:24s], packed XI, XQ, YI, YQ from the low end, 6 bits each, two's
+  complement.
+* A valid/ready transfer takes place on an edge where both are high. Once valid is high, it stays high and the data
+  and flags stay unchanged until the transfer, except at a reset.
+* P is the preamble period in samples, set by the RTL parameter PREAMBLE_PERIOD (one of 32, 64, 96, 128; the design
+  is built with 64). RUNIN = 3P/16 + P/32 + 2 cycles (16 at P = 64).
+
+Top ports
+---------
+
+P is the port (0 to 7) and L the lane (0 to 3).
+
+============================================================  =====  ========  ======  ==========================
+port                                                          dir    clock     edge    budget (func)
+============================================================  =====  ========  ======  ==========================
+clk_smp, clk_cfg                                              in               north
+rst_smp_n, rst_cfg_n                                          in       async   north   asserted asynchronously
+rxP_data[383:0]                                               in     clk_smp   west    input 450 ps
+laneP_L_data[95:0], _valid, _sob, _first, _last, _frac[5:0]   out    clk_smp   east    output 400 ps
+laneP_L_ready                                                 in     clk_smp   east    input 400 ps
+detP_valid, detP_index[15:0], detP_frac[5:0]                  out    clk_smp   north   output 400 ps
+mac_tsync                                                     in     clk_smp   north   input 450 ps
+mac_grant_valid, _port[2:0], _start[15:0], _len[11:0],        in     clk_smp   north   input 450 ps
+_blocks[11:0]
+mac_grant_ready                                               out    clk_smp   north   output 400 ps
+ft_in[511:0]                                                  in     clk_smp   south   input 500 ps
+ft_out[511:0]                                                 out    clk_smp   north   output 500 ps
+cfg_req, cfg_we, cfg_addr[11:0], cfg_wdata[31:0]              in     clk_cfg   north   input 2.0 ns
+cfg_ack, cfg_rdata[31:0]                                      out    clk_cfg   north   output 2.0 ns
+scan_en, test_mode, scan_in[9:0]                              in               south   shift mode only
+scan_out[9:0]                                                 out              south   shift mode only
+============================================================  =====  ========  ======  ==========================
+
+Ports are placed on their edge in port order from the north (rx0 first on the west edge, lane0_0 first on the east).
+In functional mode scan_en and test_mode must be 0.
+
+Receive words
+-------------
+
+rxP_data carries one word every cycle. There is no valid: the analog front end streams continuously, and guard
+intervals carry noise. Words are written into the port's payload buffer while the port is enabled.
+
+Lane outputs
+------------
+
+Each lane carries 4 samples a beat, sample 4j+i of an aligned word on bits [24i+23:24i] of beat j (j = 0 to 3), so
+an aligned word takes 4 beats and a 128-sample block takes 32 beats.
+
+==========  ==============================================================================================
+signal      meaning
+==========  ==============================================================================================
+_valid      a beat is offered
+_data       four samples
+_sob        first beat of a block
+_first      first beat of the first block of a burst (always with _sob)
+_last       last beat of the last block of a burst
+_frac       the burst's fractional offset, two's complement, in 1/64 sample; the same on every beat of a burst
+_ready      the equalizer lane takes the beat
+==========  ==============================================================================================
+
+Block b of a port's block stream goes to lane (b mod 4). The block count runs on across bursts and is cleared only by
+a reset of clk_smp. A lane sends its blocks in order; lanes run independently, so one lane may be several blocks ahead
+of another when some lanes are not ready. With every lane ready each lane sends one beat every cycle inside a burst,
+16 samples a cycle for the port.
+
+Detection report
+----------------
+
+detP_valid is high for one cycle for each burst that the port accepts, with:
+
+* detP_index: the index of the last preamble sample n0, in samples from the first sample of the window's first word.
+* detP_frac: the fractional offset (plan, Fit), the same value as the lanes carry for that burst.
+
+A window that closes without an accepted burst gives no report (it is counted in NOBURST). The report comes at most
+24 cycles after word n0/16 was at rxP_data.
+
+Grants
+------
+
+The MAC grants each burst a window, in which the burst's last preamble sample n0 must fall.
+
+==================  =====================================================================================
+field               meaning
+==================  =====================================================================================
+mac_grant_port      the port, 0 to 7
+mac_grant_start     first word of the window, on the timebase
+mac_grant_len       window length in words (cycles), 1 to 4095
+mac_grant_blocks    payload length in 128-sample blocks, 1 to 4095
+==================  =====================================================================================
+
+The timebase is a 16-bit count of clk_smp cycles. It reads 0 in the cycle after a cycle in which mac_tsync is high,
+and otherwise counts up by one every cycle, wrapping at 2^16. It is 0 after a reset of clk_smp.
+
+A grant is taken on an edge where mac_grant_valid and mac_grant_ready are both high. Its lead is
+(mac_grant_start - timebase) mod 2^16, with the timebase of the accepting cycle. Then:
+
+* A grant whose lead is below 32 or above 32,767, whose len or blocks is 0, or whose port is disabled
+  (CTRL.enable = 0) is dropped and counted in that port's LATE counter.
+* Otherwise it joins the port's four-entry queue. The queue keeps the window's start as a lead on a free-running
+  count, so a later mac_tsync does not move a queued window. A MAC that means a time in the next frame issues the
+  grant after that frame's mac_tsync.
+* When a grant reaches the head of its queue after its run-in should have begun (fewer than RUNIN cycles before its
+  start), it is dropped and counted in LATE. The next grant is then taken at once.
+* Windows of one port are opened one at a time in queue order. The next window's run-in begins only after the
+  current window has closed, so a window that starts less than RUNIN cycles after the previous one's end is late.
+
+mac_grant_ready is high in a cycle when every port's queue has a free entry at the start of that cycle. It is low
+while clk_smp is in reset. One port with a full queue therefore holds off grants to every port.
+
+A window opens the port's detector RUNIN cycles before its start and searches for the peak from P/2 samples before
+the window to P/2 samples after it (plan, Peak search). At most one burst is accepted per window.
+
+Feedthrough
+-----------
+
+ft_out in cycle c equals ft_in in cycle c-2, for every cycle, in every mode. The two flop stages have no reset and
+keep running through a reset of either domain.
+
+Register port
+-------------
+
+The register port is a four-phase request/acknowledge port on clk_cfg:
+
+1. The requester drives cfg_we, cfg_addr and (for a write) cfg_wdata, and then raises cfg_req.
+2. The block performs the access and raises cfg_ack. For a read, cfg_rdata is valid while cfg_ack is high.
+3. The requester lowers cfg_req, and may change the other inputs only after cfg_ack has risen.
+4. The block lowers cfg_ack. The requester may raise cfg_req again once it has seen cfg_ack low.
+
+Each access is applied exactly once in the clk_smp domain, where the registers live. An access takes about 6 clk_cfg
+cycles from cfg_req to cfg_ack. The requester must hold cfg_req low while rst_cfg_n is low. A high cfg_req after the
+end of a reset is a new access, and is served even when it is raised in the first cycle after rst_cfg_n rises.
+
+Addresses are word addresses. A read of an unmapped address returns 0, and a write to it does nothing. A write to a
+read-only status register does nothing. A write of any value to a counter clears it.
+
+Register map
+------------
+
+Top registers:
+
+=======  ============  ======  ===========================================================================  ==========
+address  name          access  fields                                                                       reset
+=======  ============  ======  ===========================================================================  ==========
+0x000    ID            RO      [31:0] 0x42534101                                                           0x42534101
+0x001    SCRATCH       RW      [31:0] free for software                                                     0
+0x002    TIMEBASE      RO      [15:0] the timebase when the read was taken                                  0
+0x003    GRANTS        RO      [15:0] grants taken on the MAC interface (counter, saturates)               0
+=======  ============  ======  ===========================================================================  ==========
+
+Port registers, at 0x100 + 0x10 x p for port p:
+
+======  ============  ======  =======================================================================  ===========
+offset  name          access  fields                                                                   reset
+======  ============  ======  =======================================================================  ===========
+0x0     CTRL          RW      [0] enable; [7:4] R, preamble repetitions (3 to 15)                     0x00000040
+0x1     THRESHOLD     RW      [19:0] metric threshold, unsigned; M must exceed it                      0x00002000
+0x2     BURSTS        RC      [15:0] bursts accepted                                                    0
+0x3     NOBURST       RC      [15:0] windows closed without an accepted burst                          0
+0x4     OVERFLOW      RC      [15:0] bursts cut or dropped (plan, Buffer full)                          0
+0x5     LATE          RC      [15:0] grants dropped (late, disabled port, zero len or blocks)           0
+0x6     LAST_INDEX    RO      [15:0] n0 of the last accepted burst, from the window start               0
+0x7     LAST_FRAC     RO      [5:0] fractional offset of the last accepted burst                        0
+0x8     LAST_PEAK     RO      [19:0] M(n0) of the last accepted burst, unsigned                          0
+0x9     ARRIVAL       RO      [15:0] first preamble sample of the last burst, n0 + 1 - R x P, signed   0
+0xA     HIGH_WATER    RC      [7:0] largest buffer occupancy in words since the last clear              0
+0xB     STATUS        RO      [2:0] queued grants; [3] run-in or window open                          0
+======  ============  ======  =======================================================================  ===========
+
+RC counters count up by one for each event and stop at 0xFFFF. ARRIVAL uses the R that CTRL holds when the burst is
+accepted. R below 3 is not a legal preamble; the register stores it and ARRIVAL is computed with it as written.
+
+Where requests meet
+-------------------
+
+* A counter write and a counted event in the same cycle: the write wins and the counter reads 0. That event is lost.
+* HIGH_WATER written while the buffer holds words: it reads the occupancy of the following cycles from then on.
+* CTRL.enable cleared while a window is open: the window runs to its end but no burst is accepted in it, and a burst
+  in delivery is cut before its first word that was not written (plan, Buffer full).
+* A grant taken in the same cycle as mac_tsync uses the timebase of that cycle, before the mac_tsync takes effect.
+* Two grants to one port on consecutive cycles: both are taken while the queue has room, in order.
+* Bursts detected while two are already queued are dropped and counted in OVERFLOW.
+* A write to THRESHOLD or CTRL.R while a window is open: the new value is used from the next cycle on. The order in
+  which a search uses the old and new value is free; the bench does not depend on it.
+
+Reset
+-----
+
+rst_smp_n and rst_cfg_n are asserted asynchronously and released through a two-flop synchronizer in each domain and in
+each partition, so logic comes out of reset 2 to 3 cycles after the port rises.
+
+A reset of clk_smp alone:
+
+* clears every register, statistic, grant queue and the timebase to its reset value,
+* drops the burst in progress and the queued bursts in every port, and clears the block count,
+* holds every laneP_L_valid, detP_valid and mac_grant_ready low until it ends,
+* holds the clk_smp side of the register port idle, so cfg_ack stays low. A request that is high when the reset ends
+  is then served once, against the reset register values.
+
+A reset of clk_cfg alone returns the clk_cfg side to idle with cfg_ack low. An access in flight either completes in
+the clk_smp domain or is not applied at all, and is never applied twice; the requester repeats it if it needs to.
+After the reset the clk_cfg side starts a new access only when the clk_smp side has closed any access that the reset
+cut, so a request raised in the first cycle after the reset waits a few cycles and is then served.
+
+No interface accepts a transfer while the logic behind it is in reset.
+
+Partition ports (bsa_port)
+--------------------------
+
+=====================================================================  =====  ======  ================================
+port                                                                   dir    edge    notes
+=====================================================================  =====  ======  ================================
+clk_smp                                                                in     north
+rst_n                                                                  in     north   raw rst_smp_n
+scan_en, test_mode                                                     in     north   not registered
+scan_in[7:0], scan_out[7:0]                                            in/out north   eight chains
+rx_data[383:0]                                                         in     west    capture register at the edge
+laneL_data[95:0], _valid, _sob, _first, _last, _frac[5:0]              out    east    registered, as at the top
+laneL_ready                                                            in     east    registered at the edge
+win_arm, win_open, win_blocks[11:0]                                    in     north   registered at both ends
+ctl_enable, ctl_threshold[19:0]                                        in     north   registered at both ends
+st_detect, st_index[15:0], st_frac[5:0], st_peak[19:0]                 out    north   registered at both ends
+st_nowin, st_overflow, st_level[7:0]                                   out    north   registered at both ends
+=====================================================================  =====  ======  ================================
+
+The partition sees the window in its own input registers in the same cycle as the matching word in its capture
+register: the top drives win_open high in exactly the cycles in which the window's words are at rx_data, and win_arm
+high in the RUNIN cycles before them. win_blocks is held through the window. st_detect, st_nowin and st_overflow are
+one-cycle events. st_level is the buffer occupancy in words (0 to 128), every cycle.
+
+Top scan chain k (0 to 7) runs from scan_in[k] through chain k of u_port0 to u_port7 in turn to scan_out[k]. Chain 8
+holds the top's own clk_smp flops and chain 9 its clk_cfg flops.

@@ -1,0 +1,306 @@
+Burst-mode sample aligner: plan
+===============================
+
+The aligner terminates eight coherent PON upstream ports of an OLT line card. Each port receives one 384-bit word a
+cycle at clk_smp = 1.0 GHz (16 samples of 12.5 GBd dual-polarization QPSK taken at 16 GS/s), finds each burst from its
+preamble, and deals the payload, aligned to sample 0 of a word, in 128-sample blocks to four equalizer lanes. The top
+adds the register port, the MAC's grant windows, burst statistics, and a 512-bit feedthrough of the downstream transmit
+path. Ports and registers are specified in the interface note; this note specifies the function, the clocking and
+the physical plan.
+
+We build it as two levels on ASAP7:
+
+==========  ==========================================================  =========  ==================
+level       role                                                        instances  macros
+==========  ==========================================================  =========  ==================
+bsa_port    one port, hardened once and placed eight times              8          12 fakeregfile_64x64
+bsa_top     the top, with the register port, grants, statistics and     1          none of its own
+            feedthrough around the partitions
+==========  ==========================================================  =========  ==================
+
+Port partition
+--------------
+
+Units, in data-flow order:
+
+==============  ====================================================================
+module          function
+==============  ====================================================================
+bsa_capture     input word register, window and control input registers
+bsa_detect      preamble detector: quantizer, correlator, metric, peak search, fit
+bsa_buffer      payload ring of 128 words in two banks of six macros
+bsa_align       16-position shifter across two consecutive words
+bsa_launch      read scheduler, lane word registers, lane output stages
+==============  ====================================================================
+
+Preamble
+~~~~~~~~
+
+The preamble is R repetitions of a P-sample sequence, and the last repetition is sign-inverted on both
+polarizations. P must be a multiple of 32, because 32 samples are exactly 25 symbols at 16/12.5 samples per symbol and
+only such a period repeats on the sample grid. The RTL accepts 32, 64, 96 and 128 and stops elaboration on any other
+value. We build with P = 64 (see Size). R is a register, at least 3, which the detector does not need: the metric
+below peaks on the inverted period whatever R is.
+
+Detector
+~~~~~~~~
+
+Sample n is the n-th sample of the port's word stream (n = 16w + s for sample s of word w).
+
+Quantizer. Each component is reduced to 3 bits by an arithmetic shift, q = x >>> 3, so q lies in [-4, 3].
+
+Products. For sample n and each polarization, with a + jb = q(n) and c + jd = q(n - P):
+
+* real part a·c + b·d, imaginary part b·c - a·d.
+
+The two polarizations are added, so p(n) has a real part in [-48, 64] (8 bits) and an imaginary part in [-56, 56]
+(7 bits).
+
+Restart. The detector restarts whenever its clock starts after a stop, and after every reset. Let w0 be the first word
+after a restart. Products of samples in words w0 to w0 + P/16 - 1 are taken as zero, because q(n - P) is stale there.
+The zero is used both where the product enters the running sum and where it enters the product delay line, and the
+running sum starts from zero.
+
+Correlation. C(n) is the sum of the (restart-zeroed) products p(k) for k = n - P + 1 to n. It is kept exactly, as a
+running sum updated once a word: a 16-position prefix sum of p(n) - p(n - P) over the word, added to the sum carried
+from the previous word. The real part fits 14 bits and the imaginary part 13 (15 and 14 at P = 128).
+
+Metric. Both parts of C are shifted right arithmetically by SH = clog2(P) - 3 (2, 3, 4, 4 for P = 32, 64, 96, 128),
+which leaves 11-bit values Cr and Ci in [-512, 512]. Then
+
+    M(n) = -(Cr(n)·Cr(n - P) + Ci(n)·Ci(n - P)),
+
+a 20-bit signed value. M does not depend on the carrier phase, because a frequency offset rotates C(n) and C(n - P)
+alike. Over the repeated periods C(n) and C(n - P) agree and M is negative. When the window of C sits on the inverted
+period, C(n) = -C(n - P) and M reaches |C|^2 at n = n0, the last preamble sample.
+
+Validity. M(n) is valid from word w0 + 3P/16 on, since it needs 3P samples of history after a restart.
+
+Peak search
+~~~~~~~~~~~
+
+A window has a start word s and a length L in words. The search span is the words s - P/32 to s + L + P/32 - 1, that
+is P/2 samples either side of the window. The search runs once a word on the 16 values of M:
+
+1. The word's candidate is the largest valid M of the word's samples in the span that exceeds the threshold,
+   the earliest on a tie.
+2. If there is a word candidate and either no peak is held or the candidate is strictly larger than the held peak,
+   the candidate becomes the held peak, with its index n and the hold-off count P/32.
+3. Otherwise, if a peak is held, the hold-off count falls by one, and at zero the peak is confirmed. The count goes on
+   after the span has ended, so a held peak is always confirmed.
+4. A confirmed peak is accepted as the burst's n0 if its index lies inside the window (words s to s + L - 1), the
+   port is enabled, and the burst queue has room. Otherwise no burst is accepted in this window.
+5. The search ends at the confirmation, or at the span's end when no peak is held.
+
+Each window ends in exactly one outcome: an accepted burst (st_detect), no burst (st_nowin), or a burst that was found
+while two bursts were already queued (st_overflow, counted once). So the hold-off is P/2 samples rounded up to whole
+words, and a peak that lies just outside the window is confirmed and then rejected, not replaced by the largest value
+inside the window.
+
+Fit
+~~~
+
+With M0 = M(n0), Mm = M(n0 - 1) and Mp = M(n0 + 1), the vertex of the parabola through the three points lies at
+delta = (Mp - Mm) / (2·D) samples, D = 2·M0 - Mm - Mp. Since M0 is the largest of the three, D >= 0 and
+|Mp - Mm| <= D, so delta lies in [-1/2, +1/2]. The fractional offset in 1/64 sample is
+
+* frac = 0 when D = 0,
+* otherwise r = floor((64·|Mp - Mm| + D) / (2·D)), which is |32·(Mp - Mm)/D| rounded half away from zero, and
+  frac = +min(r, 31) when Mp > Mm, -r otherwise.
+
+So a tie rounds away from zero, and +1/2 saturates to +31 instead of wrapping to -32. The divider produces the six
+bits of r in a short pipeline.
+
+Offsets
+~~~~~~~
+
+Payload sample 0 is n0 + 1. Its word a0 = floor((n0 + 1)/16) and its position o = (n0 + 1) mod 16 fix the alignment:
+aligned word k of the burst holds samples 16(a0 + k) + o to 16(a0 + k) + o + 15, taken from raw words a0 + k and, when
+o is not 0, a0 + k + 1. Block b is aligned words 8b to 8b + 7. The burst has win_blocks blocks unless it is cut.
+
+Payload buffer
+~~~~~~~~~~~~~~
+
+The ring holds 128 words of 384 bits. Word w goes to address a = w mod 128: bank a[0], row a[6:1], and macro j of a
+bank holds bits [64j+63:64j]. The write port writes the captured word in every cycle in which the port is enabled and
+the ring is not full. The read port reads both banks in one cycle, so it returns words a and a + 1 together; a bank
+swap mux in the read cycle puts word a first, and the 768-bit result is registered in that cycle.
+
+Buffer full
+~~~~~~~~~~~
+
+The oldest needed word F is the first raw word of the oldest block, of any accepted burst, whose last beat has not yet
+been taken by its lane. When no burst is pending F follows the write position. The ring is full when the incoming word
+is 128 words past F; that word is not written.
+
+A word that is not written, because the ring was full or the port was disabled, is missing. A block is complete when
+all its raw words (8, or 9 when o is not 0) have been written. Every burst, in delivery or queued or still being
+detected, ends after its last complete block, which carries _last. The rule is applied when a block's last word is
+read, by which time the next block's raw words have all arrived or been refused. A burst that is cut, or that has no
+complete block and is dropped, counts once in OVERFLOW. The same holds for words missed while the port was disabled.
+
+The capacity is 128 raw words counted from the word of payload sample 0, 2,048 samples, as before the rebank. With
+every lane stalled a burst with o = 0 delivers 16 blocks. With o not 0 its 16th block needs a 129th raw word, so such
+a burst ends after 15 blocks.
+
+Accepted bursts wait in a two-entry queue while an earlier burst drains.
+
+Lane launcher
+~~~~~~~~~~~~~
+
+Block b of the port's block stream goes to lane b mod 4. A lane needs one aligned word every 4 cycles, so the read
+scheduler gives each lane one read slot in four. A block starts on its lane only when it is complete. Each lane has one
+word register. Reads are issued ahead, so that a word lands as the previous one empties. A word that lands while its
+lane is stalled is dropped, with every later read in flight for that lane, and read again, since reads do not consume
+data. Each lane output is registered, with a one-beat skid so that ready is registered too.
+
+Reset and clock gating
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition synchronizes rst_n itself. Flops other than the synchronizer have a synchronous reset or none. The
+detector's clock is gated off outside the span from win_arm to the end of its search, and its restart rule applies
+each time the gate opens. Clock gates OR the synchronized reset into their enable, so gated flops see their
+synchronous reset.
+
+Latency
+~~~~~~~
+
+Cycles are counted from the cycle in which a word is at the port.
+
+==========================================================  ============  =========
+step                                                        offset path   payload
+==========================================================  ============  =========
+capture register                                            1
+quantizer and lag-P products                                1
+prefix sums and running C(n)                                3
+metric M(n)                                                 2
+peak within word and across words                           2
+hold-off, P/32 words                                        2
+fit and divider                                             4
+offset and report registers, top register                   2
+offset path from the word of n0 (bound 24)                  17
+wait for the first block's lane slot                                      0 to 3
+read, bank swap, shifter (2), lane word, lane output                      6
+payload path from the word of payload sample 0 (bound 34)                 22 to 26
+==========================================================  ============  =========
+
+The payload's first sample lies in the word of n0 or the next one. The burst queue and the replay add no cycle to a
+burst's first block.
+
+Top
+---
+
+=================  ===========================================================================
+module             function
+=================  ===========================================================================
+bsa_regport        four-phase register port on clk_cfg, synchronizers, register access in clk_smp
+bsa_regfile        top and per-port registers
+bsa_grant          timebase, grant interface, per-port queues and window timing
+bsa_stats          per-port counters, last-burst registers and high-water mark
+bsa_feedthrough    512-bit feedthrough, two flop stages
+=================  ===========================================================================
+
+Every signal between the top and a partition, other than rx, lane, scan_en, test_mode and the raw reset, is
+registered at both ends. scan_en and test_mode cannot be registered because a register on them would itself be a scan
+flop, and the reset is synchronized inside each partition.
+
+The feedthrough's first stage sits near the south edge and its second near the north edge, because each end has only
+500 ps of the cycle.
+
+Clocks and modes
+----------------
+
+==========  ========  =================================================
+clock       period    domain
+==========  ========  =================================================
+clk_smp     1.0 ns    all datapath and register logic
+clk_cfg     5.0 ns    the clk_cfg side of the register port only
+==========  ========  =================================================
+
+The clocks are asynchronous. The only crossings are the register port's request and acknowledge, each through a
+two-flop synchronizer, and the access fields and read data that they qualify, which are held stable across them.
+
+Modes are func, and shift with scan_en and test_mode at 1 and both clocks at 100 MHz. We use full scan with ASAP7
+scan flops, swapped after the floorplan and stitched by location after the first global placement. Each chain stays
+in one clock domain and never ends on a synchronizer's first stage. Clock gates are ICG cells behind bsa_clock_gate,
+with their test enable on scan_en. We gate the detector between windows, the lane word registers and the statistics
+counters.
+
+Vt: LVT for flops, clock tree and most logic. SLVT only on paths that need it, at most 35% of cells at each level.
+
+Size
+----
+
+The cell estimates are placed cells: about 25,000 per partition and 14,000 for the top's own logic, 214,000 in all.
+Placement adds port buffers at the top (about 7,650), hold buffers at the macros and on scan paths, and the clock
+trees, so we count cells at the first synthesis and again at the first placement, and set P to bring the placed total
+nearest 214,000. The detector's delay lines take about 54 flops per sample of P (12 for the delayed samples, 15 for
+the products, 22 for the delayed C and a few for control), so P moves the partition by about 3,500 flops between
+P = 64 and P = 128. The counts and the choice are in the runs table.
+
+Floorplan
+---------
+
+Port partition
+~~~~~~~~~~~~~~
+
+We start from about 10,000 flops at 0.36 um2 and 14,000 other cells at 0.08 um2, 4,700 um2 of cells, plus twelve
+macros of 8.36 x 28 um (2,810 um2). At 52% the core is about 14,500 um2, which we plan as about 160 x 94 um and
+resize from the synthesized area.
+
+The macros stand in two rows of six, flush with the north and south core edges, bank 0 north and bank 1 south. The
+pins of fakeregfile_64x64 are on its west edge (M4), so each row holds three pairs, MY then R0, whose pin edges face
+one shared channel. A channel carries about 288 wires (address, enables, 64 bits of write data and 64 of read data
+for two macros) on M3 and M5, since M1 to M4 are blocked over the macros, which needs about 8.5 um. A pair is then
+2 x 8.36 + 8.5 = 25.2 um, and the macro block about 76 um, centred. Macro j of both banks shares an x position, so
+the read data of words a and a + 1 meet in the central band of 94 - 2 x 28 = 38 um, which also holds the write and
+read data registers and the bank swap. The detector takes the west part and the aligner and launcher the east part,
+each about 42 um wide, so data flows west to east.
+
+Each macro input needs 50 ps of hold at every corner against about 29 ps of clock-to-output from a register at FF,
+about 3 buffers a pin if they sit at the pins. We take the macro clocks early from the register tree and put any
+remaining hold buffers on the shared nets in the central band.
+
+rx_data enters on the west edge, the lanes leave on the east edge in lane order from the north, and all other pins
+are on the north edge. Signals use M2 to M5, and the supply pins are on M5.
+
+Top
+~~~
+
+The partitions stand in two columns of four, R0, with a spine of top logic between the columns. Row r (from the
+north) holds port 2r in the west column and port 2r + 1 in the east column, so every partition takes its rx word on
+its west edge and drives its lanes from its east edge. The east column's rx words cross the west partition, and the
+west column's lanes cross the east partition, on M6 above the partitions (about 180 um, which at 11.9 ohm/um needs no
+repeater). These crossings take about 820 of the 1,460 M6 tracks of a row. A single column of eight would make
+strips 42 um tall in which the 28 um macros leave too few horizontal tracks for 768 bits of read data.
+
+* Width: 2 x 160 + a 20 um spine + two 6 um edge columns for the port buffers, about 352 um.
+* Height: 4 x 94 + three 10 um channels + 8 um bands north and south, about 422 um.
+
+That is an aspect of 1:1.2 (width to height), as required, with the long sides east and west, where about 6,500
+pins are. The channels are plain (repeaters, clock branches, power) and at most 12 um. The spine holds the register
+port, register file, grant and statistics slices (each port's slice beside its row), and the crossing repeaters.
+The feedthrough's first stage sits in the south band and its second in the north band.
+
+Port budgets of the partition
+-----------------------------
+
+The partition's port budgets follow from the top's, counted from the mean clock arrival as at the top:
+
+==================  ===========  ===============================================================================
+ports               budget       reason
+==================  ===========  ===============================================================================
+rx_data             input 600    450 ps outside the top, plus up to 150 ps for the top's buffers and the M6 crossing
+laneL_* outputs     output 550   400 ps outside the top, plus up to 150 ps across the top
+laneL_ready         input 550    as the lane outputs
+win_*, ctl_*        input 500    registered in the top: half the cycle for the top's register and wire
+st_*                output 500   registered again in the top
+==================  ===========  ===============================================================================
+
+Power
+-----
+
+Each partition has M1 rails, M3 and M5 straps and its supply pins on M5. The top has an M8 and M9 mesh joined to the
+partitions' M5 straps through stacked vias, and its own rows in the spine, bands and channels. The static drop limit
+of 2.5% per rail is shared between the levels: 0.5% in bsa_port and 2.0% in bsa_top, because the drops add. Each
+macro counts 1.2 mW in the analysis.
