@@ -1,0 +1,839 @@
+#!/usr/bin/env python3
+import argparse
+import shutil
+import sys
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import bsa_model as model                               # noqa: E402
+from bsa_model import Event                             # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+PERIOD = 64
+REPETITIONS = 4
+SAMPLES_PER_SYMBOL = 16.0 / 12.5
+PERIOD_SYMBOLS = 50                                     # 64 samples
+BLOCK_SYMBOLS = 100                                     # 128 samples
+SAMPLE_RATE = 16e9
+ROLLOFF = 0.25
+PULSE_SPAN = 10                                         # symbols either side
+AMPLITUDE = 24.0
+NOISE = 2.5
+TAIL_SYMBOLS = 20
+GUARD_WORDS = 32
+RUNIN = model.runin(PERIOD)
+
+
+# SIGNAL
+
+def pulse(time):
+    shaped = np.sinc(time) * np.cos(np.pi * ROLLOFF * time)
+    denominator = 1.0 - (2.0 * ROLLOFF * time) ** 2
+    edge = np.abs(denominator) < 1e-9
+    limit = np.pi / 4 * np.sinc(1.0 / (2.0 * ROLLOFF))
+    return np.where(edge, limit, shaped / np.where(edge, 1.0, denominator))
+
+
+def qpsk(rng, count):
+    bits = rng.integers(0, 2, size=(count, 2, 2))
+    return ((1 - 2 * bits[..., 0]) + 1j * (1 - 2 * bits[..., 1])) / np.sqrt(2)
+
+
+@dataclass
+class Burst:
+    start: int                  # first preamble sample, before the delay
+    blocks: int
+    seed: int
+    delay: float = 0.3          # samples
+    cfo: float = 150e6          # Hz
+    amplitude: float = AMPLITUDE
+    repetitions: int = REPETITIONS
+    tail: int = TAIL_SYMBOLS
+
+    @property
+    def nominal_n0(self):
+        return self.start + self.repetitions * PERIOD - 1
+
+    @property
+    def end(self):
+        """First sample after the burst's payload and tail."""
+        symbols = self.repetitions * PERIOD_SYMBOLS + self.blocks * BLOCK_SYMBOLS + self.tail
+        return self.start + int(np.ceil(symbols * SAMPLES_PER_SYMBOL))
+
+    def symbols(self):
+        rng = np.random.default_rng(self.seed)
+        sequence = qpsk(rng, PERIOD_SYMBOLS)
+        preamble = np.tile(sequence, (self.repetitions, 1))
+        preamble[-PERIOD_SYMBOLS:] *= -1
+        phase = rng.uniform(0, 2 * np.pi, size=2)
+        payload = qpsk(rng, self.blocks * BLOCK_SYMBOLS + self.tail)
+        return np.concatenate([preamble, payload]), phase
+
+    def waveform(self):
+        """Samples of both polarizations from the first sample the pulse reaches."""
+        symbols, phase = self.symbols()
+        first = self.start - int(PULSE_SPAN * SAMPLES_PER_SYMBOL) - 1
+        last = self.end + int(PULSE_SPAN * SAMPLES_PER_SYMBOL) + 1
+        samples = np.arange(first, last)
+        position = (samples - self.start - self.delay) / SAMPLES_PER_SYMBOL
+        nearest = np.floor(position).astype(int)
+        taps = nearest[:, None] + np.arange(-PULSE_SPAN, PULSE_SPAN + 1)[None, :]
+        inside = (taps >= 0) & (taps < len(symbols))
+        weights = np.where(inside, pulse(position[:, None] - taps), 0.0)
+        picked = symbols[np.clip(taps, 0, len(symbols) - 1)]
+        signal = np.einsum("nk,nkp->np", weights, picked)
+        rotation = np.exp(1j * (2 * np.pi * self.cfo * samples / SAMPLE_RATE))
+        return first, self.amplitude * signal * rotation[:, None] * np.exp(1j * phase)[None, :]
+
+
+class Stream:
+    """One port's rx words: noise everywhere and bursts added on top."""
+
+    def __init__(self, words, seed, noise=NOISE):
+        self.words = words
+        self.seed = seed
+        self.noise = noise
+        self.bursts = []
+
+    def add(self, burst):
+        self.bursts.append(burst)
+        return burst
+
+    def samples(self):
+        rng = np.random.default_rng(self.seed)
+        count = self.words * model.WORD_SAMPLES
+        draws = rng.standard_normal((count, 4))
+        signal = self.noise * (draws[:, 0::2] + 1j * draws[:, 1::2])
+        for burst in self.bursts:
+            first, wave = burst.waveform()
+            low, high = max(first, 0), min(first + len(wave), count)
+            if low < high:
+                signal[low:high] += wave[low - first:high - first]
+        return signal
+
+    def quantized(self):
+        signal = self.samples()
+        parts = np.stack([signal[:, 0].real, signal[:, 0].imag, signal[:, 1].real, signal[:, 1].imag], axis=1)
+        quantized = np.clip(np.round(parts), -32, 31).astype(np.int64)
+        return quantized.reshape(self.words, model.WORD_SAMPLES, 4)
+
+
+# PLACEMENT
+
+def peaks(rx, bursts, period=PERIOD):
+    """The peak of M near each burst's nominal n0, as a window around it would find it."""
+    metric, valid = model.metric_of(rx, period)
+    metric = np.where(valid, metric, np.iinfo(np.int64).min)
+    found = []
+    for burst in bursts:
+        low = burst.nominal_n0 - period // 2
+        found.append(low + int(np.argmax(metric[low:low + period + 1])))
+    return found
+
+
+def settle(stream, targets, tries=12):
+    """Shift bursts until each n0 gives its target offset o, return the rx words and n0s.
+
+    A burst whose delay sits close to half a sample can flip between two peaks as it moves, so
+    its delay is changed after a few moves.
+    """
+    moves = [0] * len(stream.bursts)
+    for _ in range(tries):
+        rx = stream.quantized()
+        found = peaks(rx, stream.bursts)
+        moved = False
+        for number, (burst, n0, target) in enumerate(zip(stream.bursts, found, targets)):
+            if target is None:
+                continue
+            error = (n0 + 1 - target) % model.WORD_SAMPLES
+            if error:
+                burst.start -= error if error < 8 else error - model.WORD_SAMPLES
+                moves[number] += 1
+                if moves[number] % 3 == 0:
+                    burst.delay = round((burst.delay + 0.3) % 1.0, 3)
+                moved = True
+        if not moved:
+            return rx, found
+    raise RuntimeError("burst offsets do not settle")
+
+
+def chain(stream, first_start, plans, guard=GUARD_WORDS, seed=0):
+    """Place bursts back to back. Each plan is a dict of Burst fields plus 'o' and 'gap'."""
+    start = first_start
+    targets = []
+    for number, plan in enumerate(plans):
+        plan = dict(plan)
+        target = plan.pop("o", None)
+        gap = plan.pop("gap", guard)
+        plan.setdefault("seed", seed + number)
+        if target is not None:
+            nominal = start + REPETITIONS * PERIOD - 1
+            start += (target - nominal - 1) % model.WORD_SAMPLES
+        burst = stream.add(Burst(start=start, **plan))
+        targets.append(target)
+        start = burst.end + gap * model.WORD_SAMPLES + 8
+    return targets
+
+
+def window_around(n0, before=2, length=5):
+    return n0 // model.WORD_SAMPLES - before, length
+
+
+# CASE FILES
+
+def hex_rx(words):
+    packed = model.pack_samples(words)[:, ::-1]
+    return "".join("".join(f"{value:06x}" for value in row) + "\n" for row in packed)
+
+
+def event_word(event):
+    kind = event.kind
+    if kind == model.GRANT:
+        args = event.port << 80 | event.start << 64 | event.length << 52 | event.blocks << 40
+    elif kind == model.WINDOW:
+        args = event.start << 64 | event.length << 52 | event.blocks << 40
+    elif kind == model.ENABLE:
+        args = event.port << 80 | event.value
+    elif kind == model.READY:
+        args = event.port << 80 | event.mask << 76 | event.value << 75
+    elif kind == model.RANDOM_READY:
+        args = event.port << 80 | event.mask << 76 | event.seed << 16 | event.probability
+    elif kind in (model.RESET_SMP, model.RESET_CFG):
+        args = event.value
+    elif kind == model.THRESHOLD:
+        args = event.port << 80 | event.value
+    else:
+        args = 0
+    return event.cycle << 104 | kind << 96 | args
+
+
+def detection_word(burst):
+    return (burst.port << 124 | (burst.n0 // model.WORD_SAMPLES) << 100 | burst.first_word << 76
+            | (burst.index & 0xFFFF) << 60 | (burst.frac & 0x3F) << 54 | (burst.peak & 0xFFFFF) << 34
+            | burst.delivered << 22 | int(burst.cut) << 21)
+
+
+def beat_word(beat):
+    sob, first, last, frac, data = beat
+    return int(sob) << 104 | int(first) << 103 | int(last) << 102 | (frac & 0x3F) << 96 | data
+
+
+def write_lines(path, values, digits, sentinel=False):
+    lines = [f"{value:0{digits}x}" for value in values]
+    if sentinel:
+        lines.append("f" * digits)
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+@dataclass
+class Case:
+    name: str
+    rx: list                    # word arrays, one per port: 1 for a port case, 8 for a top case
+    events: list
+    length: int
+    setups: list
+    expect: dict = None         # port: (BURSTS, NOBURST, OVERFLOW, LATE, blocks delivered per burst)
+    check: object = None        # further test of the results
+
+    @property
+    def top(self):
+        return len(self.rx) == model.PORTS
+
+
+def run(case):
+    events = sorted(case.events)
+    if case.top:
+        return model.simulate_top(case.rx, events, case.setups, PERIOD, case.length, strict=True).ports
+    return [model.simulate_port(case.rx[0], events, case.setups[0], PERIOD, case.length, 0, strict=True)]
+
+
+def verify(case, ports):
+    """Stop when a case misses the outcome it was built for."""
+    for port, (bursts, noburst, overflow, late, delivered) in (case.expect or {}).items():
+        counts = ports[port].counts
+        got = (counts.bursts, counts.noburst, counts.overflow, counts.late,
+               [burst.delivered for burst in ports[port].bursts])
+        if got != (bursts, noburst, overflow, late, delivered):
+            raise AssertionError(f"{case.name} port {port}: {got}")
+    for port, result in enumerate(ports):
+        if port not in (case.expect or {}) and (result.bursts or result.outcomes):
+            raise AssertionError(f"{case.name} port {port} has traffic it was not built for")
+    if case.check:
+        case.check(ports)
+
+
+def window(start, length, blocks):
+    return Event(start - RUNIN, model.WINDOW, 0, start, length, blocks)
+
+
+def grant(port, start, length, blocks, lead, sync=0):
+    """A grant issued lead cycles ahead of the window at case cycle start, after a TSYNC at sync."""
+    return Event(start - lead, model.GRANT, port, (start - sync - 1) % model.TIMEBASE_WRAP, length, blocks)
+
+
+def write(case, ports, root=CASES):
+    folder = root / case.name
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    for port, words in enumerate(case.rx):
+        (folder / f"rx{port}.hex").write_text(hex_rx(words[:case.length]))
+    write_lines(folder / "config.hex",
+                [setup.repetitions << 60 | int(setup.enable) << 56 | setup.threshold for setup in case.setups], 16)
+    ordered = sorted(case.events, key=lambda event: (event.cycle, event.kind, event.port))
+    ordered.append(Event(case.length, model.END))
+    write_lines(folder / "events.hex", [event_word(event) for event in ordered], 32)
+    bursts = sorted((burst for result in ports for burst in result.bursts), key=lambda burst: (burst.n0, burst.port))
+    write_lines(folder / "expect_det.hex", [detection_word(burst) for burst in bursts], 32, sentinel=True)
+    for port, result in enumerate(ports):
+        for lane in range(model.LANES):
+            write_lines(folder / f"expect_lane{port}_{lane}.hex", [beat_word(beat) for beat in result.lanes[lane]],
+                        28, sentinel=True)
+    write_lines(folder / "expect_counts.hex", [result.counts.word() for result in ports], 16)
+
+
+def summary(case, ports):
+    lines = []
+    for port, result in enumerate(ports):
+        if not result.outcomes and not result.bursts:
+            continue
+        counts = result.counts
+        bursts = " ".join(f"n0={burst.n0}/o={burst.offset}/f={burst.frac:+d}/{burst.delivered}of{burst.granted}"
+                          f"/L{burst.lane_first}" for burst in result.bursts)
+        lines.append(f"  port {port}: B={counts.bursts} N={counts.noburst} O={counts.overflow} L={counts.late}"
+                     f" level={result.level_max} {bursts}")
+    return f"{case.name}: {case.length} cycles\n" + "\n".join(lines)
+
+
+def lanes_and_offsets(ports, lanes, offsets):
+    bursts = [burst for result in ports for burst in result.bursts]
+    if len({burst.lane_first for burst in bursts}) < lanes or len({burst.offset for burst in bursts}) < offsets:
+        raise AssertionError("lanes or offsets not covered")
+    if max(burst.granted for burst in bursts) < 125:
+        raise AssertionError("no long burst")
+
+
+def indices(wanted, port=0):
+    def check(ports):
+        got = [burst.index for burst in ports[port].bursts]
+        if got != wanted:
+            raise AssertionError(f"indices {got}")
+    return check
+
+
+def fit_frac_of(kind):
+    return {"half": 31, "near+": 31, "near-": -32}.get(kind)
+
+
+def fracs(wanted, port=0):
+    def check(ports):
+        got = [burst.frac for burst in ports[port].bursts]
+        if any(want is not None and want != value for want, value in zip(wanted, got)):
+            raise AssertionError(f"fracs {got}")
+    return check
+
+
+# PORT CASES
+
+def style(number):
+    """Delay and carrier offset that differ from burst to burst."""
+    return {"delay": round((0.13 + 0.37 * number) % 1.0, 3), "cfo": round(((0.29 * number) % 1.0 - 0.5) * 8e8, -6)}
+
+
+def plans(blocks, offsets, **extra):
+    return [dict(blocks=count, o=offset, **style(number), **extra)
+            for number, (count, offset) in enumerate(zip(blocks, offsets))]
+
+
+def words_after(burst, gap):
+    return burst.end // model.WORD_SAMPLES + 1 + gap
+
+
+def port_smoke():
+    stream = Stream(330, seed=11)
+    targets = chain(stream, 60 * 16, [dict(blocks=20, o=5, delay=0.3, cfo=1.5e8)])
+    rx, found = settle(stream, targets)
+    start, length = window_around(found[0])
+    return Case("port_smoke", [rx], [window(start, length, 20)], 330, [model.PortSetup()],
+                {0: (1, 0, 0, 0, [20])})
+
+
+def port_workload():
+    blocks = [20, 126, 13, 33, 9, 22, 40]
+    stream = Stream(2640, seed=12)
+    targets = chain(stream, 40 * 16, plans(blocks, [0, 7, 15, 3, 11, 1, 9]), seed=200)
+    rx, found = settle(stream, targets)
+    events = [window(*window_around(n0), count) for n0, count in zip(found, blocks)]
+    return Case("port_workload", [rx], events, 2640, [model.PortSetup()], {0: (7, 0, 0, 0, blocks)},
+                lambda ports: lanes_and_offsets(ports, 4, 7))
+
+
+def port_backpressure():
+    blocks = [10, 6, 12, 8, 10, 4, 12, 7]
+    stream = Stream(1500, seed=13)
+    targets = chain(stream, 40 * 16, plans(blocks, [2, 9, 14, 5, 0, 12, 7, 3]), guard=48, seed=300)
+    rx, found = settle(stream, targets)
+    events = [window(*window_around(n0), count) for n0, count in zip(found, blocks)]
+    events.append(Event(0, model.RANDOM_READY, 0, mask=0xF, probability=55706, seed=0x5A17))
+    return Case("port_backpressure", [rx], events, 1500, [model.PortSetup()], {0: (8, 0, 0, 0, blocks)})
+
+
+def capacity(name, offset):
+    stream = Stream(420, seed=14 + offset)
+    targets = chain(stream, 40 * 16, [dict(blocks=20, o=offset, delay=0.61, cfo=-1.2e8, seed=400 + offset)])
+    rx, found = settle(stream, targets)
+    burst = stream.bursts[0]
+    release = words_after(burst, 60)
+    events = [window(*window_around(found[0]), 20),
+              Event(burst.start // model.WORD_SAMPLES - 10, model.READY, 0, mask=0xF, value=0),
+              Event(release, model.READY, 0, mask=0xF, value=1)]
+    return Case(name, [rx], events, release + 20, [model.PortSetup()], {0: (1, 0, 1, 0, [15 if offset else 16])})
+
+
+def port_capacity_o0():
+    return capacity("port_capacity_o0", 0)
+
+
+def port_capacity_o15():
+    return capacity("port_capacity_o15", 15)
+
+
+def port_stall_two():
+    stream = Stream(900, seed=16)
+    targets = chain(stream, 40 * 16, plans([20, 10], [4, 12]), seed=500)
+    second = stream.bursts[1]
+    targets += chain(stream, words_after(second, 300) * 16, plans([8], [9]), seed=510)
+    rx, found = settle(stream, targets)
+    events = [window(*window_around(n0), burst.blocks) for n0, burst in zip(found, stream.bursts)]
+    events.append(Event(stream.bursts[0].start // model.WORD_SAMPLES - 10, model.READY, 0, mask=0xF, value=0))
+    events.append(Event(words_after(second, 60), model.READY, 0, mask=0xF, value=1))
+    return Case("port_stall_two", [rx], events, 900, [model.PortSetup()], {0: (3, 0, 2, 0, [15, 0, 8])})
+
+
+def port_enable_cut():
+    stream = Stream(560, seed=17)
+    targets = chain(stream, 40 * 16, plans([20, 10], [6, 2]), seed=600)
+    rx, found = settle(stream, targets)
+    first_word = (found[0] + 1) // model.WORD_SAMPLES
+    off = first_word + 9 * model.BLOCK_WORDS + 4
+    events = [window(*window_around(n0), burst.blocks) for n0, burst in zip(found, stream.bursts)]
+    events += [Event(off, model.ENABLE, 0, value=0), Event(off + 24, model.ENABLE, 0, value=1)]
+    return Case("port_enable_cut", [rx], events, 560, [model.PortSetup()], {0: (2, 0, 1, 0, [9, 10])})
+
+
+def port_window_edges():
+    stream = Stream(640, seed=18)
+    targets = chain(stream, 40 * 16, plans([6, 6, 6, 6], [1, 0, 0, 1]), guard=40, seed=700)
+    rx, found = settle(stream, targets)
+    first, last, before, after = found
+    events = [window(first // 16, 3, 6),                       # n0 on the first sample of the window
+              window(last // 16 - 1, 2, 6),                    # n0 on the last sample
+              window((before + 1) // 16, 4, 6),                # n0 one sample before the window
+              window(after // 16 - 3, 3, 6)]                   # n0 one sample after it
+    check = indices([0, 31])
+    return Case("port_window_edges", [rx], events, 640, [model.PortSetup()], {0: (2, 2, 0, 0, [6, 6])}, check)
+
+
+def port_no_preamble():
+    stream = Stream(700, seed=19)
+    targets = chain(stream, 200 * 16, plans([8, 8], [10, 4]), seed=800)
+    rx, found = settle(stream, targets)
+    metric, _ = model.metric_of(rx)
+    events = [window(40, 6, 5), window(80, 40, 5)]
+    default = model.PortSetup().threshold
+    for n0, burst, margin in zip(found, stream.bursts, (0, -1)):
+        start, length = window_around(n0)
+        events += [window(start, length, burst.blocks),
+                   Event(start - RUNIN - 50, model.THRESHOLD, 0, value=int(metric[n0]) + margin),
+                   Event(start + length + 50, model.THRESHOLD, 0, value=default)]
+    events.append(window(words_after(stream.bursts[1], 40), 8, 5))
+    return Case("port_no_preamble", [rx], events, 700, [model.PortSetup()], {0: (1, 4, 0, 0, [8])})
+
+
+def port_restart():
+    stream = Stream(900, seed=20)
+    lost = stream.add(Burst(start=40 * 16 + 3, blocks=4, seed=900, delay=0.42, cfo=2.1e8))
+    targets = [None]
+    after = words_after(lost, GUARD_WORDS)
+    targets += chain(stream, after * 16, plans([6], [13]), seed=910)
+    stopped_start = words_after(stream.bursts[1], GUARD_WORDS)
+    stopped = stream.add(Burst(start=stopped_start * 16, blocks=4, seed=920, delay=0.77, cfo=-3.3e8))
+    targets.append(None)
+    targets += chain(stream, words_after(stopped, GUARD_WORDS) * 16, plans([6], [6]), seed=930)
+    rx, found = settle(stream, targets)
+
+    # reset in mid-preamble, then a window that arms in the first cycle after it
+    lost_window = window(*window_around(found[0]), 4)
+    reset_at = lost.start // 16 + 10
+    start = found[1] // 16 - 3
+    events = [lost_window, Event(reset_at, model.RESET_SMP, value=start - RUNIN - reset_at),
+              window(start, 7, 6)]
+
+    # a window whose search stops in mid-preamble, then the next burst
+    stop_word = stopped.start // 16 + 10
+    events.append(window(stop_word - 1 - 6, 6, 4))
+    events.append(window(*window_around(found[3]), 6))
+    return Case("port_restart", [rx], events, 900, [model.PortSetup()], {0: (2, 1, 0, 0, [6, 6])})
+
+
+FIT_WORDS = 110
+FIT_BURST_WORD = 12
+
+
+def fit_burst(trial, blocks):
+    rng = np.random.default_rng(trial)
+    return Burst(start=FIT_BURST_WORD * 16 + int(rng.integers(0, 16)), blocks=blocks, seed=20000 + trial,
+                 delay=float(rng.uniform(0, 1)), cfo=float(rng.uniform(-5e8, 5e8)))
+
+
+def fit_kind(peak, before, after):
+    denominator = 2 * peak - before - after
+    if denominator <= 0:
+        return None
+    scaled = 64 * abs(after - before)
+    if scaled % denominator == 0 and scaled // denominator % 2 == 1:
+        return "tie"
+    if after == peak and after > before:
+        return "half"
+    delta = abs(after - before) / (2 * denominator)
+    if 0.496 <= delta <= 0.498:
+        return "near+" if after > before else "near-"
+    return None
+
+
+def find_fits(wanted, blocks=4):
+    found = {}
+    for trial in range(100000):
+        stream = Stream(40, seed=30000 + trial)
+        burst = stream.add(fit_burst(trial, blocks))
+        metric, valid = model.metric_of(stream.quantized())
+        low = burst.nominal_n0 - PERIOD // 2
+        n0 = low + int(np.argmax(np.where(valid, metric, np.iinfo(np.int64).min)[low:low + PERIOD + 1]))
+        kind = fit_kind(int(metric[n0]), int(metric[n0 - 1]), int(metric[n0 + 1]))
+        if kind in wanted and kind not in found:
+            found[kind] = trial
+            if len(found) == len(wanted):
+                return [found[kind] for kind in wanted]
+    raise RuntimeError("fit search failed")
+
+
+def port_fit():
+    wanted = ["tie", "half", "near+", "near-"]
+    chunks, events = [], []
+    for number, trial in enumerate(find_fits(wanted) + [None]):
+        stream = Stream(FIT_WORDS, seed=30000 + trial if trial is not None else 39999)
+        burst = stream.add(fit_burst(trial, 4) if trial is not None else Burst(FIT_BURST_WORD * 16 + 9, 4, 20999))
+        words = stream.quantized()
+        n0 = peaks(words, stream.bursts)[0] + number * FIT_WORDS * model.WORD_SAMPLES
+        chunks.append(words)
+        events.append(window(*window_around(n0), burst.blocks))
+    rx = np.concatenate(chunks)
+    metric, _ = model.metric_of(rx)
+    fixed = fracs([fit_frac_of(kind) for kind in wanted])
+
+    def check(ports):
+        fixed(ports)
+        tie = ports[0].bursts[0].n0
+        if fit_kind(*(int(metric[n]) for n in (tie, tie - 1, tie + 1))) != "tie":
+            raise AssertionError("no rounding tie")
+    return Case("port_fit", [rx], events, len(rx), [model.PortSetup()], {0: (5, 0, 0, 0, [4] * 5)}, check)
+
+
+# TOP CASES
+
+class Top:
+    """Streams, events and set-up of a top case, built port by port."""
+
+    def __init__(self, name, length, seed):
+        self.name = name
+        self.length = length
+        self.streams = [Stream(length, seed * 16 + port) for port in range(model.PORTS)]
+        self.targets = [[] for _ in range(model.PORTS)]
+        self.events = [Event(0, model.TSYNC)]
+        self.setups = [model.PortSetup() for _ in range(model.PORTS)]
+        self.found = None
+        self.rx = None
+
+    def bursts(self, port, first_word, blocks, offsets, guard=GUARD_WORDS, seed=0):
+        self.targets[port] += chain(self.streams[port], first_word * 16, plans(blocks, offsets), guard, seed)
+
+    def settle(self):
+        self.rx, self.found = [], []
+        for stream, targets in zip(self.streams, self.targets):
+            words, found = settle(stream, targets)
+            self.rx.append(words)
+            self.found.append(found)
+
+    def grants(self, wanted, sync=0):
+        """Grants as (port, start, len, blocks, lead), each in a cycle of its own and in window order per port."""
+        used = {event.cycle for event in self.events if event.kind == model.GRANT}
+        last = {}
+        for port, start, length, blocks, lead in sorted(wanted, key=lambda grant: grant[1]):
+            cycle = max(start - lead, last.get(port, sync) + 1)
+            while cycle in used:
+                cycle += 1 if start - cycle > model.LEAD_MIN else -1
+            if cycle <= last.get(port, sync) or start - cycle < model.LEAD_MIN:
+                raise RuntimeError(f"no cycle for the grant of port {port} at {start}")
+            used.add(cycle)
+            last[port] = cycle
+            self.events.append(grant(port, start, length, blocks, start - cycle, sync))
+
+    def around(self, port, number, lead, before=2, length=5):
+        start, span = window_around(self.found[port][number], before, length)
+        return port, start, span, self.streams[port].bursts[number].blocks, lead
+
+    def case(self, expect, check=None):
+        return Case(self.name, self.rx, self.events, self.length, self.setups, expect, check)
+
+
+def top_smoke():
+    top = Top("top_smoke", 360, 1)
+    top.bursts(0, 60, [20], [3], seed=20)
+    top.bursts(5, 75, [20], [8], seed=25)
+    top.settle()
+    top.grants([top.around(0, 0, 40), top.around(5, 0, 45)])
+    return top.case({0: (1, 0, 0, 0, [20]), 5: (1, 0, 0, 0, [20])})
+
+
+def top_workload():
+    top = Top("top_workload", 1540, 2)
+    layouts = [[126, 9, 20], [13, 126, 8], [126, 10, 12], [15, 126, 6],
+               [126, 11, 7], [14, 126, 9], [126, 21, 5], [6, 126, 18]]
+    leads = [32, 33, 35, 40, 48, 64, 100, 160, 250, 400, 700, 1000]
+    wanted = []
+    for port, blocks in enumerate(layouts):
+        offsets = [(7 * (3 * port + number)) % 16 for number in range(3)]
+        top.bursts(port, 30 + 7 * port, blocks, offsets, seed=100 * port)
+    top.settle()
+    for port in range(model.PORTS):
+        for number in range(3):
+            start = window_around(top.found[port][number])[0]
+            lead = min(leads[(5 * port + 3 * number) % len(leads)], start - 8)
+            wanted.append(top.around(port, number, max(lead, 32)))
+    top.grants(wanted)
+    expect = {port: (3, 0, 0, 0, layouts[port]) for port in range(model.PORTS)}
+    return top.case(expect, lambda ports: lanes_and_offsets(ports, 4, 16))
+
+
+def top_backpressure():
+    top = Top("top_backpressure", 1100, 3)
+    expect = {}
+    for port in range(model.PORTS):
+        blocks = [8 + port % 3, 5, 10 - port % 4, 6]
+        top.bursts(port, 30 + 11 * port, blocks, [(5 * port + 3 * k) % 16 for k in range(4)], guard=48,
+                   seed=1000 + 10 * port)
+        top.events.append(Event(1 + port, model.RANDOM_READY, port, mask=0xF, probability=57344 - 512 * port,
+                                seed=0x3100 + port))
+        expect[port] = (4, 0, 0, 0, blocks)
+    top.settle()
+    top.grants([top.around(port, number, 40 + 13 * port + 7 * number)
+                for port in range(model.PORTS) for number in range(4)])
+    return top.case(expect)
+
+
+def top_capacity(name, offset):
+    top = Top(name, 480, 4 + offset)
+    top.bursts(3, 40, [20], [offset], seed=2000 + offset)
+    top.bursts(1, 36, [12, 16], [5, 10], seed=2100)
+    top.bursts(6, 60, [18, 9], [13, 2], seed=2200)
+    top.settle()
+    burst = top.streams[3].bursts[0]
+    release = words_after(burst, 60)
+    top.events += [Event(burst.start // 16 - 10, model.READY, 3, mask=0xF, value=0),
+                   Event(release, model.READY, 3, mask=0xF, value=1)]
+    top.grants([top.around(3, 0, 50), top.around(1, 0, 44), top.around(1, 1, 90),
+                top.around(6, 0, 70), top.around(6, 1, 120)])
+    last = max(burst.end for stream in top.streams for burst in stream.bursts) // 16
+    top.length = max(release + 20, last + 30)
+    return top.case({3: (1, 0, 1, 0, [15 if offset else 16]), 1: (2, 0, 0, 0, [12, 16]),
+                     6: (2, 0, 0, 0, [18, 9])})
+
+
+def top_capacity_o0():
+    return top_capacity("top_capacity_o0", 0)
+
+
+def top_capacity_o15():
+    return top_capacity("top_capacity_o15", 15)
+
+
+def top_stall_two():
+    top = Top("top_stall_two", 920, 5)
+    expect = {}
+    wanted = []
+    for port, shift in ((2, 0), (7, 9)):
+        top.bursts(port, 40 + shift, [20, 10], [4 + port, 12 - port], seed=3000 + 100 * port)
+        second = top.streams[port].bursts[1]
+        top.bursts(port, words_after(second, 300), [8], [9], seed=3050 + 100 * port)
+        top.events += [Event(top.streams[port].bursts[0].start // 16 - 10, model.READY, port, mask=0xF, value=0),
+                       Event(words_after(second, 60), model.READY, port, mask=0xF, value=1)]
+        expect[port] = (3, 0, 2, 0, [15, 0, 8])
+    top.settle()
+    for port in (2, 7):
+        wanted += [top.around(port, number, 40 + 20 * number) for number in range(3)]
+    top.grants(wanted)
+    return top.case(expect)
+
+
+def edge_windows(top, port):
+    first, last, before, after = top.found[port]
+    return [(port, first // 16, 3, 6, 36), (port, last // 16 - 1, 2, 6, 40),
+            (port, (before + 1) // 16, 4, 6, 52), (port, after // 16 - 3, 3, 6, 33)]
+
+
+def top_window_edges():
+    top = Top("top_window_edges", 660, 6)
+    for port, first in ((1, 40), (6, 47)):
+        top.bursts(port, first, [6, 6, 6, 6], [1, 0, 0, 1], guard=40, seed=4000 + 100 * port)
+    top.settle()
+    top.grants(edge_windows(top, 1) + edge_windows(top, 6))
+    return top.case({1: (2, 2, 0, 0, [6, 6]), 6: (2, 2, 0, 0, [6, 6])},
+                    lambda ports: [indices([0, 31], port)(ports) for port in (1, 6)])
+
+
+def top_no_preamble():
+    top = Top("top_no_preamble", 520, 7)
+    top.bursts(2, 60, [8], [10], seed=5000)
+    top.bursts(5, 64, [8], [4], seed=5100)
+    top.bursts(3, 200, [6], [7], seed=5200)
+    top.settle()
+    for port, margin in ((2, 0), (5, -1)):
+        metric, _ = model.metric_of(top.rx[port])
+        top.setups[port].threshold = int(metric[top.found[port][0]]) + margin
+    top.grants([(0, 50, 6, 5, 40), (0, 120, 30, 5, 100), (3, 60, 20, 4, 45), top.around(3, 0, 60),
+                top.around(2, 0, 50), top.around(5, 0, 55), (0, 300, 10, 3, 200)])
+    return top.case({0: (0, 3, 0, 0, []), 2: (0, 1, 0, 0, []), 3: (1, 1, 0, 0, [6]), 5: (1, 0, 0, 0, [8])})
+
+
+def grant_at(port, cycle, lead, length, blocks, sync=0):
+    """A grant issued in cycle with the given lead on the timebase started by a TSYNC at sync."""
+    return Event(cycle, model.GRANT, port, (cycle + lead - sync - 1) % model.TIMEBASE_WRAP, length, blocks)
+
+
+def top_grants():
+    top = Top("top_grants", 1120, 8)
+    top.setups[7].enable = False
+    top.bursts(0, 90, [5], [0], seed=6000)
+    top.bursts(2, 120, [8, 6], [5, 9], seed=6100)
+    top.bursts(1, 560, [4, 4, 4, 4], [3, 8, 13, 2], seed=6200)
+    top.bursts(4, 690, [6], [11], seed=6300)
+    top.bursts(3, 880, [5, 5], [6, 14], guard=40, seed=6400)
+    top.settle()
+
+    # a window granted with lead 32, and grants that are late or empty
+    top.grants([top.around(0, 0, 32)])
+    top.events += [grant_at(0, 20, 31, 4, 4), grant_at(0, 22, 32768, 4, 4), grant_at(0, 24, 65535, 4, 4),
+                   grant_at(5, 26, 60, 0, 4), grant_at(5, 28, 60, 4, 0), grant_at(7, 30, 80, 4, 4),
+                   grant_at(6, 32, 32767, 4, 4)]
+
+    # a long window, a grant whose run-in would start before it closes, and one that starts after
+    first = window_around(top.found[2][0])[0]
+    top.grants([(2, first, 80, 8, 60), (2, first + 85, 4, 4, 64), top.around(2, 1, 68)])
+
+    # four grants fill port 1's queue and the fifth waits for room
+    for number in range(4):
+        _, start, length, blocks, _ = top.around(1, number, 0)
+        top.events.append(grant_at(1, 300 + number, start - 300 - number, length, blocks))
+    _, start, length, blocks, _ = top.around(4, 0, 0)
+    top.events.append(grant_at(4, 305, start - 305, length, blocks))
+
+    # a TSYNC while port 3 has a window queued, then a grant on the new timebase
+    sync = 780
+    _, start, length, blocks, _ = top.around(3, 0, 0, 1, 3)
+    top.events.append(grant_at(3, 640, start - 640, length, blocks))
+    top.events.append(Event(sync, model.TSYNC))
+    _, start, length, blocks, _ = top.around(3, 1, 0, 1, 3)
+    top.events.append(grant_at(3, 830, start - 830, length, blocks, sync))
+    return top.case({0: (1, 0, 0, 3, [5]), 1: (4, 0, 0, 0, [4, 4, 4, 4]), 2: (2, 0, 0, 1, [8, 6]),
+                     3: (2, 0, 0, 0, [5, 5]), 4: (1, 0, 0, 0, [6]), 5: (0, 0, 0, 2, []), 7: (0, 0, 0, 1, [])})
+
+
+def top_reset_smp():
+    top = Top("top_reset_smp", 2300, 9)
+    for port in range(4):
+        top.bursts(port, 40 + 9 * port, [7, 10], [port, 15 - port], seed=7000 + 100 * port)
+    top.bursts(6, 120, [9], [12], seed=7600)
+    top.bursts(4, 600, [6], [5], seed=7400)
+    for port, first in ((0, 1900), (4, 1920), (5, 1940), (7, 1960)):
+        top.bursts(port, first, [9], [(3 * port + 1) % 16], seed=7800 + port)
+    top.settle()
+    before = [top.around(port, number, 40 + 10 * port + 30 * number) for port in range(4) for number in range(2)]
+    before += [top.around(6, 0, 50), top.around(4, 0, 45)]
+    top.grants(before)
+    top.events.append(grant_at(5, 400, 420, 5, 4))
+
+    # reset while port 4 searches a preamble, then set-up and a new TSYNC
+    reset = top.streams[4].bursts[0].start // 16 + 10
+    config = reset + 20 + 1200
+    sync = config + 10
+    top.events += [Event(reset, model.RESET_SMP, value=20), Event(config, model.CONFIG), Event(sync, model.TSYNC)]
+    after = [top.around(port, len(top.found[port]) - 1, 45 + 7 * port) for port in (0, 4, 5, 7)]
+    top.grants(after, sync)
+    top.events.append(grant_at(7, sync + 30, 20, 4, 4, sync))
+    return top.case({0: (1, 0, 0, 0, [7, 10, 9]), 1: (0, 0, 0, 0, [7, 10]), 2: (0, 0, 0, 0, [7, 10]),
+                     3: (0, 0, 0, 0, [7, 10]), 4: (1, 0, 0, 0, [9]), 5: (1, 0, 0, 0, [9]),
+                     6: (0, 0, 0, 0, [9]), 7: (1, 0, 0, 1, [9])})
+
+
+def top_reset_cfg():
+    top = Top("top_reset_cfg", 820, 10)
+    expect = {}
+    for port in (0, 3, 6):
+        top.bursts(port, 40 + 5 * port, [12, 9], [port + 2, 14 - port], guard=60, seed=8000 + 100 * port)
+        expect[port] = (2, 0, 0, 0, [12, 9])
+    top.settle()
+    top.grants([top.around(port, number, 40 + 30 * number + port) for port in (0, 3, 6) for number in range(2)])
+    top.events.append(Event(300, model.RESET_CFG, value=40))
+    return top.case(expect)
+
+
+def top_registers():
+    top = Top("top_registers", 640, 11)
+    for port in range(model.PORTS):
+        top.bursts(port, 40 + 6 * port, [3 + port] if port != 2 else [20], [(5 * port + 2) % 16],
+                   seed=9000 + 100 * port)
+    top.bursts(6, 300, [4], [6], seed=9700)
+    top.settle()
+    top.grants([top.around(port, 0, 40 + 3 * port) for port in range(model.PORTS)] + [top.around(6, 1, 80)])
+    top.grants([(1, 250, 8, 4, 60)])
+    top.events += [grant_at(3, 200, 10, 4, 4), grant_at(5, 210, 60, 4, 0)]
+    stalled = top.streams[2].bursts[0]
+    top.events += [Event(stalled.start // 16 - 10, model.READY, 2, mask=0xF, value=0),
+                   Event(words_after(stalled, 60), model.READY, 2, mask=0xF, value=1)]
+    cut = 15 if (top.found[2][0] + 1) % 16 else 16
+    expect = {port: (1, 0, 0, 0, [3 + port]) for port in range(model.PORTS)}
+    expect.update({1: (1, 1, 0, 0, [4]), 2: (1, 0, 1, 0, [cut]), 3: (1, 0, 0, 1, [6]), 5: (1, 0, 0, 1, [8]),
+                   6: (2, 0, 0, 0, [9, 4])})
+    return top.case(expect)
+
+
+BUILDERS = [port_smoke, top_smoke, port_workload, port_backpressure, port_capacity_o0, port_capacity_o15,
+            port_stall_two, port_enable_cut, port_window_edges, port_no_preamble, port_restart, port_fit,
+            top_workload, top_backpressure, top_capacity_o0, top_capacity_o15, top_stall_two, top_window_edges,
+            top_no_preamble, top_grants, top_reset_smp, top_reset_cfg, top_registers]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to write (all when none)")
+    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--quiet", action="store_true")
+    options = parser.parse_args()
+    for builder in BUILDERS:
+        if options.names and builder.__name__ not in options.names:
+            continue
+        case = builder()
+        ports = run(case)
+        verify(case, ports)
+        write(case, ports, options.out)
+        if not options.quiet:
+            print(summary(case, ports))
+
+
+if __name__ == "__main__":
+    main()
