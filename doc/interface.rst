@@ -125,8 +125,8 @@ the window to P/2 samples after it (plan, Peak search). At most one burst is acc
 Feedthrough
 -----------
 
-ft_out in cycle c equals ft_in in cycle c-2, for every cycle, in every mode. The two flop stages have no reset and
-keep running through a reset of either domain.
+In functional mode ft_out in cycle c equals ft_in in cycle c-2, for every cycle. The two flop stages have no reset
+and keep running through a reset of either domain. In shift mode they are part of the scan chains.
 
 Register port
 -------------
@@ -204,7 +204,8 @@ A reset of clk_smp alone:
 
 * clears every register, statistic, grant queue and the timebase to its reset value,
 * drops the burst in progress and the queued bursts in every port, and clears the block count,
-* holds every laneP_L_valid, detP_valid and mac_grant_ready low until it ends,
+* holds every laneP_L_valid, detP_valid and mac_grant_ready low from the first clk_smp edge after rst_smp_n falls
+  until it ends,
 * holds the clk_smp side of the register port idle, so cfg_ack stays low. A request that is high when the reset ends
   is then served once, against the reset register values.
 

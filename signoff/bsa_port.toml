@@ -1,0 +1,31 @@
+include = "signoff/bsa_port.limits.toml"
+design = "designs/bsa_port.json"
+
+[files]
+synth = "build/bsa_port/synth/bsa_port.v"
+def = "build/bsa_port/final/bsa_port.def"
+gds = "build/bsa_port/final/bsa_port.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bsa_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bsa_port.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped after the floorplan and stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the raw clk_smp reset, synchronized inside the partition"
