@@ -14,10 +14,10 @@ from bsa_model import Event                             # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
-PERIOD = 64
+PERIOD = 32
 REPETITIONS = 4
 SAMPLES_PER_SYMBOL = 16.0 / 12.5
-PERIOD_SYMBOLS = 50                                     # 64 samples
+PERIOD_SYMBOLS = 25                                     # 32 samples
 BLOCK_SYMBOLS = 100                                     # 128 samples
 SAMPLE_RATE = 16e9
 ROLLOFF = 0.25
@@ -27,6 +27,7 @@ NOISE = 2.5
 TAIL_SYMBOLS = 20
 GUARD_WORDS = 32
 RUNIN = model.runin(PERIOD)
+MID_PREAMBLE_WORDS = REPETITIONS * PERIOD // 16 * 5 // 8   # 5/8 of the way into the preamble
 
 
 # SIGNAL
@@ -314,7 +315,7 @@ def lanes_and_offsets(ports, lanes, offsets):
     bursts = [burst for result in ports for burst in result.bursts]
     if len({burst.lane_first for burst in bursts}) < lanes or len({burst.offset for burst in bursts}) < offsets:
         raise AssertionError("lanes or offsets not covered")
-    if max(burst.granted for burst in bursts) < 125:
+    if max(burst.granted for burst in bursts) < 130:
         raise AssertionError("no long burst")
 
 
@@ -364,7 +365,7 @@ def port_smoke():
 
 
 def port_workload():
-    blocks = [20, 126, 13, 33, 9, 22, 40]
+    blocks = [20, 132, 13, 33, 9, 22, 40]
     stream = Stream(2640, seed=12)
     targets = chain(stream, 40 * 16, plans(blocks, [0, 7, 15, 3, 11, 1, 9]), seed=200)
     rx, found = settle(stream, targets)
@@ -443,7 +444,7 @@ def port_no_preamble():
     stream = Stream(700, seed=19)
     targets = chain(stream, 200 * 16, plans([8, 8], [10, 4]), seed=800)
     rx, found = settle(stream, targets)
-    metric, _ = model.metric_of(rx)
+    metric, _ = model.metric_of(rx, PERIOD)
     events = [window(40, 6, 5), window(80, 40, 5)]
     default = model.PortSetup().threshold
     for n0, burst, margin in zip(found, stream.bursts, (0, -1)):
@@ -469,13 +470,13 @@ def port_restart():
 
     # reset in mid-preamble, then a window that arms in the first cycle after it
     lost_window = window(*window_around(found[0]), 4)
-    reset_at = lost.start // 16 + 10
+    reset_at = lost.start // 16 + MID_PREAMBLE_WORDS
     start = found[1] // 16 - 3
     events = [lost_window, Event(reset_at, model.RESET_SMP, value=start - RUNIN - reset_at),
               window(start, 7, 6)]
 
     # a window whose search stops in mid-preamble, then the next burst
-    stop_word = stopped.start // 16 + 10
+    stop_word = stopped.start // 16 + MID_PREAMBLE_WORDS
     events.append(window(stop_word - 1 - 6, 6, 4))
     events.append(window(*window_around(found[3]), 6))
     return Case("port_restart", [rx], events, 900, [model.PortSetup()], {0: (2, 1, 0, 0, [6, 6])})
@@ -511,7 +512,7 @@ def find_fits(wanted, blocks=4):
     for trial in range(100000):
         stream = Stream(40, seed=30000 + trial)
         burst = stream.add(fit_burst(trial, blocks))
-        metric, valid = model.metric_of(stream.quantized())
+        metric, valid = model.metric_of(stream.quantized(), PERIOD)
         low = burst.nominal_n0 - PERIOD // 2
         n0 = low + int(np.argmax(np.where(valid, metric, np.iinfo(np.int64).min)[low:low + PERIOD + 1]))
         kind = fit_kind(int(metric[n0]), int(metric[n0 - 1]), int(metric[n0 + 1]))
@@ -533,7 +534,7 @@ def port_fit():
         chunks.append(words)
         events.append(window(*window_around(n0), burst.blocks))
     rx = np.concatenate(chunks)
-    metric, _ = model.metric_of(rx)
+    metric, _ = model.metric_of(rx, PERIOD)
     fixed = fracs([fit_frac_of(kind) for kind in wanted])
 
     def check(ports):
@@ -602,8 +603,8 @@ def top_smoke():
 
 def top_workload():
     top = Top("top_workload", 1540, 2)
-    layouts = [[126, 9, 20], [13, 126, 8], [126, 10, 12], [15, 126, 6],
-               [126, 11, 7], [14, 126, 9], [126, 21, 5], [6, 126, 18]]
+    layouts = [[132, 9, 20], [13, 132, 8], [132, 10, 12], [15, 132, 6],
+               [132, 11, 7], [14, 132, 9], [132, 21, 5], [6, 132, 18]]
     leads = [32, 33, 35, 40, 48, 64, 100, 160, 250, 400, 700, 1000]
     wanted = []
     for port, blocks in enumerate(layouts):
@@ -703,7 +704,7 @@ def top_no_preamble():
     top.bursts(3, 200, [6], [7], seed=5200)
     top.settle()
     for port, margin in ((2, 0), (5, -1)):
-        metric, _ = model.metric_of(top.rx[port])
+        metric, _ = model.metric_of(top.rx[port], PERIOD)
         top.setups[port].threshold = int(metric[top.found[port][0]]) + margin
     top.grants([(0, 50, 6, 5, 40), (0, 120, 30, 5, 100), (3, 60, 20, 4, 45), top.around(3, 0, 60),
                 top.around(2, 0, 50), top.around(5, 0, 55), (0, 300, 10, 3, 200)])
@@ -768,7 +769,7 @@ def top_reset_smp():
     top.events.append(grant_at(5, 400, 420, 5, 4))
 
     # reset while port 4 searches a preamble, then set-up and a new TSYNC
-    reset = top.streams[4].bursts[0].start // 16 + 10
+    reset = top.streams[4].bursts[0].start // 16 + MID_PREAMBLE_WORDS
     config = reset + 20 + 1200
     sync = config + 10
     top.events += [Event(reset, model.RESET_SMP, value=20), Event(config, model.CONFIG), Event(sync, model.TSYNC)]

@@ -3,7 +3,7 @@
 module bsa_port_tb;
 
   // BENCH CONSTANTS
-  localparam int P = 64;
+  localparam int P = bsa_pkg::PREAMBLE_PERIOD;
   localparam int RUNIN = 3 * P / 16 + P / 32 + 2;
   localparam int LANES = 4;
   localparam int BEATS_PER_BLOCK = 32;

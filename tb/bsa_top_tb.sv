@@ -5,7 +5,7 @@ module bsa_top_tb;
   localparam int PORTS = 8;
   localparam int LANES = 4;
   localparam int LANE_COUNT = PORTS * LANES;
-  localparam int PREAMBLE_PERIOD = 64;          // the value the design is built with
+  localparam int PREAMBLE_PERIOD = bsa_pkg::PREAMBLE_PERIOD;
   localparam int RUNIN = 3 * PREAMBLE_PERIOD / 16 + PREAMBLE_PERIOD / 32 + 2;
   localparam int QUEUE_DEPTH = 4;
   localparam int MAX_CYCLES = 16384;            // longest case
