@@ -116,7 +116,9 @@ A grant is taken on an edge where mac_grant_valid and mac_grant_ready are both h
 * Windows of one port are opened one at a time in queue order. The next window's run-in begins only after the
   current window has closed, so a window that starts less than RUNIN cycles after the previous one's end is late.
 
-mac_grant_ready is high in a cycle when every port's queue has a free entry at the start of that cycle. It is low
+A grant leaves its queue in the first cycle of its run-in. A grant that fails the checks above holds a queue entry
+for the two cycles in which it is checked. mac_grant_ready is high in a cycle when every port's queue has a free
+entry at the start of that cycle. It is low
 while clk_smp is in reset. One port with a full queue therefore holds off grants to every port.
 
 A window opens the port's detector RUNIN cycles before its start and searches for the peak from P/2 samples before

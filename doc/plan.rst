@@ -39,7 +39,7 @@ Preamble
 The preamble is R repetitions of a P-sample sequence, and the last repetition is sign-inverted on both
 polarizations. P must be a multiple of 32, because 32 samples are exactly 25 symbols at 16/12.5 samples per symbol and
 only such a period repeats on the sample grid. The RTL accepts 32, 64, 96 and 128 and stops elaboration on any other
-value. We build with P = 64 (see Size). R is a register, at least 3, which the detector does not need: the metric
+value. We build with P = 32 (see Size). R is a register, at least 3, which the detector does not need: the metric
 below peaks on the inverted period whatever R is.
 
 Detector
@@ -89,11 +89,13 @@ is P/2 samples either side of the window. The search runs once a word on the 16 
 3. Otherwise, if a peak is held, the hold-off count falls by one, and at zero the peak is confirmed. The count goes on
    after the span has ended, so a held peak is always confirmed.
 4. A confirmed peak is accepted as the burst's n0 if its index lies inside the window (words s to s + L - 1), the
-   port is enabled, and the burst queue has room. Otherwise no burst is accepted in this window.
+   port is enabled (the enable that arrived with the confirming word), and the burst queue has room. Otherwise no
+   burst is accepted in this window.
 5. The search ends at the confirmation, or at the span's end when no peak is held.
 
 Each window ends in exactly one outcome: an accepted burst (st_detect), no burst (st_nowin), or a burst that was found
-while two bursts were already queued (st_overflow, counted once). So the hold-off is P/2 samples rounded up to whole
+while two bursts were already queued (st_overflow, counted once). An accepted burst that later turns out to have no
+complete block counts both as accepted and as an overflow, and one granted 0 blocks delivers nothing. So the hold-off is P/2 samples rounded up to whole
 words, and a peak that lies just outside the window is confirmed and then rejected, not replaced by the largest value
 inside the window.
 
@@ -175,14 +177,18 @@ quantizer and lag-P products                                1
 prefix sums and running C(n)                                3
 metric M(n)                                                 2
 peak within word and across words                           2
-hold-off, P/32 words                                        2
-fit and divider                                             4
-offset and report registers, top register                   2
-offset path from the word of n0 (bound 24)                  17
+hold-off, P/32 words (1 at P = 32)                          1
+fit and divider, of which P/32 cycles overlap the hold-off  4
+partition report register, top register                     2
+offset path from the word of n0 (bound 24)                  16
 wait for the first block's lane slot                                      0 to 3
 read, bank swap, shifter (2), lane word, lane output                      6
-payload path from the word of payload sample 0 (bound 34)                 22 to 26
+payload path from the word of payload sample 0 (bound 34)                 21 to 24
 ==========================================================  ============  =========
+
+The fit starts from the held peak in every cycle of the hold-off, because the peak cannot change then, so the
+detector reports a burst 13 cycles after the word of n0 reaches it at every P. The bench measures 15 cycles at the
+partition's ports and 16 at the top's.
 
 The payload's first sample lies in the word of n0 or the next one. The burst queue and the replay add no cycle to a
 burst's first block.
@@ -236,7 +242,22 @@ Placement adds port buffers at the top (about 7,650), hold buffers at the macros
 trees, so we count cells at the first synthesis and again at the first placement, and set P to bring the placed total
 nearest 214,000. The detector's delay lines take about 54 flops per sample of P (12 for the delayed samples, 15 for
 the products, 22 for the delayed C and a few for control), so P moves the partition by about 3,500 flops between
-P = 64 and P = 128. The counts and the choice are in the runs table.
+P = 64 and P = 128. The first synthesis (gatesyn, SS, LVT with SLVT allowed) gave these counts:
+
+==========  =============================  ==========================
+P           detector cells                 partition cells
+==========  =============================  ==========================
+32          24,086                         about 38,700
+64          26,359                         40,751 (11,071 registers)
+96          29,421                         about 44,000
+128         33,400                         about 48,000
+==========  =============================  ==========================
+
+Every period puts the placed total far above 214,000, so we build with P = 32, which is nearest. The partition is
+about 1.6 times its estimate. Most of the excess is the 11,000 flops (the estimate's 10,000 of 0.36 um2 hold), the
+inverter that every ASAP7 flop needs on its only output (QN) when registers keep their polarity (about 10,000 cells),
+and the sixteen 11 x 11 products of the metric (about 10,000 cells). The top's own logic is 13,300 cells, within its
+estimate. The runs table records the synthesized and placed counts of each level.
 
 Floorplan
 ---------
@@ -295,7 +316,14 @@ laneL_* outputs     output 550   400 ps outside the top, plus up to 150 ps acros
 laneL_ready         input 550    as the lane outputs
 win_*, ctl_*        input 500    registered in the top: half the cycle for the top's register and wire
 st_*                output 500   registered again in the top
+scan_in, scan_out   500          registered at both ends in the scan chains, half the cycle as win_* and st_*
 ==================  ===========  ===============================================================================
+
+In shift mode both clocks run at 10 ns and every top port has 2,000 ps. Every partition port gets 3,000 ps, which
+leaves 1,000 ps for the top's wiring and the scan_en tree. The raw reset has no budget: it is bounded to 500 ps from
+rst_n to the partition's reset synchronizer, within the top's 1,000 ps bound from rst_smp_n. The register port's
+crossings are bounded to one clk_smp period (1,000 ps) each way, with no hold check, since the fields that they carry
+are held stable for two or more cycles of the receiving clock before they are used.
 
 Power
 -----

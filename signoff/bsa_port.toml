@@ -29,3 +29,33 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the raw clk_smp reset, synchronized inside the partition"
+
+# PORT BUDGETS
+# Derived from the top's in the plan (Port budgets of the partition).
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rx_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["lane*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
