@@ -242,7 +242,7 @@ Placement adds port buffers at the top (about 7,650), hold buffers at the macros
 trees, so we count cells at the first synthesis and again at the first placement, and set P to bring the placed total
 nearest 214,000. The detector's delay lines take about 54 flops per sample of P (12 for the delayed samples, 15 for
 the products, 22 for the delayed C and a few for control), so P moves the partition by about 3,500 flops between
-P = 64 and P = 128. The first synthesis (gatesyn, SS, LVT with SLVT allowed) gave these counts:
+P = 64 and P = 128. The first synthesis (SS, LVT with SLVT allowed) gave these counts:
 
 ==========  =============================  ==========================
 P           detector cells                 partition cells
