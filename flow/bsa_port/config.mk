@@ -1,0 +1,76 @@
+export DESIGN_NAME     = bsa_port
+export DESIGN_NICKNAME = bsa_port
+export PLATFORM        = asap7
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# LIBRARIES
+# LVT comes first, so flops, clock buffers, taps and fillers are LVT. SLVT is
+# left to timing repair and stays under 35% of the cells.
+export ASAP7_USE_VT     = LVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+MACRO_LEF              ?= $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MACRO_SLOW_LIB         ?= $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64_SS.lib
+MACRO_FAST_LIB         ?= $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64_FF.lib
+export ADDITIONAL_LEFS  = $(MACRO_LEF)
+export ADDITIONAL_LIBS  = $(MACRO_SLOW_LIB)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIB)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIB)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# The platform sets this list after us, hence the override. DFFHQx4 has Q and
+# no scan twin, and the other plain flops and latches must not come back
+# through sizing once the scan flops are in.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* DHLx* DLLx* SDFL*
+
+# FLOORPLAN
+# Core area = (cell area + macro area of the synthesized netlist) / 0.52, at
+# height:width = 94:160.
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT_RATIO = 0.5875
+export CORE_MARGIN       = 1.08
+export FOOTPRINT_TCL     = $(FLOW_SCRIPTS)/floorplan_port.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+# A pair of macros and its channel span nine M5 strap pitches.
+export MACRO_CHANNEL     = 8.336
+export MACRO_HALO        = 0.5
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_port.tcl
+# M5 straps of each net every 2.784 um (58 tracks), the first centre on a
+# track with the core 1.08 um in
+export STRAP_PITCH       = 2.784
+export STRAP_OFFSET      = 0.996
+export PIN_LAYER_H       = M4
+export PIN_LAYER_V       = M5
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# PLACE
+export PLACE_DENSITY     = 0.62
+# The lane outputs drive the top's long wires to the east edge.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx6f_ASAP7_75t_L
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS       = clk_smp:0:8
+export TNS_END_PERCENT   = 100
+
+# CTS
+# Timing repair waits for the tree, behind the constraints read afresh.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(FLOW_SCRIPTS)/post_cts.tcl
+export FLOW_SDC          = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTE
+export SKIP_REPORT_METRICS = 1
+
+# POWER
+# Drop is judged at the typical corner, and each macro adds 1.2 mW.
+MACRO_TYP_LIB          ?= $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64_TT.lib
+export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(MACRO_TYP_LIB)
+export IR_SUPPLY        = 0.70
+export IR_ACTIVITY      = 0.2
+export IR_MACRO_POWER   = fakeregfile_64x64 1.2e-3
+export IR_LIMIT_PCT     = 0.5

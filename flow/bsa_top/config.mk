@@ -1,0 +1,80 @@
+export DESIGN_NAME     = bsa_top
+export DESIGN_NICKNAME = bsa_top
+export PLATFORM        = asap7
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PORT_VIEWS   ?= $(abspath $(FLOW_SCRIPTS)/../build/bsa_port/abstract)
+
+# LIBRARIES
+# The partition comes as its placed LEF and one Liberty view per corner.
+export ASAP7_USE_VT     = LVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export ADDITIONAL_LEFS  = $(PORT_VIEWS)/bsa_port.lef
+export ADDITIONAL_LIBS  = $(PORT_VIEWS)/bsa_port_slow.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PORT_VIEWS)/bsa_port_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PORT_VIEWS)/bsa_port_fast.lib
+export GDS_ALLOW_EMPTY  = fake.*
+
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* DHLx* DLLx* SDFL*
+
+# FLOORPLAN
+# Two columns of four partitions with a 20 um spine, 6 um edge columns and
+# 8 um bands at width:height = 1:1.2. The channels between rows follow.
+export PARTITION_EDGE    = 6.0
+export PARTITION_SPINE   = 20.0
+export PARTITION_BAND    = 8.0
+TOP_OUTLINE := $(shell tclsh $(FLOW_SCRIPTS)/top_outline.tcl $(PORT_VIEWS)/bsa_port.lef \
+  $(PARTITION_EDGE) $(PARTITION_SPINE) $(PARTITION_BAND) 1.08 2>/dev/null)
+export DIE_AREA          = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
+export CORE_AREA         = $(wordlist 3,6,$(TOP_OUTLINE))
+export PARTITION_CHANNEL = $(word 7,$(TOP_OUTLINE))
+export FOOTPRINT_TCL     = $(FLOW_SCRIPTS)/floorplan_top.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_HALO        = 1.0
+export FEEDTHROUGH_SOUTH = u_feedthrough.south_stage*
+export FEEDTHROUGH_NORTH = u_feedthrough.north_stage*
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_top.tcl
+export PIN_LAYER_H       = M4
+export PIN_LAYER_V       = M5
+export PIN_LAYER_WIDE    = M7
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# PLACE
+export PLACE_DENSITY     = 0.50
+# Port buffers that drive the long wires between the edges and the partitions
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx6f_ASAP7_75t_L
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/rc_top.tcl
+# Buffering inside timing-driven placement left 13,000 to 16,000 buffers
+# here, against 6,500 from the repair after it, and the top's ceiling is
+# 28,000 cells. Placement still weights nets by timing.
+export GPL_KEEP_OVERFLOW = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS       = clk_smp:8:1 clk_cfg:9:1
+export SCAN_PARTITION    = bsa_port
+export SCAN_PARTITION_CHAINS = 8
+export TNS_END_PERCENT   = 100
+
+# CTS
+# Timing repair waits for the tree, behind the constraints read afresh.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(FLOW_SCRIPTS)/post_cts.tcl
+export FLOW_SDC          = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTE
+export SKIP_REPORT_METRICS = 1
+
+# POWER
+# Drop is judged at the typical corner. Each partition draws what its own
+# estimate found, and its timing view only stands in for the cell.
+PORT_POWER             := $(shell awk '/^Total power/ {print $$4; exit}' $(PORT_VIEWS)/../ir/ir.log 2>/dev/null)
+export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(PORT_VIEWS)/bsa_port_slow.lib
+export IR_SUPPLY        = 0.70
+export IR_ACTIVITY      = 0.2
+export IR_MACRO_POWER   = bsa_port $(PORT_POWER)
+export IR_LIMIT_PCT     = 2.0

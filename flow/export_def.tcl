@@ -1,0 +1,3 @@
+read_db $::env(DB)
+write_def $::env(DEF)
+write_verilog $::env(VERILOG)
