@@ -54,7 +54,7 @@ $(KIT_READY): flow/kit/setup_platform.sh
 
 # SYNTHESIS AND EQUIVALENCE
 define level_rules
-.PHONY: synth-$(1) eqcheck-$(1)
+.PHONY: synth-$(1) eqcheck-$(1) equiv-placed-$(1)
 synth-$(1): build/$(1)/synth/$(1).v
 
 build/$(1)/synth/$(1).v: $$(call rtl_of,$(1)) $$(wildcard $$(DESIGN_JSON_$(1))) $$(SDC_$(1)) $$(BLOCK_LIBS_$(1)) tools/synth.tcl \
@@ -99,6 +99,37 @@ eqcheck-$(1): build/$(1)/synth/$(1).v
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'" ) > build/$(1)/eqcheck/job.yaml
 	cd $$$$(realpath build/$(1)/eqcheck) && /usr/bin/time -f "eqcheck of $(1): %e s, %M kB" $(EQCHECK) --config job.yaml
+
+# The placed netlist holds the scan flops and chains, which are compared with scan_en held low.
+equiv-placed-$(1): build/$(1)/placed.v build/$(1)/synth/$(1).v
+	rm -rf build/$(1)/eqcheck_placed && mkdir -p build/$(1)/eqcheck_placed/in
+	$(GATESYN) ref --top $(TOP_$(1)) $$(addprefix --lib ,$$(shell cat build/$(1)/synth/liberty.txt)) \
+	  $$(addprefix --blackbox ,$(BLACKBOXES_$(1))) $$(addprefix -I ,$$(call include_of,$(1))) \
+	  --remove-port $(SCAN_OUTPUT) --findings build/$(1)/eqcheck_placed/in/ref.found \
+	  -o build/$(1)/eqcheck_placed/in/ref.v $$(call rtl_of,$(1))
+	sed -E -e '/^module /,/\);/{s/\b$(SCAN_OUTPUT), //; s/, $(SCAN_OUTPUT)\b//; /^\s*$(SCAN_OUTPUT),\s*$$$$/d}' \
+	  -e 's/^(\s*)output (.*\b$(SCAN_OUTPUT);)/\1wire \2/' build/$(1)/placed.v > build/$(1)/eqcheck_placed/in/netlist.v
+	cp -r build/$(1)/synth/stages build/$(1)/eqcheck_placed/in/stages
+	( echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(TOP_$(1))'"; \
+	  echo "verilog_design2_top: '$(TOP_$(1))'"; \
+	  echo "liberty_files: [$$$$(realpath $$$$(cat build/$(1)/synth/liberty.txt) | sed "s/.*/'&'/" | paste -sd, -)]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $$(call yaml_list,$(CLOCKS_$(1)))"; \
+	  $$(if $$(word 2,$(CLOCKS_$(1))),echo "control_rule: off";) \
+	  echo "reset: $$(call yaml_low,$(RESETS_$(1)))"; \
+	  echo "reset_cycles: $(EQCHECK_RESET_CYCLES)"; \
+	  echo "constants: $(EQCHECK_CONSTANTS)"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: $(EQCHECK_BUDGET_S)"; \
+	  echo "threads: $(SYNTH_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'" ) > build/$(1)/eqcheck_placed/job.yaml
+	cd $$$$(realpath build/$(1)/eqcheck_placed) && /usr/bin/time -f "eqcheck of $(1): %e s, %M kB" $(EQCHECK) --config job.yaml
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -1,0 +1,129 @@
+LAYPNR       ?= $(shell command -v laypnr)
+OPENROAD     ?= $(shell command -v openroad)
+PNR_THREADS  ?= 8
+PLATFORM_DIR ?= $(abspath build/kit/asap7)
+PNR_FLOW     := $(abspath flow)
+PNR_LEVELS   := bsa_port bsa_top
+
+PNR_NETLIST_bsa_port ?= build/bsa_port/synth/bsa_port.v
+PNR_NETLIST_bsa_top  ?= build/bsa_top/synth/bsa_top.v
+PNR_SDC_bsa_port     ?= constraints/bsa_port.func.sdc
+PNR_SDC_bsa_top      ?= constraints/bsa_top.func.sdc
+
+# The kit copy and the netlists come from the synthesis include's rules.
+PNR_KIT ?= $(KIT_READY)
+
+PNR_PORT_VIEWS := build/bsa_port/abstract
+pnr_results = $(abspath build/$(1)/pnr)/results/asap7/$(1)/base
+
+pnr_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PNR_FLOW)/$(1)/config.mk \
+	WORK_HOME=$(abspath build/$(1)/pnr) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(PNR_THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST_$(1))) \
+	SDC_FILE=$(abspath $(PNR_SDC_$(1))) \
+	PORT_VIEWS=$(abspath $(PNR_PORT_VIEWS))
+
+# The flow's variables as a shell script, for the steps outside the flow.
+pnr_vars = $(abspath build/$(1)/pnr)/objects/asap7/$(1)/base/vars.sh
+
+# A stage reruns only when the content of its inputs changes: its stamp holds
+# their checksums and keeps its date unless one of them changed.
+define pnr_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# STAGE INPUTS
+pnr_floorplan_bsa_port = $(addprefix $(PNR_FLOW)/,floorplan_port.tcl io_port.tcl pdn_port.tcl \
+	scan_swap.tcl scan_common.tcl)
+pnr_floorplan_bsa_top = $(addprefix $(PNR_FLOW)/,floorplan_top.tcl io_top.tcl pdn_top.tcl \
+	scan_swap.tcl scan_common.tcl top_outline.tcl rc_top.tcl) \
+	$(addprefix $(PNR_PORT_VIEWS)/,bsa_port.lef bsa_port_slow.lib bsa_port_fast.lib)
+pnr_place = $(addprefix $(PNR_FLOW)/,scan_stitch.tcl scan_common.tcl)
+
+# STAGES
+# The netlist and the SDC go in as the flow's synthesis results, so that its
+# own synthesis never runs. Each stage keeps the flow's databases.
+define pnr_level
+build/$(1)/pnr/stamps/synth.sha: $(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) $(PNR_KIT) FORCE
+	$$(call pnr_stamp,$$(PNR_NETLIST_$(1)) $$(PNR_SDC_$(1)) flow/$(1)/config.mk)
+
+$(call pnr_results,$(1))/1_synth.odb: build/$(1)/pnr/stamps/synth.sha
+	@mkdir -p $$(@D)
+	cp $$(PNR_NETLIST_$(1)) $$(@D)/1_2_yosys.v
+	cp $$(PNR_SDC_$(1)) $$(@D)/1_2_yosys.sdc
+	$$(call pnr_orfs,$(1)) do-1_synth vars
+
+build/$(1)/pnr/stamps/floorplan.sha: $(call pnr_results,$(1))/1_synth.odb FORCE
+	$$(call pnr_stamp,$$< flow/$(1)/config.mk $(pnr_floorplan_$(1)))
+
+$(call pnr_results,$(1))/2_floorplan.odb: build/$(1)/pnr/stamps/floorplan.sha
+	$$(call pnr_orfs,$(1)) do-floorplan
+
+build/$(1)/pnr/stamps/place.sha: $(call pnr_results,$(1))/2_floorplan.odb FORCE
+	$$(call pnr_stamp,$$< flow/$(1)/config.mk $(pnr_place))
+
+$(call pnr_results,$(1))/3_place.odb: build/$(1)/pnr/stamps/place.sha
+	$$(call pnr_orfs,$(1)) do-place
+
+build/$(1)/placed.def: $(call pnr_results,$(1))/3_place.odb $(PNR_FLOW)/export_def.tcl $(PNR_FLOW)/report_place.tcl
+	. $(call pnr_vars,$(1)) && DB=$$< DEF=$$(abspath $$@) VERILOG=$$(abspath build/$(1)/placed.v) \
+	  $$(LAYPNR) -exit -no_init $(PNR_FLOW)/export_def.tcl > build/$(1)/export_def.log 2>&1
+	. $(call pnr_vars,$(1)) && DB=$$< SDC=$(call pnr_results,$(1))/3_place.sdc \
+	  $$(LAYPNR) -exit -no_init -threads $$(PNR_THREADS) $(PNR_FLOW)/report_place.tcl > build/$(1)/place_report.txt 2>&1
+	grep -E '^(cells|SLVT|Design area|worst slack|tns)' build/$(1)/place_report.txt
+
+.PHONY: floorplan-$(1) place-$(1) images-$(1) grt-$(1) ir-$(1) check-$(1)
+floorplan-$(1): $(call pnr_results,$(1))/2_floorplan.odb
+place-$(1): build/$(1)/placed.def
+
+images-$(1): build/$(1)/placed.def
+	. $(call pnr_vars,$(1)) && QT_QPA_PLATFORM=offscreen DEF=$$(abspath $$<) OUT=$$(abspath build/$(1)) \
+	  $$(OPENROAD) -no_init -exit $(PNR_FLOW)/images.tcl > build/$(1)/images.log 2>&1
+
+grt-$(1): build/$(1)/placed.def
+	. $(call pnr_vars,$(1)) && DB=$(call pnr_results,$(1))/3_place.odb OUT=$$(abspath build/$(1)) \
+	  $$(LAYPNR) -exit -no_init -threads $$(PNR_THREADS) $(PNR_FLOW)/global_route.tcl > build/$(1)/global_route.log 2>&1
+	grep -i overflow build/$(1)/global_route.log | tail -3
+
+ir-$(1): build/$(1)/placed.def $(PNR_FLOW)/ir_estimate.tcl
+	@mkdir -p build/$(1)/ir
+	. $(call pnr_vars,$(1)) && DB=$(call pnr_results,$(1))/3_place.odb SDC=$$(abspath $$(PNR_SDC_$(1))) \
+	  OUT=$$(abspath build/$(1)/ir) $$(LAYPNR) -exit -no_init -threads $$(PNR_THREADS) $(PNR_FLOW)/ir_estimate.tcl \
+	  > build/$(1)/ir/ir.log 2>&1
+	@. $(call pnr_vars,$(1)) && awk -v limit=$$$$IR_LIMIT_PCT '/^Net / {net = $$$$3} \
+	  /^Percentage drop/ {print net, $$$$4 "%", "of", limit "%"; if ($$$$4 > limit) bad = 1} END {exit bad}' \
+	  build/$(1)/ir/ir.log
+
+check-$(1): build/$(1)/placed.def
+	. $(call pnr_vars,$(1)) && python3 scripts/check_floorplan.py --level $(1) --def $$< \
+	  --config flow/$(1)/config.mk --lef $$$$SC_LEF $$$$ADDITIONAL_LEFS
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
+
+# The top's estimate takes each partition's power from the partition's own.
+ir-bsa_top: ir-bsa_port
+
+# PARTITION VIEWS
+# Each corner's Liberty is written in a session of its own, from the placed
+# SDC without set_driving_cell: several corners in one session and the port's
+# driving cell both skew the arcs that the top reads.
+$(PNR_PORT_VIEWS)/bsa_port.lef $(PNR_PORT_VIEWS)/bsa_port_slow.lib $(PNR_PORT_VIEWS)/bsa_port_fast.lib &: \
+		build/bsa_port/placed.def $(PNR_FLOW)/abstract_port.tcl
+	@mkdir -p $(PNR_PORT_VIEWS)
+	grep -v '^set_driving_cell' $(call pnr_results,bsa_port)/3_place.sdc > $(PNR_PORT_VIEWS)/bsa_port.sdc
+	. $(call pnr_vars,bsa_port) && for corner in slow fast; do \
+	  CORNER_NAME=$$corner DB=$(call pnr_results,bsa_port)/3_place.odb \
+	  SDC=$(abspath $(PNR_PORT_VIEWS))/bsa_port.sdc OUT=$(abspath $(PNR_PORT_VIEWS)) \
+	  $(LAYPNR) -exit -no_init $(PNR_FLOW)/abstract_port.tcl > $(PNR_PORT_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+
+.PHONY: abstract-bsa_port
+abstract-bsa_port: $(PNR_PORT_VIEWS)/bsa_port.lef
