@@ -1,0 +1,40 @@
+include tools/tools.mk
+include tools/pnr.mk
+
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+JOBS    ?= 8
+
+.DEFAULT_GOAL := check
+
+# MODEL AND CASES
+.PHONY: cases test-model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# SIGN-OFF GROUPS
+# Each run has its own folder, since a run empties the one it writes to.
+.PHONY: bench-bsa_port bench-bsa_top early-bsa_port early-bsa_top
+bench-bsa_port:
+	$(SIGNOFF) run signoff/bsa_port.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/bsa_port.bench
+
+bench-bsa_top:
+	$(SIGNOFF) run signoff/bsa_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bsa_top.bench
+
+early-bsa_port: build/bsa_port/placed.def
+	$(SIGNOFF) run signoff/bsa_port.toml -j $(JOBS) --early $<
+
+early-bsa_top: build/bsa_top/synth/bsa_top.v
+	$(SIGNOFF) run signoff/bsa_top.toml -j $(JOBS) --early $<
+
+# CHECK
+# What CI runs on every landing: the model, both benches with mutants and coverage at the partition, the partition
+# through global placement with its floorplan check, equivalence of the placed netlist, and the early sign-off of
+# both levels.
+.PHONY: check
+check: test-model bench-bsa_port bench-bsa_top place-bsa_port check-bsa_port equiv-placed-bsa_port \
+	early-bsa_port early-bsa_top
