@@ -242,5 +242,6 @@ register: the top drives win_open high in exactly the cycles in which the window
 high in the RUNIN cycles before them. win_blocks is held through the window. st_detect, st_nowin and st_overflow are
 one-cycle events. st_level is the buffer occupancy in words (0 to 128), every cycle.
 
-Top scan chain k (0 to 7) runs from scan_in[k] through chain k of u_port0 to u_port7 in turn to scan_out[k]. Chain 8
+Top scan chain k (0 to 7) runs from scan_in[k] through chain k of u_port6, u_port4, u_port2, u_port0, u_port1,
+u_port3, u_port5 and u_port7 in turn to scan_out[k], so that it starts and ends beside the south edge. Chain 8
 holds the top's own clk_smp flops and chain 9 its clk_cfg flops.

@@ -82,7 +82,6 @@ module bsa_grant
   logic        new_accept;
   logic [2:0]  new_port;
   logic [16:0] new_arm;
-  logic [16:0] new_close;       // earliest arm tick of a following window
   logic [11:0] new_length;
   logic [11:0] new_blocks;
 
@@ -102,7 +101,6 @@ module bsa_grant
   always_ff @(posedge clk_smp) begin
     new_port <= grant_port;
     new_arm <= ticks + {1'b0, lead} - ARM_OFFSET;
-    new_close <= ticks + {1'b0, lead} + {5'd0, grant_length} - ARM_OFFSET + 17'(RUNIN);
     new_length <= grant_length;
     new_blocks <= grant_blocks;
   end
@@ -114,15 +112,7 @@ module bsa_grant
   logic [7:0]       push;
   logic [7:0]       reject;
   logic [7:0]       busy;             // armed, open or queued
-  logic [7:0][16:0] close_tick;       // earliest arm tick after the latest window
   logic [7:0]       room;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [16:0]      close_margin;     // only its sign is used
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic             new_late;
-
-  assign close_margin = new_arm - close_tick[new_port];
-  assign new_late = busy[new_port] & close_margin[16];
 
   // PORT SLICES
   for (genvar p = 0; p < 8; p++) begin : g_slice
@@ -148,8 +138,16 @@ module bsa_grant
     logic [11:0]          blocks;
     logic [ARM_WIDTH-1:0] arm_left;
     logic [11:0]          open_left;
-    logic [16:0]          close;
+    logic [16:0]          close;       // earliest arm tick after the latest window
     logic [1:0]           late;        // LATE events, counted a cycle later
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [16:0]          close_margin;  // only its sign is used
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic                 new_late;
+
+    // Each slice compares the new grant with its own latest window, so no port select lies on this path.
+    assign close_margin = new_arm - close;
+    assign new_late = busy[p] & close_margin[16];
 
     assign push[p] = new_valid & new_accept & (new_port == 3'(p));
     assign reject[p] = new_valid & ~new_accept & (new_port == 3'(p));
@@ -190,7 +188,7 @@ module bsa_grant
 
     always_ff @(posedge clk_smp) begin
       if (push[p] & ~new_late) begin
-        close <= new_close;
+        close <= new_arm + {5'd0, new_length} + 17'(RUNIN);
       end
     end
 
@@ -256,7 +254,6 @@ module bsa_grant
     end
 
     assign busy[p] = arm | open | head_valid;
-    assign close_tick[p] = close;
     assign win_arm[p] = arm;
     assign win_open[p] = open;
     assign win_blocks[p] = blocks;

@@ -488,7 +488,8 @@ module bsa_top (
   );
 
   // SCAN
-  // Chain k runs through chain k of every partition in port order.
+  // Chain k runs through chain k of every partition, up the west column (ports 6, 4, 2, 0) and down the east
+  // one (ports 1, 3, 5, 7), so that it starts and ends beside the scan pins on the south edge.
   logic [8:0][7:0] scan_chain;
 
   assign scan_chain[0] = scan_in[7:0];
@@ -501,8 +502,8 @@ module bsa_top (
     .rst_n         (rst_smp_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_chain[0]),
-    .scan_out      (scan_chain[1]),
+    .scan_in       (scan_chain[3]),
+    .scan_out      (scan_chain[4]),
     .rx_data       (rx0_data),
     .lane0_data    (lane0_0_data),
     .lane0_valid   (lane0_0_valid),
@@ -551,8 +552,8 @@ module bsa_top (
     .rst_n         (rst_smp_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_chain[1]),
-    .scan_out      (scan_chain[2]),
+    .scan_in       (scan_chain[4]),
+    .scan_out      (scan_chain[5]),
     .rx_data       (rx1_data),
     .lane0_data    (lane1_0_data),
     .lane0_valid   (lane1_0_valid),
@@ -651,8 +652,8 @@ module bsa_top (
     .rst_n         (rst_smp_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_chain[3]),
-    .scan_out      (scan_chain[4]),
+    .scan_in       (scan_chain[5]),
+    .scan_out      (scan_chain[6]),
     .rx_data       (rx3_data),
     .lane0_data    (lane3_0_data),
     .lane0_valid   (lane3_0_valid),
@@ -701,8 +702,8 @@ module bsa_top (
     .rst_n         (rst_smp_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_chain[4]),
-    .scan_out      (scan_chain[5]),
+    .scan_in       (scan_chain[1]),
+    .scan_out      (scan_chain[2]),
     .rx_data       (rx4_data),
     .lane0_data    (lane4_0_data),
     .lane0_valid   (lane4_0_valid),
@@ -751,8 +752,8 @@ module bsa_top (
     .rst_n         (rst_smp_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_chain[5]),
-    .scan_out      (scan_chain[6]),
+    .scan_in       (scan_chain[6]),
+    .scan_out      (scan_chain[7]),
     .rx_data       (rx5_data),
     .lane0_data    (lane5_0_data),
     .lane0_valid   (lane5_0_valid),
@@ -801,8 +802,8 @@ module bsa_top (
     .rst_n         (rst_smp_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_chain[6]),
-    .scan_out      (scan_chain[7]),
+    .scan_in       (scan_chain[0]),
+    .scan_out      (scan_chain[1]),
     .rx_data       (rx6_data),
     .lane0_data    (lane6_0_data),
     .lane0_valid   (lane6_0_valid),
