@@ -139,29 +139,36 @@ if {[dict size $domains] > 0} {
 }
 
 # CHAINS THROUGH THE PARTITIONS
-# Chain k runs through chain k of each partition in index order.
+# Chain k runs through chain k of each partition in the order that the netlist wires them, from scan_in[k]
+# onwards; only the buffer at scan_out[k] is added here.
 if {[info exists ::env(SCAN_PARTITION)] && $::env(SCAN_PARTITION) ne ""} {
-  set partitions [dict create]
+  set partitions {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(SCAN_PARTITION)} {
-      regexp {(\d+)\D*$} [$inst getName] -> index
-      dict set partitions $index $inst
+      lappend partitions $inst
     }
   }
-  set order [lsort -integer [dict keys $partitions]]
   for {set chain 0} {$chain < $::env(SCAN_PARTITION_CHAINS)} {incr chain} {
     set previous [port_net "scan_in\[$chain\]"]
-    foreach index $order {
-      set inst [dict get $partitions $index]
-      set pin [$inst findITerm "scan_in\[$chain\]"]
-      if {[$pin getNet] ne $previous} {
-        $pin disconnect
-        $pin connect $previous
+    set order {}
+    while {1} {
+      set next ""
+      foreach inst $partitions {
+        if {[[$inst findITerm "scan_in\[$chain\]"] getNet] eq $previous} {
+          set next $inst
+        }
       }
-      set previous [net_of_output $inst "scan_out\[$chain\]"]
+      if {$next eq "" || [lsearch -exact $order [$next getName]] >= 0} {
+        break
+      }
+      lappend order [$next getName]
+      set previous [net_of_output $next "scan_out\[$chain\]"]
+    }
+    if {[llength $order] != [llength $partitions]} {
+      utl::error FLW 924 "Scan chain $chain passes [llength $order] of [llength $partitions] partitions"
     }
     lappend new_cells [drive_port "scan_out\[$chain\]" $previous]
-    dict set chain_lengths $chain "[llength $order] partitions"
+    dict set chain_lengths $chain "[llength $order] partitions, [join $order { }]"
   }
 }
 dict for {chain length} $chain_lengths {
