@@ -115,11 +115,12 @@ ir-bsa_top: ir-bsa_port
 # Each corner's Liberty is written in a session of its own, from the placed
 # SDC without set_driving_cell: several corners in one session and the port's
 # driving cell both skew the arcs that the top reads.
-$(PNR_PORT_VIEWS)/bsa_port.lef $(PNR_PORT_VIEWS)/bsa_port_slow.lib $(PNR_PORT_VIEWS)/bsa_port_fast.lib &: \
+$(PNR_PORT_VIEWS)/bsa_port.lef $(PNR_PORT_VIEWS)/bsa_port_slow.lib $(PNR_PORT_VIEWS)/bsa_port_typ.lib \
+		$(PNR_PORT_VIEWS)/bsa_port_fast.lib &: \
 		build/bsa_port/placed.def $(PNR_FLOW)/abstract_port.tcl
 	@mkdir -p $(PNR_PORT_VIEWS)
 	grep -v '^set_driving_cell' $(call pnr_results,bsa_port)/3_place.sdc > $(PNR_PORT_VIEWS)/bsa_port.sdc
-	. $(call pnr_vars,bsa_port) && for corner in slow fast; do \
+	. $(call pnr_vars,bsa_port) && for corner in slow typ fast; do \
 	  CORNER_NAME=$$corner DB=$(call pnr_results,bsa_port)/3_place.odb \
 	  SDC=$(abspath $(PNR_PORT_VIEWS))/bsa_port.sdc OUT=$(abspath $(PNR_PORT_VIEWS)) \
 	  $(LAYPNR) -exit -no_init $(PNR_FLOW)/abstract_port.tcl > $(PNR_PORT_VIEWS)/$$corner.log 2>&1 || exit 1; \
