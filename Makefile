@@ -38,3 +38,14 @@ early-bsa_top: build/bsa_top/synth/bsa_top.v abstract-bsa_port
 .PHONY: check
 check: test-model bench-bsa_port bench-bsa_top place-bsa_port check-bsa_port equiv-placed-bsa_port \
 	early-bsa_port early-bsa_top
+
+# PICTURES
+# The committed pictures in runs/images are the placed levels' pictures, scaled down.
+.PHONY: pictures
+pictures: images-bsa_port images-bsa_top
+	mkdir -p runs/images
+	for level in bsa_port bsa_top; do \
+	  for kind in layout congestion; do \
+	    convert build/$$level/$${level}_$$kind.png -resize 700x -colors 64 -strip runs/images/$${level}_$$kind.png; \
+	  done; \
+	done

@@ -1,0 +1,71 @@
+# Burst-mode sample aligner
+
+The burst-mode sample aligner terminates eight coherent PON upstream ports of an OLT line card. Each port takes one
+384-bit word of 16 dual-polarization samples per 1.0 GHz cycle, finds each burst's preamble with a phase-independent
+delay-and-correlate metric, measures its integer and fractional offset, and deals the aligned payload in 128-sample
+blocks to four equalizer lanes. The top adds a register port, the MAC's grant windows, burst statistics and a 512-bit
+two-stage feedthrough. It is built on ASAP7 as eight hardened port partitions (bsa_port, twelve fakeregfile_64x64
+macros each) in a top (bsa_top).
+
+<img src="runs/images/bsa_top_layout.png" width="320" alt="bsa_top placed, eight partitions in two columns">
+
+**The design is not signed off.** Both levels are placed through global placement; clock trees, routing and the
+full sign-off run have not been done yet.
+
+## Targets and results
+
+Figures come from commit 6625719 (the runs are named in [runs/runs.rst](runs/runs.rst)); bench figures are from
+`signoff run --only lock,design,bench` at both levels.
+
+| target | required | measured | from |
+|---|---|---|---|
+| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port WNS +51 ps, bsa_top -5 ps, placed, wires estimated | place-port-1, place-top-3 |
+| throughput with every lane ready | 16 samples a cycle | 16.0 | top bench, top_workload |
+| last preamble sample to offsets | at most 24 cycles | 16 | top bench, every run |
+| first payload sample to its lane | at most 34 cycles | 24 | top bench, every run |
+| feedthrough | exactly 2 cycles | 2 | top bench, every run |
+| buffer capacity | 2,048 samples | 2,048 | top_capacity_o0, top_capacity_o15 |
+| placed cells | about 214,000 | 355,656 (8 x 40,993 + 27,712) | place-port-1, place-top-3 |
+| partition utilization | 52% at start | 52% floorplan, 58.4% placed | place-port-1 |
+| channels between partitions | at most 12 um | 9.3 um | place-top-3 |
+| top outline | 1:1.2 | 373.2 x 447.9 um | place-top-3 |
+| SLVT share | at most 35% | 10.1% bsa_port, 1.8% bsa_top | place-port-1, place-top-3 |
+| static drop, per rail | 0.5% bsa_port, 2.0% bsa_top | 0.36%, 0.93% (estimate, activity 0.2) | place-port-1, place-top-1 |
+| mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | signoff, bsa_port |
+| coverage, partition | 90% lines and branches | passed | signoff, bsa_port |
+| sign-off | SIGNOFF PASS at both levels | not run | |
+
+## Open
+
+- The placed total is 1.7 times the 214,000-cell estimate at every preamble period; we build with P = 32, the
+  nearest. The causes are in the plan (Size).
+- The top's global route overflows by 4,226 tracks, the partition's by 573.
+- Clock trees, hold, routing, GDS, LVS, DRC, extraction and the full sign-off are not run. RTL freeze is not
+  declared.
+- Mutants and coverage at the top level are not yet part of CI.
+
+## Using it
+
+The project needs the installed `signoff` command, which is its sign-off, and the tools that tools/README.rst
+lists, with the versions and the step that each runs. The flow runs on OpenROAD-flow-scripts with the project's own
+hook scripts in flow/.
+
+    make check        # the test command: what CI runs on every landing
+
+`make check` runs the model's unit tests, both benches with coverage and mutants at the partition, synthesis and
+the partition through global placement with its floorplan and scan check, equivalence of the placed netlist with
+the RTL, and the early sign-off of both levels. Other targets: `make cases` regenerates tests/cases from the model,
+`make place-bsa_top` places the top, `make pictures` draws the committed pictures.
+
+| folder | contents |
+|---|---|
+| doc/ | the plan (the specification), the interface, the review table |
+| rtl/ | the RTL, one module per file |
+| tb/ | the partition and top benches, the macro's model |
+| model/ | the reference model and the case generator |
+| tests/ | the model's unit tests and the generated cases |
+| constraints/ | SDC by level and mode |
+| flow/ | kit set-up, floorplan, power grid, pins, scan and placement scripts and settings |
+| signoff/ | sign-off configurations and the locked limits |
+| tools/ | everything that names the synthesis, place-and-route, simulation and equivalence tools |
+| runs/ | the runs table and records, with pictures |
