@@ -1,0 +1,53 @@
+Integration notes
+=================
+
+These notes are for the chip that places bsa_top. The ports, protocols and registers are in the interface note.
+
+Clocks and resets
+-----------------
+
+* clk_smp runs at 1.0 GHz and clk_cfg at 200 MHz, asynchronous to each other. Both enter on the north edge.
+* rst_smp_n and rst_cfg_n may be asserted at any time, asynchronously; each is released inside the block through a
+  two-flop synchronizer in its own domain (and in each partition for clk_smp), so logic leaves reset 2 to 3 cycles
+  after the pin rises. No timing is required of their release edges at the pins.
+* The requester of the register port must hold cfg_req low while rst_cfg_n is low.
+
+Port timing
+-----------
+
+Budgets count from the mean arrival of the clock at the block's registers (the sign-off's convention), with a
+BUFx4_ASAP7_75t_L driving every input and 5 fF on every output:
+
+=====================================  ==========  ===========
+ports                                  input (ps)  output (ps)
+=====================================  ==========  ===========
+rxP_data                               450
+laneP_L_* (and _ready)                 400         400
+ft_in, ft_out                          500         500
+cfg_*                                  2,000       2,000
+mac_*, detP_*, other clk_smp ports     450         400
+every port in shift mode (10 ns)       2,000       2,000
+=====================================  ==========  ===========
+
+Pins
+----
+
+rxP_data enters on the west edge in port order from the north, the lanes leave on the east edge in port order,
+ft_in enters on the south edge and ft_out leaves on the north edge, the register port, MAC interface, detection
+reports, clocks and resets are on the north edge, and scan_en, test_mode, scan_in and scan_out on the south edge.
+The exact pin shapes are in the top's DEF and LEF.
+
+Test
+----
+
+Ten scan chains: chain k (0 to 7) runs through chain k of the partitions in the order u_port6, 4, 2, 0, 1, 3, 5, 7;
+chain 8 holds the top's own clk_smp flops and chain 9 its clk_cfg flops. Shift mode holds scan_en and test_mode at 1
+with both clocks at 100 MHz. The chains' flops capture on the rising edge, and ASAP7's scan flops have only an
+inverting output, so data inverts along a chain.
+
+Power
+-----
+
+The block uses M8 and M9 for its supply mesh only, and signals stay at or below M7. The static drop budget is 2.0%
+of the supply in the top and 0.5% in each partition. The feed points on M9 are fixed with the top's routed grid,
+which has not been built yet.
