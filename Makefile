@@ -23,7 +23,8 @@ bench-bsa_port:
 	  --out build/signoff/bsa_port.bench
 
 bench-bsa_top:
-	$(SIGNOFF) run signoff/bsa_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bsa_top.bench
+	$(SIGNOFF) run signoff/bsa_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/bsa_top.bench
 
 early-bsa_port: build/bsa_port/placed.def
 	$(SIGNOFF) run signoff/bsa_port.toml -j $(JOBS) --early $<
@@ -32,7 +33,7 @@ early-bsa_top: build/bsa_top/synth/bsa_top.v abstract-bsa_port
 	$(SIGNOFF) run signoff/bsa_top.toml -j $(JOBS) --early $<
 
 # CHECK
-# What CI runs on every landing: the model, both benches with mutants and coverage at the partition, the partition
+# What CI runs on every landing: the model, both benches with coverage and mutants, the partition
 # through global placement with its floorplan check, equivalence of the placed netlist, and the early sign-off of
 # both levels.
 .PHONY: check

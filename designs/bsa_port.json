@@ -53,7 +53,8 @@
       "+case=port_window_edges",
       "+case=port_no_preamble",
       "+case=port_restart",
-      "+case=port_fit"
+      "+case=port_fit",
+      "+case=port_queue_skew"
     ]
   },
   "spec": "doc/plan.rst",

@@ -70,6 +70,9 @@ _frac       the burst's fractional offset, two's complement, in 1/64 sample; the
 _ready      the equalizer lane takes the beat
 ==========  ==============================================================================================
 
+_sob, _first and _last are low in every cycle in which _valid is low, a reset included. _data and _frac carry no
+meaning while _valid is low.
+
 Block b of a port's block stream goes to lane (b mod 4). The block count runs on across bursts and is cleared only by
 a reset of clk_smp. A lane sends its blocks in order; lanes run independently, so one lane may be several blocks ahead
 of another when some lanes are not ready. With every lane ready each lane sends one beat every cycle inside a burst,
@@ -83,7 +86,9 @@ detP_valid is high for one cycle for each burst that the port accepts, with:
 * detP_index: the index of the last preamble sample n0, in samples from the first sample of the window's first word.
 * detP_frac: the fractional offset (plan, Fit), the same value as the lanes carry for that burst.
 
-A window that closes without an accepted burst gives no report (it is counted in NOBURST). The report comes at most
+detP_index and detP_frac keep the values of the last accepted burst until the next report. After a reset they
+are undefined until the first report. A window that closes without an accepted burst gives no report (it is counted
+in NOBURST). The report comes at most
 24 cycles after word n0/16 was at rxP_data.
 
 Grants
@@ -240,7 +245,9 @@ st_nowin, st_overflow, st_level[7:0]                                   out    no
 The partition sees the window in its own input registers in the same cycle as the matching word in its capture
 register: the top drives win_open high in exactly the cycles in which the window's words are at rx_data, and win_arm
 high in the RUNIN cycles before them. win_blocks is held through the window. st_detect, st_nowin and st_overflow are
-one-cycle events. st_level is the buffer occupancy in words (0 to 128), every cycle.
+one-cycle events. st_index, st_frac and st_peak keep the values of the last accepted burst until the next st_detect,
+and are undefined after a reset until the first one. st_level is the buffer occupancy in words (0 to 128), every
+cycle, and 0 when no burst is held.
 
 Top scan chain k (0 to 7) runs from scan_in[k] through chain k of u_port6, u_port4, u_port2, u_port0, u_port1,
 u_port3, u_port5 and u_port7 in turn to scan_out[k], so that it starts and ends beside the south edge. Chain 8

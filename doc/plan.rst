@@ -183,8 +183,11 @@ partition report register, top register                     2
 offset path from the word of n0 (bound 24)                  16
 wait for the first block's lane slot                                      0 to 3
 read, bank swap, shifter (2), lane word, lane output                      6
-payload path from the word of payload sample 0 (bound 34)                 21 to 24
+payload path from the word of payload sample 0 (bound 34)                 20 to 24
 ==========================================================  ============  =========
+
+The payload path is one cycle shorter when o = 0 (20 to 23 cycles), since n0 then lies in the word before a0 and
+the burst is found one cycle earlier against a0. The benches hold every burst to the 24 cycles that the table gives, which is stricter than the bound.
 
 The fit starts from the held peak in every cycle of the hold-off, because the peak cannot change then, so the
 detector reports a burst 13 cycles after the word of n0 reaches it at every P. The bench measures 15 cycles at the

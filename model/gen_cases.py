@@ -26,6 +26,7 @@ AMPLITUDE = 24.0
 NOISE = 2.5
 TAIL_SYMBOLS = 20
 GUARD_WORDS = 32
+SHORT_GUARD_WORDS = 16                                  # keeps three held bursts under the model's level limit
 RUNIN = model.runin(PERIOD)
 MID_PREAMBLE_WORDS = REPETITIONS * PERIOD // 16 * 5 // 8   # 5/8 of the way into the preamble
 
@@ -545,6 +546,30 @@ def port_fit():
     return Case("port_fit", [rx], events, len(rx), [model.PortSetup()], {0: (5, 0, 0, 0, [4] * 5)}, check)
 
 
+def port_queue_skew():
+    blocks = [17, 1, 1, 0, 2]
+    stream = Stream(400, seed=21)
+    layout = plans(blocks, [3, 8, 0, 11, 6])
+    for plan in layout[1:4]:
+        plan["gap"] = SHORT_GUARD_WORDS
+    targets = chain(stream, 40 * 16, layout, seed=1000)
+    rx, found = settle(stream, targets)
+    events = [window(*window_around(n0), burst.blocks) for n0, burst in zip(found, stream.bursts)]
+
+    # Lane 1 holds block 17 until block 18 of the next burst is in lane 2, so the older burst drains
+    # after a newer block is dealt. Lane 2 then holds block 18 while a burst of no blocks and the
+    # fifth burst arrive, and the fifth must find room beside the two still held.
+    held, newer = ((n0 + 1) // model.WORD_SAMPLES for n0 in found[1:3])
+    dealt = found[2] // model.WORD_SAMPLES + model.REPORT_DELAY
+    decision = found[4] // model.WORD_SAMPLES + model.REPORT_DELAY
+    events += [Event(held - 10, model.READY, 0, mask=0x2, value=0),
+               Event(dealt - 10, model.READY, 0, mask=0x2, value=1),
+               Event(newer - 10, model.READY, 0, mask=0x4, value=0),
+               Event(decision - 25, model.READY, 0, mask=0x4, value=1)]
+    length = words_after(stream.bursts[-1], 40)
+    return Case("port_queue_skew", [rx], events, length, [model.PortSetup()], {0: (5, 0, 0, 0, blocks)})
+
+
 # TOP CASES
 
 class Top:
@@ -815,8 +840,8 @@ def top_registers():
 
 BUILDERS = [port_smoke, top_smoke, port_workload, port_backpressure, port_capacity_o0, port_capacity_o15,
             port_stall_two, port_enable_cut, port_window_edges, port_no_preamble, port_restart, port_fit,
-            top_workload, top_backpressure, top_capacity_o0, top_capacity_o15, top_stall_two, top_window_edges,
-            top_no_preamble, top_grants, top_reset_smp, top_reset_cfg, top_registers]
+            port_queue_skew, top_workload, top_backpressure, top_capacity_o0, top_capacity_o15, top_stall_two,
+            top_window_edges, top_no_preamble, top_grants, top_reset_smp, top_reset_cfg, top_registers]
 
 
 def main():

@@ -18,7 +18,8 @@ module bsa_port_tb;
   localparam int SYNC_HOLD = 2;          // cycles the reset synchronizer holds after rst_n rises
   localparam int DRAIN_LIMIT = 4000;
   localparam int DRAIN_QUIET = 64;
-  localparam int LANE_BOUND = 34;
+  localparam int LANE_BOUND = 24;        // the payload path as built, inside the plan's bound of 34
+  localparam int LEVEL_SETTLE = 16;      // cycles after a reset in which no burst can be held
   localparam int OFFSET_BOUND = 23;
   localparam int RATE_WINDOW = 1000;
   localparam int REPORT_LIMIT = 25;
@@ -115,6 +116,7 @@ module bsa_port_tb;
   int errors = 0;
   int reset_low_until = -SETUP + SETUP_RESET;
   int quiet_from = 1 << 30, quiet_to = 0;
+  int empty_from = 1 << 30, empty_to = 0;
   bit random_ready [LANES];
   logic fixed_ready [LANES];
   logic [15:0] ready_chance [LANES];
@@ -129,6 +131,8 @@ module bsa_port_tb;
   logic [111:0] held_beat [LANES];
 
   int det_next = 0, detect_seen = 0, nowin_seen = 0, overflow_seen = 0;
+  bit reported = 0;
+  logic [41:0] report_held;
   int level_max = 0, lane_latency_max = 0, offset_latency_max = 0, bursts_timed = 0, bursts_behind = 0;
 
   // outputs of the current cycle
@@ -321,6 +325,8 @@ module bsa_port_tb;
           reset_low_until = cycle + int'(entry[15:0]);
           quiet_from = cycle + 1;
           quiet_to = reset_low_until + SYNC_HOLD;
+          empty_from = quiet_to;
+          empty_to = quiet_to + LEVEL_SETTLE;
           detect_seen = 0;
           nowin_seen = 0;
           overflow_seen = 0;
@@ -348,6 +354,16 @@ module bsa_port_tb;
         lane_ready[lane] = ready_state[lane][15:0] < ready_chance[lane];
       end else lane_ready[lane] = fixed_ready[lane];
     end
+  endtask
+
+  // The drain ends with a reset of one cycle right after all is delivered. Where the last beat falls in the
+  // drain, the reset meets the lanes' end-of-block pulses, and the port must still come out of it holding nothing.
+  task automatic reset_after_drain();
+    reset_low_until = cycle + 2;
+    quiet_from = cycle + 1;
+    quiet_to = reset_low_until + SYNC_HOLD;
+    empty_from = quiet_to;
+    empty_to = cycle + DRAIN_QUIET - 1;
   endtask
 
   // CHECKS
@@ -436,6 +452,14 @@ module bsa_port_tb;
       end
       det_next++;
     end
+    if (rst_n !== 1'b1)
+      reported = 0;
+    if (reported && detect_now !== 1'b1 && {index_now, frac_now, peak_now} !== report_held)
+      fail($sformatf("cycle %0d: report fields changed between reports", cycle));
+    if (detect_now === 1'b1) begin
+      reported = 1;
+      report_held = {index_now, frac_now, peak_now};
+    end
     if (nowin_now === 1'b1) nowin_seen++;
     if (overflow_now === 1'b1) overflow_seen++;
 
@@ -445,6 +469,12 @@ module bsa_port_tb;
     if (cycle >= quiet_from && cycle <= quiet_to && (valid_now !== '0 || {detect_now, nowin_now, overflow_now} !== '0))
       fail($sformatf("cycle %0d: output active during the reset (lanes %b, detect %b nowin %b overflow %b)", cycle,
                      valid_now, detect_now, nowin_now, overflow_now));
+    for (int lane = 0; lane < LANES; lane++)
+      if (valid_now[lane] !== 1'b1 && beat_now[lane][104:102] !== '0)
+        fail($sformatf("cycle %0d: lane %0d flags sob %b first %b last %b with valid low", cycle, lane,
+                       beat_now[lane][104], beat_now[lane][103], beat_now[lane][102]));
+    if (cycle >= empty_from && cycle <= empty_to && level_now !== '0)
+      fail($sformatf("cycle %0d: st_level %0d after a reset, with no burst held", cycle, level_now));
   endtask
 
   // RESULTS
@@ -609,7 +639,10 @@ module bsa_port_tb;
     end
 
     if (cycle == case_length) draining = 1;
-    if (draining && drain_done_at < 0 && all_delivered()) drain_done_at = cycle;
+    if (draining && drain_done_at < 0 && all_delivered()) begin
+      drain_done_at = cycle;
+      reset_after_drain();
+    end
     if (drain_done_at >= 0 && cycle >= drain_done_at + DRAIN_QUIET || cycle >= case_length + DRAIN_LIMIT) finished = 1;
     if (finished) finish_run();
     cycle++;

@@ -12,7 +12,7 @@ module bsa_top_tb;
   localparam int MAX_EVENTS = 4096;
   localparam int MAX_BEATS = 16384;             // per lane
   localparam int MAX_DETS = 2048;
-  localparam int LANE_LATENCY_BOUND = 34;
+  localparam int LANE_LATENCY_BOUND = 24;       // the payload path as built, inside the plan's bound of 34
   localparam int OFFSET_LATENCY_BOUND = 24;
   localparam int LONG_BURST_BLOCKS = 125;       // 1,000 cycles of payload
   localparam int DRAIN_LIMIT = 6000;
@@ -997,16 +997,68 @@ module bsa_top_tb;
                      data, grants_taken - ack_mark, grants_taken - request_mark));
   endtask
 
+  // Counters are cleared one at a time, and those not yet cleared must keep their counts. An empty grant to
+  // every port first makes sure that no LATE counter reads 0.
   task automatic check_counter_clear();
+    logic [31:0] counts [LATE+1];
     for (int port = 0; port < PORTS; port++)
+      grant_queue.push_back('{port: 3'(port), start: 16'd0, len: 12'd0, blocks: 12'd1});
+    grants_offered += PORTS;
+    while (grant_queue.size() > 0) @(posedge clk_smp);
+    repeat (16) @(posedge clk_smp);
+
+    for (int port = 0; port < PORTS; port++) begin
+      for (int offset = BURSTS; offset <= LATE; offset++) reg_read(port_reg(port, offset), counts[offset]);
       for (int offset = BURSTS; offset <= LATE; offset++) begin
         reg_write(port_reg(port, offset), 32'h0000_1234);
         reg_expect(port_reg(port, offset), '0, "after a clearing write");
+        for (int other = offset + 1; other <= LATE; other++)
+          reg_expect(port_reg(port, other), counts[other],
+                     $sformatf("after a clear of %s", reg_name(port_reg(port, offset))));
       end
+    end
     for (int port = 0; port < PORTS; port++) begin
       reg_write(port_reg(port, HIGH_WATER), '0);
       reg_expect(port_reg(port, HIGH_WATER), '0, "cleared with the port idle");
     end
+  endtask
+
+  // Every idle port gets a window, a grant whose run-in would begin before that window closes, and a window
+  // after it. The middle grant must leave the head of its queue as LATE, and the queue must go on to the third.
+  // A port that is disabled or still holds a grant of the case is left out.
+  task automatic check_late_chain();
+    logic [31:0] late [PORTS];
+    logic [31:0] noburst [PORTS];
+    logic [31:0] status;
+    bit idle [PORTS];
+    int issued, first;
+    for (int port = 0; port < PORTS; port++) begin
+      reg_read(port_reg(port, STATUS), status);
+      idle[port] = port_enabled[port] && status == '0;
+      if (idle[port]) begin
+        reg_read(port_reg(port, LATE), late[port]);
+        reg_read(port_reg(port, NOBURST), noburst[port]);
+      end
+    end
+
+    issued = case_cycle;
+    first = timebase_model + 200;
+    for (int port = 0; port < PORTS; port++)
+      if (idle[port]) begin
+        grant_queue.push_back('{port: 3'(port), start: 16'(first + 4 * port), len: 12'd20, blocks: 12'd1});
+        grant_queue.push_back('{port: 3'(port), start: 16'(first + 4 * port + 20 + RUNIN / 2), len: 12'd8,
+                                blocks: 12'd1});
+        grant_queue.push_back('{port: 3'(port), start: 16'(first + 4 * port + 100), len: 12'd20, blocks: 12'd1});
+        grants_offered += 3;
+      end
+    wait (case_cycle >= issued + 200 + 4 * PORTS + 160);
+
+    for (int port = 0; port < PORTS; port++)
+      if (idle[port]) begin
+        reg_expect(port_reg(port, LATE), late[port] + 1, "one grant late behind a window");
+        reg_expect(port_reg(port, NOBURST), noburst[port] + 2, "two windows around a late grant");
+        reg_expect(port_reg(port, STATUS), '0, "after a late grant and the window behind it");
+      end
   endtask
 
   task automatic check_counters();
@@ -1352,6 +1404,7 @@ module bsa_top_tb;
       check_counter_clear();
     end
     if (case_name == "top_reset_cfg") cut_counter_clear();
+    if (case_name == "top_grants") check_late_chain();
     repeat (QUIET_CYCLES) @(posedge clk_smp);
     finish_run();
   end

@@ -42,7 +42,6 @@ Figures come from commit 6625719 (the runs are named in [runs/runs.rst](runs/run
 - The top's global route overflows by 4,226 tracks, the partition's by 573.
 - Clock trees, hold, routing, GDS, LVS, DRC, extraction and the full sign-off are not run. RTL freeze is not
   declared.
-- Mutants and coverage at the top level are not yet part of CI.
 
 ## Using it
 
@@ -52,7 +51,7 @@ hook scripts in flow/.
 
     make check        # the test command: what CI runs on every landing
 
-`make check` runs the model's unit tests, both benches with coverage and mutants at the partition, synthesis and
+`make check` runs the model's unit tests, both benches with coverage and mutants, synthesis and
 the partition through global placement with its floorplan and scan check, equivalence of the placed netlist with
 the RTL, and the early sign-off of both levels. Other targets: `make cases` regenerates tests/cases from the model,
 `make place-bsa_top` places the top, `make pictures` draws the committed pictures.
