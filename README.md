@@ -14,7 +14,7 @@ full sign-off run have not been done yet.
 
 ## Targets and results
 
-Figures come from commit 6625719 (the runs are named in [runs/runs.rst](runs/runs.rst)); bench figures are from
+Figures come from commit b995365 (the runs are named in [runs/runs.rst](runs/runs.rst)); bench figures are from
 `signoff run --only lock,design,bench` at both levels.
 
 | target | required | measured | from |
@@ -31,8 +31,8 @@ Figures come from commit 6625719 (the runs are named in [runs/runs.rst](runs/run
 | top outline | 1:1.2 | 373.2 x 447.9 um | place-top-3 |
 | SLVT share | at most 35% | 10.1% bsa_port, 1.8% bsa_top | place-port-1, place-top-3 |
 | static drop, per rail | 0.5% bsa_port, 2.0% bsa_top | 0.36%, 0.93% (estimate, activity 0.2) | place-port-1, place-top-1 |
-| mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | signoff, bsa_port |
-| coverage, partition | 90% lines and branches | passed | signoff, bsa_port |
+| mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 27 and 17 | signoff, both levels |
+| coverage | 90% of lines and branches | bsa_port 100%, bsa_top 100% of lines, 264 of 266 branches | signoff, both levels |
 | sign-off | SIGNOFF PASS at both levels | not run | |
 
 ## Open
