@@ -40,6 +40,9 @@ Figures come from commit b995365 (the runs are named in [runs/runs.rst](runs/run
 - The placed total is 1.7 times the 214,000-cell estimate at every preamble period; we build with P = 32, the
   nearest. The causes are in the plan (Size).
 - The top's global route overflows by 4,226 tracks, the partition's by 573.
+- Six top-level mutants survive within the bars: one is a metric bit that no preamble can set, one changes only
+  the register port's access time, one a bit of the occupancy that HIGH_WATER shows only at 0 or 128, and three
+  need a cut or refused burst on ports that the top cases do not stall (the partition bench covers those).
 - Clock trees, hold, routing, GDS, LVS, DRC, extraction and the full sign-off are not run. RTL freeze is not
   declared.
 
