@@ -273,17 +273,22 @@ macros of 8.36 x 28 um (2,810 um2). At 52% the core is about 14,500 um2, which w
 resize from the synthesized area.
 
 The macros stand in two rows of six, flush with the north and south core edges, bank 0 north and bank 1 south. The
-pins of fakeregfile_64x64 are on its west edge (M4), so each row holds three pairs, MY then R0, whose pin edges face
-one shared channel. A channel carries about 288 wires (address, enables, 64 bits of write data and 64 of read data
-for two macros) on M3 and M5, since M1 to M4 are blocked over the macros, which needs about 8.5 um. A pair is then
-2 x 8.36 + 8.5 = 25.2 um, and the macro block about 76 um, centred. Macro j of both banks shares an x position, so
-the read data of words a and a + 1 meet in the central band of 94 - 2 x 28 = 38 um, which also holds the write and
-read data registers and the bank swap. The detector takes the west part and the aligner and launcher the east part,
-each about 42 um wide, so data flows west to east.
+pins of fakeregfile_64x64 are on its west edge (M4), read data in the lowest 6 um and write data above it, so each
+row holds three pairs whose pin edges face one shared channel: MY then R0 in bank 0, and R180 then MX in bank 1, which
+is mirrored about x so that the data pins of both banks face the central band. A channel's mouth passes about 290
+wires (address, enables, 64 bits of write data and 64 of read data for two macros) on M3 and M5, since M1 to M4 are
+blocked over the macros. M3 and M5 give about 48 tracks a micron less the straps, and the global router keeps 25% of
+M3 and 15% of M5 in reserve, so the channel is 11.12 um wide. A pair is then 2 x 8.36 + 11.12 = 27.84 um, ten M5
+strap pitches, and the macro block 83.5 um, centred. An 8.3 um channel left the mouths about 30 tracks short. Macro j
+of both banks shares an x position, so the read data of words a and a + 1 meet in the central band of
+94 - 2 x 28 = 38 um, which also holds the write and read data registers and the bank swap. The detector takes the
+west part and the aligner and launcher the east part, each about 42 um wide, so data flows west to east.
 
 Each macro input needs 50 ps of hold at every corner against about 29 ps of clock-to-output from a register at FF,
-about 3 buffers a pin if they sit at the pins. We take the macro clocks early from the register tree and put any
-remaining hold buffers on the shared nets in the central band.
+about 3 buffers a pin if they sit at the pins. The macros' clock pins are kept off the clock net while the tree is
+built, and each macro then gets a clock buffer of its own beside its clock pins, fed from the net one level above
+the nearest leaf buffer, so that the macros are clocked with the registers around them. Hanging the pins on a tree
+net directly put a long wire to the far end of the channel on that net and slowed its registers by up to 200 ps.
 
 rx_data enters on the west edge, the lanes leave on the east edge in lane order from the north, and all other pins
 are on the north edge. Signals use M2 to M5, and the supply pins are on M5.

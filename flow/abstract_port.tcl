@@ -3,9 +3,19 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(DB)
-read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed partition is timed on its extraction with the built tree, so the
+# constraints come after the parasitics.
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(SDC)
+  estimate_parasitics -placement
+}
 
 # The clock's source latency belongs to the top, not to the model.
 set_clock_latency -source 0 [all_clocks]

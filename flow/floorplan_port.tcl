@@ -30,7 +30,8 @@ if {[dict size $macros] != 12} {
 # MACRO ROWS
 # Bank 0 sits on the north edge and bank 1 on the south edge. In each row the
 # macros pair up as MY then R0, so both pin edges of a pair face one channel,
-# and the pairs abut back to back.
+# and the pairs abut back to back. Bank 1 is mirrored about x as well, so the
+# read and write data pins of both banks face the central band.
 set master [[ord::get_db] findMaster $macro_master]
 set macro_w [expr {[$master getWidth] / double($dbu)}]
 set macro_h [expr {[$master getHeight] / double($dbu)}]
@@ -48,18 +49,26 @@ set row_start [expr {$block_lx + $macro_w + $::env(MACRO_ROWS_HALO_X) + 0.15}]
 set shift [expr {$first_strap + $strap_step * round(($row_start - $first_strap) / $strap_step) - $row_start}]
 set block_lx [expr {round(($block_lx + $shift) * $dbu) / double($dbu)}]
 
-# The macro pins sit on M4 at multiples of 0.048 um from the macro origin, so
-# each row is pulled onto that grid, at most 0.048 um off the core edge.
+# The macro pins sit on M4 tracks when the origin is on a multiple of
+# 0.048 um. Mirrored about x, a pin centre moves to the height less its
+# offset, so bank 1's origin is shifted by twice the centre less the height.
 set track 0.048
+set pin_box [[lindex [[$master findMTerm {rdata_out[0]}] getMPins] 0] getGeometry]
+set pin_y [expr {([[lindex $pin_box 0] yMin] + [[lindex $pin_box 0] yMax]) / 2.0 / $dbu}]
+set mirror_offset [expr {fmod(2 * $pin_y - $macro_h, $track)}]
+if {$mirror_offset < 0} {
+  set mirror_offset [expr {$mirror_offset + $track}]
+}
 set row_y [list [expr {$track * floor(($core_uy - $macro_h) / $track)}] \
-  [expr {$track * ceil($core_ly / $track)}]]
+  [expr {$track * ceil(($core_ly - $mirror_offset) / $track) + $mirror_offset}]]
+set orientations {{MY R0} {R180 MX}}
 
 for {set bank 0} {$bank < 2} {incr bank} {
   for {set index 0} {$index < 6} {incr index} {
     set inst [dict get $macros "$bank $index"]
     set x [expr {$block_lx + ($index / 2) * $pair_w + ($index % 2) * ($macro_w + $channel)}]
     place_macro -macro_name [$inst getName] -location [list $x [lindex $row_y $bank]] \
-      -orientation [expr {$index % 2 ? "R0" : "MY"}] -exact
+      -orientation [lindex $orientations $bank [expr {$index % 2}]] -exact
     $inst setPlacementStatus FIRM
   }
 }

@@ -204,7 +204,8 @@ while {[llength [$net getITerms]] > $fanout} {
       incr x $ix
       incr y $iy
     }
-    set buffer [odb::dbInst_create $block $tree_buffer "scan_en_tree_$count"]
+    # A cell and a net of one name break the Verilog netlist.
+    set buffer [odb::dbInst_create $block $tree_buffer "scan_en_buffer_$count"]
     set branch [odb::dbNet_create $block "scan_en_tree_$count"]
     incr count
     foreach iterm $group {

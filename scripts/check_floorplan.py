@@ -231,8 +231,9 @@ def check_port(layout, settings, sizes, check):
     halo = float(settings["MACRO_HALO"])
     for (bank, index), name in sorted(macros.items()):
         orient = layout.components[name][3]
-        wanted = "FN" if index % 2 == 0 else "N"
-        check.expect(orient == wanted, "%s is %s (%s)" % (name, orient, "MY" if wanted == "FN" else "R0"))
+        wanted = [["FN", "N"], ["S", "FS"]][bank][index % 2]
+        names = {"FN": "MY", "N": "R0", "S": "R180", "FS": "MX"}
+        check.expect(orient == wanted, "%s is %s (%s)" % (name, orient, names[wanted]))
         box = layout.box(name, sizes)
         if bank == 0:
             check.expect(abs(box[3] - uy) < 0.05, "%s flush with the north core edge (%.3f um)" % (name, uy - box[3]))
@@ -250,7 +251,8 @@ def check_port(layout, settings, sizes, check):
         check.expect(covered, "%s has a %.1f um keep-out" % (name, halo))
     boxes = [layout.box(n, sizes) for n in macros.values()]
     block = max(b[2] for b in boxes) - min(b[0] for b in boxes)
-    check.expect(abs(block - 76) < 1.5, "macro block %.2f um wide" % block)
+    pair = 2 * sizes["fakeregfile_64x64"][0] + channel
+    check.expect(abs(block - 3 * pair) < 0.01, "macro block %.2f um wide (three pairs of %.2f um)" % (block, pair))
     middle = (lx + ux) / 2 - (max(b[2] for b in boxes) + min(b[0] for b in boxes)) / 2
     check.expect(abs(middle) < 1.0, "macro block centred (%.2f um off)" % middle)
     intruders = 0

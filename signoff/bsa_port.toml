@@ -24,6 +24,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped after the floorplan and stitched after the first global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no test-mode logic, and the port is kept for the scan interface that the top wires to every partition"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -32,8 +32,10 @@ export CORE_ASPECT_RATIO = 0.5875
 export CORE_MARGIN       = 1.08
 export FOOTPRINT_TCL     = $(FLOW_SCRIPTS)/floorplan_port.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
-# A pair of macros and its channel span nine M5 strap pitches.
-export MACRO_CHANNEL     = 8.336
+# A pair of macros and its channel span ten M5 strap pitches. About 290 wires
+# leave a channel's mouth (both macros' data, addresses and controls), and
+# nine pitches (an 8.336 um channel) left the mouths about 30 tracks short.
+export MACRO_CHANNEL     = 11.12
 export MACRO_HALO        = 0.5
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 1.08
@@ -47,6 +49,7 @@ export PIN_LAYER_V       = M5
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
+export FASTROUTE_TCL     = $(FLOW_SCRIPTS)/route_layers_port.tcl
 
 # PLACE
 export PLACE_DENSITY     = 0.62
@@ -59,7 +62,10 @@ export TNS_END_PERCENT   = 100
 # CTS
 # Timing repair waits for the tree, behind the constraints read afresh.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL      = $(FLOW_SCRIPTS)/post_cts.tcl
+export PRE_CTS_TCL       = $(FLOW_SCRIPTS)/cts_pre_port.tcl
+export POST_CTS_TCL      = $(FLOW_SCRIPTS)/post_cts_port.tcl
+# Each macro's own clock buffer, beside its clock pins
+export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export FLOW_SDC          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
