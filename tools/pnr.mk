@@ -42,7 +42,7 @@ FORCE:
 
 # STAGE INPUTS
 pnr_floorplan_bsa_port = $(addprefix $(PNR_FLOW)/,floorplan_port.tcl io_port.tcl pdn_port.tcl \
-	scan_swap.tcl scan_common.tcl)
+	scan_swap.tcl scan_common.tcl route_layers_port.tcl)
 pnr_floorplan_bsa_top = $(addprefix $(PNR_FLOW)/,floorplan_top.tcl io_top.tcl pdn_top.tcl \
 	scan_swap.tcl scan_common.tcl top_outline.tcl rc_top.tcl) \
 	$(addprefix $(PNR_PORT_VIEWS)/,bsa_port.lef bsa_port_slow.lib bsa_port_fast.lib)
@@ -128,3 +128,72 @@ $(PNR_PORT_VIEWS)/bsa_port.lef $(PNR_PORT_VIEWS)/bsa_port_slow.lib $(PNR_PORT_VI
 
 .PHONY: abstract-bsa_port
 abstract-bsa_port: $(PNR_PORT_VIEWS)/bsa_port.lef
+
+# ROUTING STAGES OF THE PARTITION
+# The same content stamps as above. The ECO takes the routed and filled
+# database and writes it as the flow's 5_route.odb, which the flow's finish
+# then fills, reports and streams.
+PORT_RESULTS := $(call pnr_results,bsa_port)
+PORT_STAMPS  := build/bsa_port/pnr/stamps
+PORT_FINAL   := build/bsa_port/final
+pnr_cts_inputs   = $(addprefix $(PNR_FLOW)/,cts_pre_port.tcl post_cts_port.tcl post_cts.tcl)
+pnr_eco_inputs   = $(PNR_FLOW)/eco_port.tcl $(PNR_FLOW)/timing_port.tcl
+
+$(PORT_STAMPS)/cts.sha: $(PORT_RESULTS)/3_place.odb FORCE
+	$(call pnr_stamp,$< flow/bsa_port/config.mk $(PNR_SDC_bsa_port) $(pnr_cts_inputs))
+
+$(PORT_RESULTS)/4_cts.odb: $(PORT_STAMPS)/cts.sha
+	$(call pnr_orfs,bsa_port) do-cts
+
+$(PORT_STAMPS)/route.sha: $(PORT_RESULTS)/4_cts.odb FORCE
+	$(call pnr_stamp,$< flow/bsa_port/config.mk)
+
+$(PORT_RESULTS)/5_3_fillcell.odb: $(PORT_STAMPS)/route.sha
+	$(call pnr_orfs,bsa_port) do-5_1_grt do-5_2_route do-5_3_fillcell
+
+$(PORT_STAMPS)/eco.sha: $(PORT_RESULTS)/5_3_fillcell.odb FORCE
+	$(call pnr_stamp,$< flow/bsa_port/config.mk $(pnr_eco_inputs))
+
+$(PORT_RESULTS)/5_route.odb: $(PORT_STAMPS)/eco.sha
+	@mkdir -p build/bsa_port/eco
+	cp $(PORT_RESULTS)/5_1_grt.sdc $(PORT_RESULTS)/5_route.sdc
+	. $(call pnr_vars,bsa_port) && DB=$(PORT_RESULTS)/5_3_fillcell.odb SDC=$(PORT_RESULTS)/5_route.sdc \
+	  DRC_REPORT=$$REPORTS_DIR/5_route_drc.rpt OUT_DB=$(abspath $@) OUT=$(abspath build/bsa_port/eco) \
+	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) $(PNR_FLOW)/eco_port.tcl > build/bsa_port/eco/eco.log 2>&1
+	grep -E '^(before|after|changed)' build/bsa_port/eco/eco.log
+
+$(PORT_RESULTS)/6_final.gds: $(PORT_RESULTS)/5_route.odb
+	$(call pnr_orfs,bsa_port) do-finish do-gds
+
+$(PORT_FINAL)/bsa_port.def $(PORT_FINAL)/bsa_port.gds $(PORT_FINAL)/bsa_port.v &: $(PORT_RESULTS)/6_final.gds
+	@mkdir -p $(PORT_FINAL)
+	cp $(PORT_RESULTS)/6_final.def $(PORT_FINAL)/bsa_port.def
+	cp $(PORT_RESULTS)/6_final.gds $(PORT_FINAL)/bsa_port.gds
+	cp $(PORT_RESULTS)/6_final.v $(PORT_FINAL)/bsa_port.v
+
+.PHONY: cts-bsa_port route-bsa_port eco-bsa_port gds-bsa_port final-bsa_port
+cts-bsa_port: $(PORT_RESULTS)/4_cts.odb
+route-bsa_port: $(PORT_RESULTS)/5_3_fillcell.odb
+eco-bsa_port: $(PORT_RESULTS)/5_route.odb
+gds-bsa_port: $(PORT_RESULTS)/6_final.gds
+final-bsa_port: $(PORT_FINAL)/bsa_port.def
+
+# VIEWS OF THE ROUTED PARTITION
+# As the placed views, one session a corner, from the partition's SDC without
+# set_driving_cell and with the final extraction. The flow's own SDC names
+# each corner's macro library, which a session of one corner lacks.
+# PNR_PORT_VIEWS can point the top here once the partition is routed.
+PORT_ROUTED_VIEWS := $(PORT_FINAL)/views
+$(PORT_ROUTED_VIEWS)/bsa_port.lef $(PORT_ROUTED_VIEWS)/bsa_port_slow.lib $(PORT_ROUTED_VIEWS)/bsa_port_typ.lib \
+		$(PORT_ROUTED_VIEWS)/bsa_port_fast.lib &: $(PORT_RESULTS)/6_final.gds $(PNR_FLOW)/abstract_port.tcl \
+		$(PNR_SDC_bsa_port)
+	@mkdir -p $(PORT_ROUTED_VIEWS)
+	grep -v '^set_driving_cell' $(PNR_SDC_bsa_port) > $(PORT_ROUTED_VIEWS)/bsa_port.sdc
+	. $(call pnr_vars,bsa_port) && for corner in slow typ fast; do \
+	  CORNER_NAME=$$corner DB=$(PORT_RESULTS)/6_final.odb SPEF=$(PORT_RESULTS)/6_final.spef \
+	  SDC=$(abspath $(PORT_ROUTED_VIEWS))/bsa_port.sdc OUT=$(abspath $(PORT_ROUTED_VIEWS)) \
+	  $(LAYPNR) -exit -no_init $(PNR_FLOW)/abstract_port.tcl > $(PORT_ROUTED_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+
+.PHONY: views-bsa_port
+views-bsa_port: $(PORT_ROUTED_VIEWS)/bsa_port.lef
