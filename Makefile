@@ -43,8 +43,11 @@ check: test-model bench-bsa_port bench-bsa_top place-bsa_port check-bsa_port equ
 # PICTURES
 # The committed pictures in runs/images are the placed levels' pictures, scaled down.
 .PHONY: pictures
-pictures: images-bsa_port images-bsa_top
-	mkdir -p runs/images
+pictures: images-bsa_port images-bsa_top build/bsa_port/final/bsa_port.def
+	mkdir -p runs/images build/bsa_port/final/img
+	. $(call pnr_vars,bsa_port) && QT_QPA_PLATFORM=offscreen DEF=$(abspath build/bsa_port/final/bsa_port.def) \
+	  OUT=$(abspath build/bsa_port/final/img) $(OPENROAD) -no_init -exit flow/images.tcl > build/bsa_port/final/img/log.txt 2>&1
+	convert build/bsa_port/final/img/bsa_port_layout.png -resize 700x -colors 64 -strip runs/images/bsa_port_routed.png
 	for level in bsa_port bsa_top; do \
 	  for kind in layout congestion; do \
 	    convert build/$$level/$${level}_$$kind.png -resize 700x -colors 64 -strip runs/images/$${level}_$$kind.png; \

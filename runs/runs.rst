@@ -2,8 +2,8 @@ Runs
 ====
 
 Every run that decided something, failed ones too. Timing is at the SS corner (0.63 V, 100 C) with 5% OCV and the
-locked uncertainty (30 ps setup on clk_smp), by the placer's estimate of the wires; no level has been routed yet, so
-hold and DRC are not measured. Cells count placed standard cells without taps and endcaps. Overflow is the global
+locked uncertainty (30 ps setup on clk_smp), by the placer's estimate of the wires until a level is routed; hold is
+at the FF corner. Cells count placed standard cells without taps and endcaps. Overflow is the global
 router's overflow in tracks. The fakeregfile_64x64 views are typical only, so every figure that passes through a
 macro is an estimate.
 
@@ -16,7 +16,16 @@ place-port-1           bsa_port     global place   +51.1      0        -     573
 synth-top-1            bsa_top      synthesis      -161 (est) -        -     -         -    2,239          13,674
 place-top-1            bsa_top      global place   -192.7     -2,186   -     2,382     -    142,218        28,233
 place-top-3            bsa_top      global place   -5.0       -5.0     -     4,226     -    142,180        27,712
+grt-port-2             bsa_port     global route   +42.7      0        -     988       -    9,703          41,088
+grt-port-3             bsa_port     global route   +47.1      0        -     320       -    9,685          41,111
+grt-port-4             bsa_port     global route   +49.8      0        -     19        -    9,685          41,118
+route-port-1           bsa_port     clock tree     -          -        -28   322       -    -              -
+route-port-2           bsa_port     ECO, GDS       +22.3      0        +10.1 71        0    7,272 cells    46,313
+signoff-port-3         bsa_port     sign-off       +32.8      0        +9.5  -         0    7,272 cells    46,313
 =====================  ===========  =============  =========  =======  ====  ========  ===  =============  =======
+
+From route-port-1 on, cells include clock, hold and repair buffers; the sign-off row gives extracted timing at
+every corner (setup at SS, hold at FF).
 
 Placed total at P = 32: 8 x 40,993 + 27,712 = 355,656 cells, against the estimate of 214,000.
 
@@ -82,8 +91,57 @@ M6 and M7. This is the first work of the next pass, before any detailed routing.
 
 .. image:: images/bsa_top_congestion.png
 
+grt-port-2 to grt-port-4: the partition's overflow
+--------------------------------------------------
+
+The overflow of place-port-1 had two causes, both read from the congestion report and the nets in it. Bank 1 faced
+the wrong way: its macros were R0 and MY, so their read and write data pins sat at the far south end of each pin
+channel, and read data ran the length of the channel and east along the 1 um strip under the macros. And about 290
+wires leave each channel's mouth, where an 8.336 um channel gives about 260 tracks once the router's 25% reserve
+is taken.
+
+Mirroring bank 1 (R180 then MX, shifted 8 nm so that its M4 pins stay on track) alone made it worse, 988 tracks,
+because data then left all six mouths. Widening the channel to 11.12 um (ten strap pitches a pair, an 83.5 um macro
+block) brought it to 320, and lowering the router's reserve on M4 and M5, which carry no cell pins, to 15% to 19.
+
+route-port-1 and route-port-2: clock tree, routing and ECO
+---------------------------------------------------------
+
+route-port-1 hung the macros' clock pins on the net one level above the nearest leaf buffer, to clock them early as
+the plan had it. The wire to the far end of each channel slowed those branches by up to 200 ps; hold repair stopped
+at its cap of 8,951 buffers with hold still at -28 ps, and the overflow after the tree was 322. We stopped that run.
+
+route-port-2 gives each macro a BUFx6f of its own beside its clock pins, fed from the same net. The tree has 243 to
+250 ps of latency and 6.7 ps of skew (CTS-0901); the worst hold before repair went from -267 to -40 ps, and repair
+added 4,684 hold buffers, about 1,600 of them on scan paths at FF. The overflow after the tree was 71 tracks, all
+within raw track capacity, and we routed. Detailed routing left one M2 short among stacked OA332x1 cells, which the
+ECO stage cleared:
+
+::
+
+    before setup 22.3 tns 0.0 hold 8.9 slew 0 cap 0
+    before 1 cells and 9 nets in router markers
+    changed 38 cells
+    after setup 22.3 tns 0.0 hold 10.1 slew 0 cap 0
+
+The whole partition flow, synthesis to GDS, takes 2 min 33 s on 8 threads.
+
+.. image:: images/bsa_port_routed.png
+
+signoff-port-1 to signoff-port-3: the partition's sign-off
+----------------------------------------------------------
+
+The first whole run failed nine checks on one cause: yosys could not read the final netlist, because the scan enable
+tree's buffers and nets shared names (Cannot add cell '\scan_en_tree_0'). With the buffers renamed, the second run
+failed only structure, on test_mode, which the partition does not read; it is now listed under [[allow]] with its
+reason. The third run gave SIGNOFF PASS (runs/signoff/bsa_port.txt): setup +32.8 ps at SS, hold +9.5 ps at FF,
+clock skew 27.6 ps, 99.4 mW (81.6 in the macros), 0.26% static drop, no router or DRC violation, LVS clean. The
+drop, power and every path through a macro are estimates, since the macro has typical views only. The rtl check
+rests 779 of 30,960 compare points on 20,000 random cycles (the correlator's product line).
+
 Not run
 -------
 
-Clock trees, hold repair, routing, DRC, LVS, parasitic extraction and the full sign-off have not been run at either
-level. The pictures are drawn by make pictures.
+The top has not been taken past global placement: its clock tree, routing, GDS and sign-off, the flat timing across
+the hierarchy, the scan shift simulation and the four-state script are not done. The pictures are drawn by make
+pictures.

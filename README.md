@@ -9,42 +9,42 @@ macros each) in a top (bsa_top).
 
 <img src="runs/images/bsa_top_layout.png" width="320" alt="bsa_top placed, eight partitions in two columns">
 
-**The design is not signed off.** Both levels are placed through global placement; clock trees, routing and the
-full sign-off run have not been done yet.
+**The design is not signed off.** The partition bsa_port is routed and gives SIGNOFF PASS; the top is placed
+through global placement, and its clock tree, routing and sign-off have not been done yet.
 
 ## Targets and results
 
-Figures come from commit b995365 (the runs are named in [runs/runs.rst](runs/runs.rst)); bench figures are from
+Figures come from commit 052c272 (the runs are named in [runs/runs.rst](runs/runs.rst)); bench figures are from
 `signoff run --only lock,design,bench` at both levels.
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port WNS +51 ps, bsa_top -5 ps, placed, wires estimated | place-port-1, place-top-3 |
+| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port routed and extracted: setup +32.8 ps (SS), hold +9.5 ps (FF); bsa_top placed: -5 ps | signoff-port-3, place-top-3 |
 | throughput with every lane ready | 16 samples a cycle | 16.0 | top bench, top_workload |
 | last preamble sample to offsets | at most 24 cycles | 16 | top bench, every run |
 | first payload sample to its lane | at most 34 cycles | 24 | top bench, every run |
 | feedthrough | exactly 2 cycles | 2 | top bench, every run |
 | buffer capacity | 2,048 samples | 2,048 | top_capacity_o0, top_capacity_o15 |
-| placed cells | about 214,000 | 355,656 (8 x 40,993 + 27,712) | place-port-1, place-top-3 |
-| partition utilization | 52% at start | 52% floorplan, 58.4% placed | place-port-1 |
+| placed cells | about 214,000 | 398,216 (8 x 46,313 routed + 27,712 placed) | signoff-port-3, place-top-3 |
+| partition utilization | 52% at start | 52% floorplan, 61.2% routed | signoff-port-3 |
 | channels between partitions | at most 12 um | 9.3 um | place-top-3 |
 | top outline | 1:1.2 | 373.2 x 447.9 um | place-top-3 |
 | SLVT share | at most 35% | 10.1% bsa_port, 1.8% bsa_top | place-port-1, place-top-3 |
-| static drop, per rail | 0.5% bsa_port, 2.0% bsa_top | 0.36%, 0.93% (estimate, activity 0.2) | place-port-1, place-top-1 |
+| static drop, per rail | 0.5% bsa_port, 2.0% bsa_top | 0.26% (sign-off); top 0.93% (estimate at placement, activity 0.2) | signoff-port-3, place-top-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 27 and 17 | signoff, both levels |
 | coverage | 90% of lines and branches | bsa_port 100%, bsa_top 100% of lines, 264 of 266 branches | signoff, both levels |
-| sign-off | SIGNOFF PASS at both levels | not run | |
+| sign-off | SIGNOFF PASS at both levels | bsa_port SIGNOFF PASS (runs/signoff/bsa_port.txt); bsa_top not run | signoff-port-3 |
 
 ## Open
 
-- The placed total is 1.7 times the 214,000-cell estimate at every preamble period; we build with P = 32, the
+- The placed total is 1.9 times the 214,000-cell estimate at every preamble period; we build with P = 32, the
   nearest. The causes are in the plan (Size).
-- The top's global route overflows by 4,226 tracks, the partition's by 573.
+- The top's global route overflows by 4,226 tracks.
 - Six top-level mutants survive within the bars: one is a metric bit that no preamble can set, one changes only
   the register port's access time, one a bit of the occupancy that HIGH_WATER shows only at 0 or 128, and three
   need a cut or refused burst on ports that the top cases do not stall (the partition bench covers those).
-- Clock trees, hold, routing, GDS, LVS, DRC, extraction and the full sign-off are not run. RTL freeze is not
-  declared.
+- The top's clock tree, routing, GDS and sign-off, flat timing across the hierarchy, the scan shift simulation and
+  the four-state script are not run. RTL freeze is not declared.
 
 ## Using it
 
