@@ -303,8 +303,14 @@ west column's lanes cross the east partition, on M6 above the partitions (about 
 repeater). These crossings take about 820 of the 1,460 M6 tracks of a row. A single column of eight would make
 strips 42 um tall in which the 28 um macros leave too few horizontal tracks for 768 bits of read data.
 
-* Width: 2 x 160 + a 20 um spine + two 6 um edge columns for the port buffers, about 352 um.
-* Height: 4 x 94 + three 10 um channels + 8 um bands north and south, about 422 um.
+* Width: 2 x 170.4 (the partition's die) + a 20 um spine + two 7.8 um edge columns for the port buffers, about
+  376.7 um once snapped to the placement grid.
+* Height: 4 x 101.0 + three 10.64 um channels + 8 um bands north and south, 452.0 um, which the aspect sets.
+
+The edge columns were planned at 6 um. At 6 um the partition's own rx or lane wires ran along the column beside the
+crossing words and overflowed M3, so they are 7.8 um, the widest that leaves the spine its width on the grid. On
+each edge the partition beside it takes the stretch that faces its pins, and the crossing port takes the rest on M6,
+at most 75% of the M6 tracks of its band.
 
 That is an aspect of 1:1.2 (width to height), as required, with the long sides east and west, where about 6,500
 pins are. The channels are plain (repeaters, clock branches, power) and at most 12 um. The spine holds the register

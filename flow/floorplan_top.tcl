@@ -1,3 +1,7 @@
+# The swap makes every flop anew, which drops it from any group, so it runs
+# ahead of the groups below.
+source [file join [file dirname [info script]] scan_swap.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
@@ -51,28 +55,90 @@ dict for {index inst} $partitions {
   odb::dbBlockage_create $block $lx $ly $ux $uy
 }
 
+source [file join [file dirname [info script]] io_top.tcl]
+
 # FEEDTHROUGH STAGES
 # Each end of the feedthrough has 500 ps of the cycle, so its first stage is
-# held in the south band and its second in the north band.
-set lowest [[dict get $partitions 6] getBBox]
-set highest [[dict get $partitions 0] getBBox]
+# held in the south band and its second in the north band, in columns of
+# FEEDTHROUGH_CHUNK bits under their pins. No other cell may enter a region,
+# so the regions take only the outer FEEDTHROUGH_DEPTH of a band and leave
+# the rest to the port buffers and repeaters.
+set depth [expr {round($::env(FEEDTHROUGH_DEPTH) * $dbu)}]
 set bands [list \
-  $::env(FEEDTHROUGH_SOUTH) [list [$core xMin] [$core yMin] [$core xMax] [expr {[$lowest yMin] - round($halo * $dbu)}]] \
-  $::env(FEEDTHROUGH_NORTH) [list [$core xMin] [expr {[$highest yMax] + round($halo * $dbu)}] [$core xMax] [$core yMax]]]
-foreach {pattern box} $bands {
-  set name [string map {* {} . _} $pattern]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region $name]
-  set members 0
+  $::env(FEEDTHROUGH_SOUTH) ft_in [$core yMin] [expr {[$core yMin] + $depth}] \
+  $::env(FEEDTHROUGH_NORTH) ft_out [expr {[$core yMax] - $depth}] [$core yMax]]
+set chunk $::env(FEEDTHROUGH_CHUNK)
+foreach {pattern port band_ly band_uy} $bands {
+  # Names keep the netlist's escaped brackets (south_stage\[5\]).
+  set stages [dict create]
   foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
+    if {[string match $pattern [$inst getName]] && [regexp {\[(\d+)\\?\]} [$inst getName] -> bit]} {
+      dict set stages $bit $inst
     }
   }
-  utl::info FLW 933 "$members cells of $pattern held in [lmap value $box {expr {$value / double($dbu)}}]."
+  set bits [lsort -integer [dict keys $stages]]
+  set pin_x [lmap bit $bits {
+    set box [[$block findBTerm "$port\[$bit\]"] getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2}
+  }]
+  set step [expr {([lindex $pin_x end] - [lindex $pin_x 0]) / double([llength $bits] - 1)}]
+  set name [string map {* {} . _} $pattern]
+  for {set first 0} {$first < [llength $bits]} {incr first $chunk} {
+    set last [expr {min($first + $chunk, [llength $bits]) - 1}]
+    set lx [expr {max([$core xMin], round([lindex $pin_x $first] - $step / 2))}]
+    set ux [expr {min([$core xMax], round([lindex $pin_x $last] + $step / 2))}]
+    set region [odb::dbRegion_create $block ${name}_$first]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $lx $band_ly $ux $band_uy
+    set group [odb::dbGroup_create $region ${name}_$first]
+    foreach bit [lrange $bits $first $last] {
+      $group addInst [dict get $stages $bit]
+    }
+  }
+  utl::info FLW 933 "[llength $bits] cells of $pattern held in columns of $chunk bits under $port."
 }
 
-source [file join [file dirname [info script]] io_top.tcl]
+# GRANT CORE
+# The grant's own registers and their fan-in are fenced at the north end of
+# the spine. Left free, they spread along the spine with the port slices, and
+# the 17-bit window sum (about 20 full adders) missed setup by up to 100 ps.
+set core_cells [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(GRANT_CORE) [$inst getName]] && ![string match $::env(GRANT_SLICES) [$inst getName]]} {
+    dict set core_cells [$inst getName] $inst
+    lappend queue $inst
+  }
+}
+while {[llength $queue] > 0} {
+  set queue [lassign $queue inst]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set source [$driver getInst]
+      if {[dict exists $core_cells [$source getName]] || [[$source getMaster] isBlock] ||
+          [is_flop $source] || [is_scan_flop $source]} continue
+      dict set core_cells [$source getName] $source
+      lappend queue $source
+    }
+  }
+}
+set area 0
+dict for {name inst} $core_cells {
+  set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+}
+set west [[dict get $partitions 0] getBBox]
+set east [[dict get $partitions 1] getBBox]
+set fence_lx [expr {[$west xMax] + round($halo * $dbu)}]
+set fence_ux [expr {[$east xMin] - round($halo * $dbu)}]
+set fence_uy [expr {[$core yMax] - $depth}]
+set fence_ly [expr {round($fence_uy - $area / $::env(GRANT_CORE_DENSITY) / ($fence_ux - $fence_lx))}]
+set region [odb::dbRegion_create $block grant_core]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $fence_lx $fence_ly $fence_ux $fence_uy
+set group [odb::dbGroup_create $region grant_core]
+dict for {name inst} $core_cells {
+  $group addInst $inst
+}
+utl::info FLW 934 "[dict size $core_cells] cells of the grant core fenced in [expr {($fence_uy - $fence_ly) / double($dbu)}] um of the spine."

@@ -119,7 +119,11 @@ foreach entry $::env(SCAN_CHAINS) {
   if {![dict exists $domains $clock]} {
     utl::error FLW 921 "No scan flops on clock $clock."
   }
-  set ordered [serpentine [located [dict get $domains $clock]] [expr {4 * $count}]]
+  # Rows of at most about 5 um: with four rows a chain, the top's one clk_smp
+  # chain ran through rows 110 um tall and zigzagged across each of them.
+  set core [$block getCoreArea]
+  set rows [expr {max(4 * $count, round(([$core yMax] - [$core yMin]) / (5.0 * $dbu)))}]
+  set ordered [serpentine [located [dict get $domains $clock]] $rows]
   dict unset domains $clock
   set total [llength $ordered]
   for {set k 0} {$k < $count} {incr k} {

@@ -5,7 +5,7 @@ Every run that decided something, failed ones too. Timing is at the SS corner (0
 locked uncertainty (30 ps setup on clk_smp), by the placer's estimate of the wires until a level is routed; hold is
 at the FF corner. Cells count placed standard cells without taps and endcaps. Overflow is the global
 router's overflow in tracks. The fakeregfile_64x64 views are typical only, so every figure that passes through a
-macro is an estimate.
+macro is an estimate. The pictures show the latest placement of each level, drawn by make pictures.
 
 =====================  ===========  =============  =========  =======  ====  ========  ===  =============  =======
 run                    level        stage          WNS (ps)   TNS      hold  overflow  DRC  area (um2)     cells
@@ -16,6 +16,8 @@ place-port-1           bsa_port     global place   +51.1      0        -     573
 synth-top-1            bsa_top      synthesis      -161 (est) -        -     -         -    2,239          13,674
 place-top-1            bsa_top      global place   -192.7     -2,186   -     2,382     -    142,218        28,233
 place-top-3            bsa_top      global place   -5.0       -5.0     -     4,226     -    142,180        27,712
+place-top-4            bsa_top      global place   -4.6       -4.6     -     544       -    142,378        30,061
+place-top-5            bsa_top      global place   +13.5      0        -     318       -    142,378        29,541
 grt-port-2             bsa_port     global route   +42.7      0        -     988       -    9,703          41,088
 grt-port-3             bsa_port     global route   +47.1      0        -     320       -    9,685          41,111
 grt-port-4             bsa_port     global route   +49.8      0        -     19        -    9,685          41,118
@@ -138,6 +140,61 @@ reason. The third run gave SIGNOFF PASS (runs/signoff/bsa_port.txt): setup +32.8
 clock skew 27.6 ps, 99.4 mW (81.6 in the macros), 0.26% static drop, no router or DRC violation, LVS clean. The
 drop, power and every path through a macro are estimates, since the macro has typical views only. The rtl check
 rests 779 of 30,960 compare points on 20,000 random cycles (the correlator's product line).
+
+place-top-4: the top's global route
+-----------------------------------
+
+We read the router's capacity and usage per gcell and layer, and sorted the route guides in each overflowing gcell
+by the nets they belong to (crossing words, the words of the partition beside the edge, feedthrough, the top's own
+logic). Row 1 held 2,894 of the 4,226 tracks. There were four causes:
+
+* The scan swap makes every flop anew, so the feedthrough stages had dropped out of their band groups. All 1,024
+  stood in the spine, the channels and the edge columns of rows 0 to 2.
+* Once held, one region per band let the stages drift 70 um from their pins on average, and no other cell may enter
+  a region, so the ft_out port buffers were pushed into the edge columns of row 0 (34,801 tracks in that trial).
+* Each port took half of its row's edge stretch, while the partition's pins span its whole height. About 190 wires
+  of the partition beside the edge then ran along the 6 um edge column at the split, and the crossing words met them
+  on M6 just inside the partitions. M3 and M6 held 1,206 and 1,227 tracks.
+* The top's logic massed in the spine of rows 0 and 1, where the crossing words climb from M4 to M6 (1,018 vertical
+  tracks in the spine).
+
+We changed the top's floorplan and pins:
+
+* The swap runs in the floorplan script, ahead of the groups.
+* The stages are held in columns of 32 bits under their pins, in the outer 2.7 um of each band.
+* On each edge the partition beside it gets the part of the stretch that faces its pins. The crossing port gets the
+  rest, at least a band in which its wires fill 75% of the M6 tracks, beside the partition and not in a channel, and
+  its pins are on M6.
+* The edge columns are 7.8 um instead of 6 um. The die is then 376.7 x 452.0 um (1:1.200) with 10.64 um channels.
+* The grant's own registers and their fan-in (536 cells) are fenced at the north end of the spine at 35% density.
+  Without the fence the 17-bit window sum, about 20 full adders, missed setup by 50 to 100 ps in most trials.
+
+::
+
+    [INFO GRT-9010] 519 gcell edges exceed the adjusted capacity by 544 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (368.2, 69.5) (370.5, 71.8) um: 105% of what detailed routing can fill; 0.1% of the die is above 100%.
+
+=======================  ======================  ===================
+                         place-top-3             place-top-4
+=======================  ======================  ===================
+overflow (tracks)        4,226                   544
+M3, M5, M6, M7           1,206 491 1,227 1,196   84 49 214 95
+WNS, TNS (ps)            -5.0, -5.0              -4.6, -4.6
+cells                    27,712                  30,061
+die (um)                 373.2 x 447.9           376.7 x 452.0
+global route wire (um)   1,752,033               1,707,995
+=======================  ======================  ===================
+
+The remaining overflow lies where the crossing lanes reach the east edge of rows 2 and 3 and with the top's logic in
+the west half of the channel below row 0. It moves by a few hundred tracks between placements that differ in small
+settings (881 with a fill of 80%), so the figure is that of one placement. With the top's scan chain stitched in rows
+of about 5 um instead of four rows a chain, the same floorplan gave 318 tracks and +13.5 ps, and 5% less wire.
+
+place-top-5 takes that stitch, and the partition's placement after its overflow fixes: setup +13.5 ps, no
+negative slack, 318 tracks of overflow, and the floorplan check passes (its chain test now follows the netlist's
+order, u_port6 first, which it had not since that order changed). With the feedthrough stages at their edges, the
+430 um between them need repeaters, and the top counts 29,541 placed cells. Detailed routing and the drop estimate
+on the new outline have not been run.
 
 Not run
 -------

@@ -6,6 +6,9 @@ from collections import defaultdict
 
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 REPEATERS = re.compile(r"(BUF|INV|CKINV|CKBUF|HB)")
+# Up the west column and down the east one, so that each chain starts and
+# ends beside the south edge.
+PARTITION_CHAIN_ORDER = [6, 4, 2, 0, 1, 3, 5, 7]
 
 
 def read_config(path):
@@ -344,7 +347,8 @@ def check_scan(layout, settings, check):
             check.expect(not any(first_stage(layout, m) for m in own), "chain %d holds no synchronizer first stage" % chain)
         else:
             parts = [m for m in members if layout.components[m][0] == "bsa_port"]
-            check.expect(parts == ["u_port%d" % i for i in range(8)], "chain %d through %s" % (chain, " ".join(parts)))
+            check.expect(parts == ["u_port%d" % i for i in PARTITION_CHAIN_ORDER],
+                         "chain %d through %s" % (chain, " ".join(parts)))
     for clock, counts in lengths.items():
         check.expect(max(counts) - min(counts) <= 1, "chains of %s balanced: %s" % (clock, counts))
     check.expect(found == flops, "every scan flop on a chain (%d of %d)" % (len(found), len(flops)))

@@ -19,9 +19,11 @@ export GDS_ALLOW_EMPTY  = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* DHLx* DLLx* SDFL*
 
 # FLOORPLAN
-# Two columns of four partitions with a 20 um spine, 6 um edge columns and
-# 8 um bands at width:height = 1:1.2. The channels between rows follow.
-export PARTITION_EDGE    = 6.0
+# Two columns of four partitions with a 20 um spine, 7.8 um edge columns and
+# 8 um bands at width:height = 1:1.2. The channels between rows follow. The
+# edge columns carry the port buffers and the fan-out of the words of the
+# partition beside them, which overflowed a 6 um column at the east edge.
+export PARTITION_EDGE    = 7.8
 export PARTITION_SPINE   = 20.0
 export PARTITION_BAND    = 8.0
 TOP_OUTLINE := $(shell tclsh $(FLOW_SCRIPTS)/top_outline.tcl $(PORT_VIEWS)/bsa_port.lef \
@@ -30,16 +32,23 @@ export DIE_AREA          = 0 0 $(word 1,$(TOP_OUTLINE)) $(word 2,$(TOP_OUTLINE))
 export CORE_AREA         = $(wordlist 3,6,$(TOP_OUTLINE))
 export PARTITION_CHANNEL = $(word 7,$(TOP_OUTLINE))
 export FOOTPRINT_TCL     = $(FLOW_SCRIPTS)/floorplan_top.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_HALO        = 1.0
 export FEEDTHROUGH_SOUTH = u_feedthrough.south_stage*
 export FEEDTHROUGH_NORTH = u_feedthrough.north_stage*
+export FEEDTHROUGH_CHUNK = 32
+export FEEDTHROUGH_DEPTH = 2.7
+export GRANT_CORE        = u_grant.*
+export GRANT_SLICES      = u_grant.g_slice*
+# The fenced grant logic is mostly full adders, whose pins want more room.
+export GRANT_CORE_DENSITY = 0.35
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_top.tcl
 export PIN_LAYER_H       = M4
 export PIN_LAYER_V       = M5
 export PIN_LAYER_WIDE    = M7
+export PIN_LAYER_CROSSING = M6
+export PIN_CROSSING_FILL = 0.75
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

@@ -19,17 +19,17 @@ Figures come from commit 052c272 (the runs are named in [runs/runs.rst](runs/run
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port routed and extracted: setup +32.8 ps (SS), hold +9.5 ps (FF); bsa_top placed: -5 ps | signoff-port-3, place-top-3 |
+| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port routed and extracted: setup +32.8 ps (SS), hold +9.5 ps (FF); bsa_top placed: +13.5 ps | signoff-port-3, place-top-5 |
 | throughput with every lane ready | 16 samples a cycle | 16.0 | top bench, top_workload |
 | last preamble sample to offsets | at most 24 cycles | 16 | top bench, every run |
 | first payload sample to its lane | at most 34 cycles | 24 | top bench, every run |
 | feedthrough | exactly 2 cycles | 2 | top bench, every run |
 | buffer capacity | 2,048 samples | 2,048 | top_capacity_o0, top_capacity_o15 |
-| placed cells | about 214,000 | 398,216 (8 x 46,313 routed + 27,712 placed) | signoff-port-3, place-top-3 |
+| placed cells | about 214,000 | 400,045 (8 x 46,313 routed + 29,541 placed) | signoff-port-3, place-top-5 |
 | partition utilization | 52% at start | 52% floorplan, 61.2% routed | signoff-port-3 |
-| channels between partitions | at most 12 um | 9.3 um | place-top-3 |
-| top outline | 1:1.2 | 373.2 x 447.9 um | place-top-3 |
-| SLVT share | at most 35% | 10.1% bsa_port, 1.8% bsa_top | place-port-1, place-top-3 |
+| channels between partitions | at most 12 um | 10.64 um | place-top-5 |
+| top outline | 1:1.2 | 376.7 x 452.0 um | place-top-5 |
+| SLVT share | at most 35% | 10.1% bsa_port (placed), 2.2% bsa_top | place-port-1, place-top-5 |
 | static drop, per rail | 0.5% bsa_port, 2.0% bsa_top | 0.26% (sign-off); top 0.93% (estimate at placement, activity 0.2) | signoff-port-3, place-top-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 27 and 17 | signoff, both levels |
 | coverage | 90% of lines and branches | bsa_port 100%, bsa_top 100% of lines, 264 of 266 branches | signoff, both levels |
@@ -39,7 +39,7 @@ Figures come from commit 052c272 (the runs are named in [runs/runs.rst](runs/run
 
 - The placed total is 1.9 times the 214,000-cell estimate at every preamble period; we build with P = 32, the
   nearest. The causes are in the plan (Size).
-- The top's global route overflows by 4,226 tracks.
+- The top's global route still overflows by 318 tracks (from 4,226).
 - Six top-level mutants survive within the bars: one is a metric bit that no preamble can set, one changes only
   the register port's access time, one a bit of the occupancy that HIGH_WATER shows only at 0 or 128, and three
   need a cut or refused burst on ports that the top cases do not stall (the partition bench covers those).
