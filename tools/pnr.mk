@@ -41,6 +41,9 @@ endef
 FORCE:
 
 # STAGE INPUTS
+# The flow reads the partition's LEF into the top's first database, so a new
+# LEF has to rebuild that too.
+pnr_synth_bsa_top = $(PNR_PORT_VIEWS)/bsa_port.lef
 pnr_floorplan_bsa_port = $(addprefix $(PNR_FLOW)/,floorplan_port.tcl io_port.tcl pdn_port.tcl \
 	scan_swap.tcl scan_common.tcl route_layers_port.tcl)
 pnr_floorplan_bsa_top = $(addprefix $(PNR_FLOW)/,floorplan_top.tcl io_top.tcl pdn_top.tcl \
@@ -53,7 +56,7 @@ pnr_place = $(addprefix $(PNR_FLOW)/,scan_stitch.tcl scan_common.tcl)
 # own synthesis never runs. Each stage keeps the flow's databases.
 define pnr_level
 build/$(1)/pnr/stamps/synth.sha: $(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) $(PNR_KIT) FORCE
-	$$(call pnr_stamp,$$(PNR_NETLIST_$(1)) $$(PNR_SDC_$(1)) flow/$(1)/config.mk)
+	$$(call pnr_stamp,$$(PNR_NETLIST_$(1)) $$(PNR_SDC_$(1)) flow/$(1)/config.mk $(pnr_synth_$(1)))
 
 $(call pnr_results,$(1))/1_synth.odb: build/$(1)/pnr/stamps/synth.sha
 	@mkdir -p $$(@D)
