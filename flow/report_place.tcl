@@ -37,3 +37,5 @@ puts [format "SLVT %d (%.1f%%), LVT %d, RVT %d" [dict get $counts SL] \
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 5 -digits 1
+
+source [file join [file dirname [info script]] check_legal.tcl]
