@@ -76,7 +76,8 @@ build/$(1)/pnr/stamps/place.sha: $(call pnr_results,$(1))/2_floorplan.odb FORCE
 $(call pnr_results,$(1))/3_place.odb: build/$(1)/pnr/stamps/place.sha
 	$$(call pnr_orfs,$(1)) do-place
 
-build/$(1)/placed.def: $(call pnr_results,$(1))/3_place.odb $(PNR_FLOW)/export_def.tcl $(PNR_FLOW)/report_place.tcl
+build/$(1)/placed.def: $(call pnr_results,$(1))/3_place.odb $(PNR_FLOW)/export_def.tcl $(PNR_FLOW)/report_place.tcl \
+		$(PNR_FLOW)/check_legal.tcl
 	. $(call pnr_vars,$(1)) && DB=$$< DEF=$$(abspath $$@) VERILOG=$$(abspath build/$(1)/placed.v) \
 	  $$(LAYPNR) -exit -no_init $(PNR_FLOW)/export_def.tcl > build/$(1)/export_def.log 2>&1
 	. $(call pnr_vars,$(1)) && DB=$$< SDC=$(call pnr_results,$(1))/3_place.sdc \
