@@ -11,6 +11,9 @@ REPEATERS = re.compile(r"(BUF|INV|CKINV|CKBUF|HB)")
 PARTITION_CHAIN_ORDER = [6, 4, 2, 0, 1, 3, 5, 7]
 
 
+SLVT_LIMIT_PCT = 35
+
+
 def read_config(path):
     settings = {}
     for line in open(path):
@@ -389,6 +392,14 @@ def main():
         check.expect(supply[-1] == "M5", "supplies up to M5 (%s)" % " ".join(supply))
     else:
         check.expect({"M8", "M9"} <= set(supply), "M8 and M9 supply mesh (%s)" % " ".join(supply))
+
+    # VT MIX
+    # SLVT on at most 35% of the standard cells, taps and fillers aside.
+    cells = [c[0] for c in layout.components.values() if c[0].endswith(("_ASAP7_75t_L", "_ASAP7_75t_SL", "_ASAP7_75t_R"))
+             and not c[0].startswith(("TAPCELL", "FILLER", "DECAP"))]
+    slvt = sum(1 for master in cells if master.endswith("_ASAP7_75t_SL"))
+    share = 100.0 * slvt / max(1, len(cells))
+    check.expect(share <= SLVT_LIMIT_PCT, "SLVT on %.1f%% of %d cells (at most %d%%)" % (share, len(cells), SLVT_LIMIT_PCT))
 
     print("%d misses" % check.misses)
     sys.exit(1 if check.misses else 0)
