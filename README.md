@@ -29,7 +29,7 @@ Figures come from commit 052c272 (the runs are named in [runs/runs.rst](runs/run
 | partition utilization | 52% at start | 52% floorplan, 61.2% routed | signoff-port-3 |
 | channels between partitions | at most 12 um | 10.64 um | place-top-5 |
 | top outline | 1:1.2 | 376.7 x 452.0 um | place-top-5 |
-| SLVT share | at most 35% | 10.1% bsa_port (placed), 2.2% bsa_top | place-port-1, place-top-5 |
+| SLVT share | at most 35% | 8.6% bsa_port (routed), 2.2% bsa_top (placed) | signoff-port-3, place-top-5 |
 | static drop, per rail | 0.5% bsa_port, 2.0% bsa_top | 0.26% (sign-off); top 0.93% (estimate at placement, activity 0.2) | signoff-port-3, place-top-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 27 and 17 | signoff, both levels |
 | coverage | 90% of lines and branches | bsa_port 100%, bsa_top 100% of lines, 264 of 266 branches | signoff, both levels |
