@@ -200,5 +200,6 @@ Not run
 -------
 
 The top has not been taken past global placement: its clock tree, routing, GDS and sign-off, the flat timing across
-the hierarchy, the scan shift simulation and the four-state script are not done. The pictures are drawn by make
+the hierarchy, the top's scan shift simulation and the four-state script are not done. The partition's scan shift
+simulation passes on its routed netlist (all eight chains, 1,256 cycles, seeds 1 to 3). The pictures are drawn by make
 pictures.

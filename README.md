@@ -43,8 +43,10 @@ Figures come from commit 052c272 (the runs are named in [runs/runs.rst](runs/run
 - Six top-level mutants survive within the bars: one is a metric bit that no preamble can set, one changes only
   the register port's access time, one a bit of the occupancy that HIGH_WATER shows only at 0 or 128, and three
   need a cut or refused burst on ports that the top cases do not stall (the partition bench covers those).
-- The top's clock tree, routing, GDS and sign-off, flat timing across the hierarchy, the scan shift simulation and
-  the four-state script are not run. RTL freeze is not declared.
+- The top's clock tree, routing, GDS and sign-off, flat timing across the hierarchy, the top's scan shift
+  simulation and the four-state script are not run. RTL freeze is not declared.
+- The scan shift simulation (`make scan-shift-bsa_port`) passes on the routed partition: eight chains of 1,191 or
+  1,192 flops, every bit back after exactly its chain's length and polarity, no X.
 
 ## Using it
 
