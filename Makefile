@@ -29,7 +29,7 @@ bench-bsa_top:
 early-bsa_port: build/bsa_port/placed.def
 	$(SIGNOFF) run signoff/bsa_port.toml -j $(JOBS) --early $<
 
-early-bsa_top: build/bsa_top/synth/bsa_top.v abstract-bsa_port
+early-bsa_top: build/bsa_top/synth/bsa_top.v views-bsa_port
 	$(SIGNOFF) run signoff/bsa_top.toml -j $(JOBS) --early $<
 
 # CHECK

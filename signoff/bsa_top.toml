@@ -21,9 +21,9 @@ model = ["tb/models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "bsa_port"
-lef = "build/bsa_port/abstract/bsa_port.lef"
+lef = "build/bsa_port/final/views/bsa_port.lef"
 gds = "build/bsa_port/final/bsa_port.gds"
-lib = { slow = "build/bsa_port/abstract/bsa_port_slow.lib", fast = "build/bsa_port/abstract/bsa_port_fast.lib", typical = "build/bsa_port/abstract/bsa_port_typ.lib" }
+lib = { slow = "build/bsa_port/final/views/bsa_port_slow.lib", fast = "build/bsa_port/final/views/bsa_port_fast.lib", typical = "build/bsa_port/final/views/bsa_port_typ.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -3,10 +3,11 @@ export DESIGN_NICKNAME = bsa_top
 export PLATFORM        = asap7
 
 FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PORT_VIEWS   ?= $(abspath $(FLOW_SCRIPTS)/../build/bsa_port/abstract)
+PORT_VIEWS   ?= $(abspath $(FLOW_SCRIPTS)/../build/bsa_port/final/views)
 
 # LIBRARIES
-# The partition comes as its placed LEF and one Liberty view per corner.
+# The partition comes as its routed LEF, one Liberty view per corner and its
+# GDS, which the top's stream takes in place of the LEF's outline.
 export ASAP7_USE_VT     = LVT SLVT
 export CORNER           = WC
 export CORNERS          = slow fast
@@ -14,6 +15,7 @@ export ADDITIONAL_LEFS  = $(PORT_VIEWS)/bsa_port.lef
 export ADDITIONAL_LIBS  = $(PORT_VIEWS)/bsa_port_slow.lib
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PORT_VIEWS)/bsa_port_slow.lib
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PORT_VIEWS)/bsa_port_fast.lib
+export ADDITIONAL_GDS   = $(abspath $(FLOW_SCRIPTS)/../build/bsa_port/final/bsa_port.gds)
 export GDS_ALLOW_EMPTY  = fake.*
 
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* DHLx* DLLx* SDFL*
@@ -71,18 +73,26 @@ export TNS_END_PERCENT   = 100
 # CTS
 # Timing repair waits for the tree, behind the constraints read afresh.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL      = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL      = $(FLOW_SCRIPTS)/post_cts_top.tcl
 export FLOW_SDC          = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Hold is padded to 30 ps behind the tree, with delay cells. The repair at
+# global route has plain buffers alone, and pads ends that meet its margin:
+# at 10 ps it took 9,100 buffers for 424 ends, just under 0 it took 2,400
+# for 19.
+export HOLD_SLACK_MARGIN = -0.1
 
 # ROUTE
+# Signals stay on M2 to M7, and M8 and M9 carry the supply mesh alone.
 export SKIP_REPORT_METRICS = 1
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_top.tcl
 
 # POWER
 # Drop is judged at the typical corner. Each partition draws what its own
-# estimate found, and its timing view only stands in for the cell.
-PORT_POWER             := $(shell awk '/^Total power/ {print $$4; exit}' $(PORT_VIEWS)/../ir/ir.log 2>/dev/null)
-export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(PORT_VIEWS)/bsa_port_slow.lib
+# estimate found.
+PORT_POWER             := $(shell awk '/^Total power/ {print $$4; exit}' $(FLOW_SCRIPTS)/../build/bsa_port/ir/ir.log 2>/dev/null)
+export TYP_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(PORT_VIEWS)/bsa_port_typ.lib
 export IR_SUPPLY        = 0.70
 export IR_ACTIVITY      = 0.2
 export IR_MACRO_POWER   = bsa_port $(PORT_POWER)
