@@ -13,7 +13,10 @@ PNR_SDC_bsa_top      ?= constraints/bsa_top.func.sdc
 # The kit copy and the netlists come from the synthesis include's rules.
 PNR_KIT ?= $(KIT_READY)
 
-PNR_PORT_VIEWS := build/bsa_port/abstract
+# The top is placed, clocked and timed with the routed partition's views.
+# The placed views stay for the early sign-off of the partition alone.
+PORT_PLACED_VIEWS := build/bsa_port/abstract
+PNR_PORT_VIEWS    ?= build/bsa_port/final/views
 pnr_results = $(abspath build/$(1)/pnr)/results/asap7/$(1)/base
 
 pnr_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -119,19 +122,19 @@ ir-bsa_top: ir-bsa_port
 # Each corner's Liberty is written in a session of its own, from the placed
 # SDC without set_driving_cell: several corners in one session and the port's
 # driving cell both skew the arcs that the top reads.
-$(PNR_PORT_VIEWS)/bsa_port.lef $(PNR_PORT_VIEWS)/bsa_port_slow.lib $(PNR_PORT_VIEWS)/bsa_port_typ.lib \
-		$(PNR_PORT_VIEWS)/bsa_port_fast.lib &: \
+$(PORT_PLACED_VIEWS)/bsa_port.lef $(PORT_PLACED_VIEWS)/bsa_port_slow.lib $(PORT_PLACED_VIEWS)/bsa_port_typ.lib \
+		$(PORT_PLACED_VIEWS)/bsa_port_fast.lib &: \
 		build/bsa_port/placed.def $(PNR_FLOW)/abstract_port.tcl
-	@mkdir -p $(PNR_PORT_VIEWS)
-	grep -v '^set_driving_cell' $(call pnr_results,bsa_port)/3_place.sdc > $(PNR_PORT_VIEWS)/bsa_port.sdc
+	@mkdir -p $(PORT_PLACED_VIEWS)
+	grep -v '^set_driving_cell' $(call pnr_results,bsa_port)/3_place.sdc > $(PORT_PLACED_VIEWS)/bsa_port.sdc
 	. $(call pnr_vars,bsa_port) && for corner in slow typ fast; do \
 	  CORNER_NAME=$$corner DB=$(call pnr_results,bsa_port)/3_place.odb \
-	  SDC=$(abspath $(PNR_PORT_VIEWS))/bsa_port.sdc OUT=$(abspath $(PNR_PORT_VIEWS)) \
-	  $(LAYPNR) -exit -no_init $(PNR_FLOW)/abstract_port.tcl > $(PNR_PORT_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	  SDC=$(abspath $(PORT_PLACED_VIEWS))/bsa_port.sdc OUT=$(abspath $(PORT_PLACED_VIEWS)) \
+	  $(LAYPNR) -exit -no_init $(PNR_FLOW)/abstract_port.tcl > $(PORT_PLACED_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
 
 .PHONY: abstract-bsa_port
-abstract-bsa_port: $(PNR_PORT_VIEWS)/bsa_port.lef
+abstract-bsa_port: $(PORT_PLACED_VIEWS)/bsa_port.lef
 
 # ROUTING STAGES OF THE PARTITION
 # The same content stamps as above. The ECO takes the routed and filled
@@ -186,7 +189,6 @@ final-bsa_port: $(PORT_FINAL)/bsa_port.def
 # As the placed views, one session a corner, from the partition's SDC without
 # set_driving_cell and with the final extraction. The flow's own SDC names
 # each corner's macro library, which a session of one corner lacks.
-# PNR_PORT_VIEWS can point the top here once the partition is routed.
 PORT_ROUTED_VIEWS := $(PORT_FINAL)/views
 $(PORT_ROUTED_VIEWS)/bsa_port.lef $(PORT_ROUTED_VIEWS)/bsa_port_slow.lib $(PORT_ROUTED_VIEWS)/bsa_port_typ.lib \
 		$(PORT_ROUTED_VIEWS)/bsa_port_fast.lib &: $(PORT_RESULTS)/6_final.gds $(PNR_FLOW)/abstract_port.tcl \
@@ -201,3 +203,50 @@ $(PORT_ROUTED_VIEWS)/bsa_port.lef $(PORT_ROUTED_VIEWS)/bsa_port_slow.lib $(PORT_
 
 .PHONY: views-bsa_port
 views-bsa_port: $(PORT_ROUTED_VIEWS)/bsa_port.lef
+
+# ROUTING STAGES OF THE TOP
+# The same content stamps as the partition's. The tree and its repair also
+# depend on the partition's views, whose clock tree delay it balances.
+TOP_RESULTS := $(call pnr_results,bsa_top)
+TOP_STAMPS  := build/bsa_top/pnr/stamps
+TOP_FINAL   := build/bsa_top/final
+TOP_CTS_HOOK := $(abspath tools/top_noise_cures.tcl)
+pnr_cts_top_inputs = $(PNR_FLOW)/post_cts_top.tcl $(PNR_FLOW)/rc_top.tcl $(TOP_CTS_HOOK) \
+	$(addprefix $(PNR_PORT_VIEWS)/,bsa_port_slow.lib bsa_port_fast.lib)
+
+$(TOP_STAMPS)/cts.sha: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call pnr_stamp,$< flow/bsa_top/config.mk $(PNR_SDC_bsa_top) $(pnr_cts_top_inputs))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha
+	$(call pnr_orfs,bsa_top) PRE_CTS_TCL=$(TOP_CTS_HOOK) do-cts
+
+$(TOP_STAMPS)/grt.sha: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call pnr_stamp,$< flow/bsa_top/config.mk)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha
+	$(call pnr_orfs,bsa_top) do-5_1_grt
+
+$(TOP_STAMPS)/route.sha: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(call pnr_stamp,$< flow/bsa_top/config.mk)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha
+	$(call pnr_orfs,bsa_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_STAMPS)/gds.sha: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call pnr_stamp,$< flow/bsa_top/config.mk $(PNR_FLOW)/final_top.tcl $(PORT_FINAL)/bsa_port.gds)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.sha
+	$(call pnr_orfs,bsa_top) do-finish do-gds
+
+$(TOP_FINAL)/bsa_top.def $(TOP_FINAL)/bsa_top.gds $(TOP_FINAL)/bsa_top.v &: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/bsa_top.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/bsa_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/bsa_top.v
+
+.PHONY: cts-bsa_top global-route-bsa_top route-bsa_top gds-bsa_top final-bsa_top
+cts-bsa_top: $(TOP_RESULTS)/4_cts.odb
+global-route-bsa_top: $(TOP_RESULTS)/5_1_grt.odb
+route-bsa_top: $(TOP_RESULTS)/5_route.odb
+gds-bsa_top: $(TOP_RESULTS)/6_final.gds
+final-bsa_top: $(TOP_FINAL)/bsa_top.def
