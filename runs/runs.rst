@@ -18,6 +18,9 @@ place-top-1            bsa_top      global place   -192.7     -2,186   -     2,3
 place-top-3            bsa_top      global place   -5.0       -5.0     -     4,226     -    142,180        27,712
 place-top-4            bsa_top      global place   -4.6       -4.6     -     544       -    142,378        30,061
 place-top-5            bsa_top      global place   +13.5      0        -     318       -    142,378        29,541
+route-top-3            bsa_top      routed, GDS    +30.3      0        +8.4  270       0    -              39,752
+route-top-6            bsa_top      routed, GDS    +34.8      0        +24.4 257       0    -              38,183
+route-top-7            bsa_top      routed, GDS    +32.0      0        +23.3 200       0    -              37,625
 grt-port-2             bsa_port     global route   +42.7      0        -     988       -    9,703          41,088
 grt-port-3             bsa_port     global route   +47.1      0        -     320       -    9,685          41,111
 grt-port-4             bsa_port     global route   +49.8      0        -     19        -    9,685          41,118
@@ -196,10 +199,37 @@ order, u_port6 first, which it had not since that order changed). With the feedt
 430 um between them need repeaters, and the top counts 29,541 placed cells. Detailed routing and the drop estimate
 on the new outline have not been run.
 
+route-top-1 to route-top-7: the top's clock tree and routing
+------------------------------------------------------------
+
+The top reads the routed partition's views. The tree builder takes the partitions' internal clock delay from
+those views, 266 to 304 ps at SS, and balances to it: the partitions' clock pins get the clock at about 272 ps and
+the top's registers at 524 to 553 ps. At FF the top's registers stand about 60 ps later than the partitions',
+because the top's trunk is mostly wire and does not scale with the corner.
+
+With a tree over 500 ps deep, 5% derates and budgets counted from the mean arrival, every input with a zero minimum
+delay missed hold by about 80 ps (512 ft_in ends at -81.3 ps). Allowing delay cells at global route (route-top-2)
+broke setup (-86.6 ps, 1,332 ends), so delay cells are allowed only in the repair after the tree, which repairs to a
+30 ps margin (route-top-5).
+
+The router's buffering against crosstalk, which no limit asks for, inserted 25,210 buffers in 21,264 nets (RSZ-0038)
+and was turned off (route-top-3). route-top-3 failed sign-off's electrical check on one pin, a scan_out buffer left
+420 um from its pin; route-top-6 on four, the input buffers of rx5_data[95] and [92], which repair had put in the
+spine, 193 um from their pins:
+
+::
+
+    slew/func/SS: 4 pins over; worst input2944/A 0.3421 ns (at most 0.32), input2941/A 0.3401 ns (at most 0.32)
+
+route-top-7 moves every port buffer more than 100 um from its pin back beside it after the tree (126 buffers) and
+passes sign-off's slack and electrical checks: setup +32.0 ps at SS on u_grant.grant_start[0] to new_arm[15], hold
++23.3 ps at FF on cfg_wdata[19] to u_regport.access_data[19], no router violation. The top flow, netlist to GDS,
+takes 2 min 7 s on 8 threads. Of its 37,625 cells about 9,000 are hold buffers, 7,741 of them delay cells; repair
+at global route also added 2,437 plain buffers for 19 failing ends, which is the next place to cut cells.
+
 Not run
 -------
 
-The top has not been taken past global placement: its clock tree, routing, GDS and sign-off, the flat timing across
-the hierarchy, the top's scan shift simulation and the four-state script are not done. The partition's scan shift
-simulation passes on its routed netlist (all eight chains, 1,256 cycles, seeds 1 to 3). The pictures are drawn by make
-pictures.
+The flat timing across the hierarchy, the top's scan shift simulation and the four-state script are not done.
+The partition's scan shift simulation passes on its routed netlist (all eight chains, 1,256 cycles, seeds 1 to 3).
+The pictures are drawn by make pictures.

@@ -9,23 +9,24 @@ macros each) in a top (bsa_top).
 
 <img src="runs/images/bsa_top_layout.png" width="320" alt="bsa_top placed, eight partitions in two columns">
 
-**The design is not signed off.** The partition bsa_port is routed and gives SIGNOFF PASS; the top is placed
-through global placement, and its clock tree, routing and sign-off have not been done yet.
+**The design is not signed off.** The partition bsa_port is routed and gives SIGNOFF PASS. The top is routed to a
+GDS merged with the partition's and passes the sign-off's slack and electrical checks; its whole sign-off run is
+the next step.
 
 ## Targets and results
 
-Figures come from commit 052c272 (the runs are named in [runs/runs.rst](runs/runs.rst)); bench figures are from
+Figures come from commit 5bf5cb3 (the runs are named in [runs/runs.rst](runs/runs.rst)); bench figures are from
 `signoff run --only lock,design,bench` at both levels.
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port routed and extracted: setup +32.8 ps (SS), hold +9.5 ps (FF); bsa_top placed: +13.5 ps | signoff-port-3, place-top-5 |
+| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port routed and extracted: setup +32.8 ps (SS), hold +9.5 ps (FF); bsa_top routed and extracted: setup +32.0 ps (SS), hold +23.3 ps (FF) | signoff-port-3, route-top-7 |
 | throughput with every lane ready | 16 samples a cycle | 16.0 | top bench, top_workload |
 | last preamble sample to offsets | at most 24 cycles | 16 | top bench, every run |
 | first payload sample to its lane | at most 34 cycles | 24 | top bench, every run |
 | feedthrough | exactly 2 cycles | 2 | top bench, every run |
 | buffer capacity | 2,048 samples | 2,048 | top_capacity_o0, top_capacity_o15 |
-| placed cells | about 214,000 | 400,045 (8 x 46,313 routed + 29,541 placed) | signoff-port-3, place-top-5 |
+| placed cells | about 214,000 | 408,129 (8 x 46,313 + 37,625, routed) | signoff-port-3, route-top-7 |
 | partition utilization | 52% at start | 52% floorplan, 61.2% routed | signoff-port-3 |
 | channels between partitions | at most 12 um | 10.64 um | place-top-5 |
 | top outline | 1:1.2 | 376.7 x 452.0 um | place-top-5 |
@@ -33,18 +34,18 @@ Figures come from commit 052c272 (the runs are named in [runs/runs.rst](runs/run
 | static drop, per rail | 0.5% bsa_port, 2.0% bsa_top | 0.26% (sign-off); top 0.93% (estimate at placement, activity 0.2) | signoff-port-3, place-top-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 27 and 17 | signoff, both levels |
 | coverage | 90% of lines and branches | bsa_port 100%, bsa_top 100% of lines, 264 of 266 branches | signoff, both levels |
-| sign-off | SIGNOFF PASS at both levels | bsa_port SIGNOFF PASS (runs/signoff/bsa_port.txt); bsa_top not run | signoff-port-3 |
+| sign-off | SIGNOFF PASS at both levels | bsa_port SIGNOFF PASS (runs/signoff/bsa_port.txt); bsa_top slack and electrical pass, whole run not yet | signoff-port-3, route-top-7 |
 
 ## Open
 
 - The placed total is 1.9 times the 214,000-cell estimate at every preamble period; we build with P = 32, the
   nearest. The causes are in the plan (Size).
-- The top's global route still overflows by 318 tracks (from 4,226).
 - Six top-level mutants survive within the bars: one is a metric bit that no preamble can set, one changes only
   the register port's access time, one a bit of the occupancy that HIGH_WATER shows only at 0 or 128, and three
   need a cut or refused burst on ports that the top cases do not stall (the partition bench covers those).
-- The top's clock tree, routing, GDS and sign-off, flat timing across the hierarchy, the top's scan shift
-  simulation and the four-state script are not run. RTL freeze is not declared.
+- The top's whole sign-off run, flat timing across the hierarchy, the top's scan shift simulation and the
+  four-state script are not run. RTL freeze is not declared. About 9,000 of the top's 37,625 cells are hold
+  buffers.
 - The scan shift simulation (`make scan-shift-bsa_port`) passes on the routed partition: eight chains of 1,191 or
   1,192 flops, every bit back after exactly its chain's length and polarity, no X.
 
