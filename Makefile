@@ -43,11 +43,15 @@ check: test-model bench-bsa_port bench-bsa_top place-bsa_port check-bsa_port equ
 # PICTURES
 # The committed pictures in runs/images are the placed levels' pictures, scaled down.
 .PHONY: pictures
-pictures: images-bsa_port images-bsa_top build/bsa_port/final/bsa_port.def
+pictures: images-bsa_port images-bsa_top build/bsa_port/final/bsa_port.def build/bsa_top/final/bsa_top.def
 	mkdir -p runs/images build/bsa_port/final/img
 	. $(call pnr_vars,bsa_port) && QT_QPA_PLATFORM=offscreen DEF=$(abspath build/bsa_port/final/bsa_port.def) \
 	  OUT=$(abspath build/bsa_port/final/img) $(OPENROAD) -no_init -exit flow/images.tcl > build/bsa_port/final/img/log.txt 2>&1
 	convert build/bsa_port/final/img/bsa_port_layout.png -resize 700x -colors 64 -strip runs/images/bsa_port_routed.png
+	mkdir -p build/bsa_top/final/img
+	. $(call pnr_vars,bsa_top) && QT_QPA_PLATFORM=offscreen DEF=$(abspath build/bsa_top/final/bsa_top.def) \
+	  OUT=$(abspath build/bsa_top/final/img) $(OPENROAD) -no_init -exit flow/images.tcl > build/bsa_top/final/img/log.txt 2>&1
+	convert build/bsa_top/final/img/bsa_top_layout.png -resize 600x -colors 64 -strip runs/images/bsa_top_routed.png
 	for level in bsa_port bsa_top; do \
 	  for kind in layout congestion; do \
 	    convert build/$$level/$${level}_$$kind.png -resize 700x -colors 64 -strip runs/images/$${level}_$$kind.png; \

@@ -224,7 +224,11 @@ spine, 193 um from their pins:
 route-top-7 moves every port buffer more than 100 um from its pin back beside it after the tree (126 buffers) and
 passes sign-off's slack and electrical checks: setup +32.0 ps at SS on u_grant.grant_start[0] to new_arm[15], hold
 +23.3 ps at FF on cfg_wdata[19] to u_regport.access_data[19], no router violation. The top flow, netlist to GDS,
-takes 2 min 7 s on 8 threads. Of its 37,625 cells about 9,000 are hold buffers, 7,741 of them delay cells; repair
+takes 2 min 7 s on 8 threads.
+
+.. image:: images/bsa_top_routed.png
+
+Of its 37,625 cells about 9,000 are hold buffers, 7,741 of them delay cells; repair
 at global route also added 2,437 plain buffers for 19 failing ends, which is the next place to cut cells.
 
 Not run

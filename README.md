@@ -7,7 +7,7 @@ blocks to four equalizer lanes. The top adds a register port, the MAC's grant wi
 two-stage feedthrough. It is built on ASAP7 as eight hardened port partitions (bsa_port, twelve fakeregfile_64x64
 macros each) in a top (bsa_top).
 
-<img src="runs/images/bsa_top_layout.png" width="320" alt="bsa_top placed, eight partitions in two columns">
+<img src="runs/images/bsa_top_routed.png" width="320" alt="bsa_top routed, eight partitions in two columns of four">
 
 **The design is not signed off.** The partition bsa_port is routed and gives SIGNOFF PASS. The top is routed to a
 GDS merged with the partition's and passes the sign-off's slack and electrical checks; its whole sign-off run is
