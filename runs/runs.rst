@@ -231,6 +231,32 @@ takes 2 min 7 s on 8 threads.
 Of its 37,625 cells about 9,000 are hold buffers, 7,741 of them delay cells; repair
 at global route also added 2,437 plain buffers for 19 failing ends, which is the next place to cut cells.
 
+signoff-top-1: the top's first whole sign-off run
+-------------------------------------------------
+
+The first whole run of signoff/bsa_top.toml on route-top-7 (excerpt in runs/signoff/bsa_top.txt) gave SIGNOFF FAIL
+with 26 checks passed and four failed:
+
+* crossings: the configuration had no entries for the register port's synchronizers and held fields (11,346
+  crossings unlisted), and the raw clk_smp reset reaches the partitions' rst_n pins, which are no flip-flops at this
+  level. We listed both, each with its reason, and signoff run --only crossings then passed (7 of 7).
+* drc, two rules that stock blocks do not break:
+
+  ::
+
+      fail rule/M4.W.3: 2240 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+           at (129.46, 442.56) in bsa_top ...
+      fail rule/M6.W.2: 1603 of 'Max. vertical width of M6 : 640nm' at (179.92, 333.48) in bsa_top ...
+
+  The first lie along the north band and the second in the spine; the shapes have not been traced yet.
+* levels: the partition's passing run judged its GDS before the GDS was streamed again from the same DEF (the DEF's
+  hash is unchanged, the GDS's is not), so no run of the partition has judged the GDS that the top merges.
+* record: runs/signoff.csv has no row for the top yet.
+
+Setup, hold, clocks, electrical, sdc, constrained, exceptions, equiv, rtl, gatesim, bench, coverage, mutants,
+routing, lvs, power, ir (sources at the partitions' and top's pins, not at bumps) and the goals passed. Each miss
+stands in signoff/pending.
+
 Not run
 -------
 

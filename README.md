@@ -10,8 +10,8 @@ macros each) in a top (bsa_top).
 <img src="runs/images/bsa_top_routed.png" width="320" alt="bsa_top routed, eight partitions in two columns of four">
 
 **The design is not signed off.** The partition bsa_port is routed and gives SIGNOFF PASS. The top is routed to a
-GDS merged with the partition's and passes the sign-off's slack and electrical checks; its whole sign-off run is
-the next step.
+GDS merged with the partition's; its first whole sign-off run passed 26 checks and failed crossings (since listed),
+two DRC rules, levels and record, which stand in signoff/pending.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Figures come from commit 5bf5cb3 (the runs are named in [runs/runs.rst](runs/run
 | static drop, per rail | 0.5% bsa_port, 2.0% bsa_top | 0.26% (sign-off); top 0.93% (estimate at placement, activity 0.2) | signoff-port-3, place-top-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 27 and 17 | signoff, both levels |
 | coverage | 90% of lines and branches | bsa_port 100%, bsa_top 100% of lines, 264 of 266 branches | signoff, both levels |
-| sign-off | SIGNOFF PASS at both levels | bsa_port SIGNOFF PASS (runs/signoff/bsa_port.txt); bsa_top slack and electrical pass, whole run not yet | signoff-port-3, route-top-7 |
+| sign-off | SIGNOFF PASS at both levels | bsa_port SIGNOFF PASS (runs/signoff/bsa_port.txt); bsa_top SIGNOFF FAIL, 26 passed, 4 failed (runs/signoff/bsa_top.txt) | signoff-port-3, signoff-top-1 |
 
 ## Open
 
@@ -43,7 +43,9 @@ Figures come from commit 5bf5cb3 (the runs are named in [runs/runs.rst](runs/run
 - Six top-level mutants survive within the bars: one is a metric bit that no preamble can set, one changes only
   the register port's access time, one a bit of the occupancy that HIGH_WATER shows only at 0 or 128, and three
   need a cut or refused burst on ports that the top cases do not stall (the partition bench covers those).
-- The top's whole sign-off run, flat timing across the hierarchy, the top's scan shift simulation and the
+- The top's DRC (M4.W.3 and M6.W.2 markers), the levels link to the partition's run and the record stand in
+  signoff/pending.
+- Flat timing across the hierarchy, the top's scan shift simulation and the
   four-state script are not run. RTL freeze is not declared. About 9,000 of the top's 37,625 cells are hold
   buffers.
 - The scan shift simulation (`make scan-shift-bsa_port`) passes on the routed partition: eight chains of 1,191 or
