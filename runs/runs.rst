@@ -27,6 +27,7 @@ grt-port-4             bsa_port     global route   +49.8      0        -     19 
 route-port-1           bsa_port     clock tree     -          -        -28   322       -    -              -
 route-port-2           bsa_port     ECO, GDS       +22.3      0        +10.1 71        0    7,272 cells    46,313
 signoff-port-3         bsa_port     sign-off       +32.8      0        +9.5  -         0    7,272 cells    46,313
+signoff-port-4         bsa_port     sign-off       +32.8      0        +9.5  -         0    7,272 cells    46,313
 =====================  ===========  =============  =========  =======  ====  ========  ===  =============  =======
 
 From route-port-1 on, cells include clock, hold and repair buffers; the sign-off row gives extracted timing at
@@ -250,7 +251,9 @@ with 26 checks passed and four failed:
 
   The first lie along the north band and the second in the spine; the shapes have not been traced yet.
 * levels: the partition's passing run judged its GDS before the GDS was streamed again from the same DEF (the DEF's
-  hash is unchanged, the GDS's is not), so no run of the partition has judged the GDS that the top merges.
+  hash is unchanged, the GDS's is not), so no run of the partition had judged the GDS that the top merges. The
+  partition's whole run on the present GDS (signoff-port-4, runs/signoff/bsa_port.txt) then gave SIGNOFF PASS
+  again; the top's levels check has not been rerun.
 * record: runs/signoff.csv has no row for the top yet.
 
 Setup, hold, clocks, electrical, sdc, constrained, exceptions, equiv, rtl, gatesim, bench, coverage, mutants,

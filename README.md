@@ -34,7 +34,7 @@ Figures come from commit 5bf5cb3 (the runs are named in [runs/runs.rst](runs/run
 | static drop, per rail | 0.5% bsa_port, 2.0% bsa_top | 0.26% (sign-off); top 0.93% (estimate at placement, activity 0.2) | signoff-port-3, place-top-1 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 27 and 17 | signoff, both levels |
 | coverage | 90% of lines and branches | bsa_port 100%, bsa_top 100% of lines, 264 of 266 branches | signoff, both levels |
-| sign-off | SIGNOFF PASS at both levels | bsa_port SIGNOFF PASS (runs/signoff/bsa_port.txt); bsa_top SIGNOFF FAIL, 26 passed, 4 failed (runs/signoff/bsa_top.txt) | signoff-port-3, signoff-top-1 |
+| sign-off | SIGNOFF PASS at both levels | bsa_port SIGNOFF PASS (runs/signoff/bsa_port.txt, signoff-port-4); bsa_top SIGNOFF FAIL, 26 passed, 4 failed (runs/signoff/bsa_top.txt) | signoff-port-3, signoff-top-1 |
 
 ## Open
 
