@@ -1,0 +1,45 @@
+LAYPNR  ?= laypnr
+PYTHON  ?= python3
+KIT_DIR ?= build/kit/asap7
+
+# FLAT TIMING
+# The top with every routed partition copy flattened in, from the two levels' sign-off runs, one laypnr session per
+# mode and corner. {corner} stands for SS or FF.
+FLAT_TOP_RUN      ?= build/signoff/bsa_top.full
+FLAT_PORT_RUN     ?= build/signoff/bsa_port.full
+FLAT_TOP_NETLIST  ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_PORT_NETLIST ?= $(FLAT_PORT_RUN)/layout/final.v
+FLAT_TOP_SPEF     ?= $(FLAT_TOP_RUN)/parasitics/{corner}.spef
+FLAT_PORT_SPEF    ?= $(FLAT_PORT_RUN)/parasitics/{corner}.spef
+FLAT_PARTITIONS   ?= u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7
+FLAT_MODES        ?= func shift
+FLAT_SDC_func     ?= constraints/bsa_top.func.sdc constraints/bsa_top.flat.sdc
+FLAT_SDC_shift    ?= constraints/bsa_top.shift.sdc constraints/bsa_top.flat.sdc
+FLAT_CORNERS      ?= SS FF
+FLAT_DIR          ?= build/flat_timing
+FLAT_THREADS      ?= 4
+FLAT_TIMEOUT_S    ?= 900
+FLAT_PATHS        ?= 3
+
+# Every threshold the kit has, since a netlist cell missing from Liberty would be linked as an empty box
+FLAT_VTS     ?= LVT SLVT RVT
+FLAT_LIB_DIR ?= $(KIT_DIR)/lib/NLDM
+FLAT_LIBS    ?= $(foreach vt,$(FLAT_VTS),$(addprefix $(FLAT_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_{corner}_nldm_211120.lib.gz \
+	INVBUF_$(vt)_{corner}_nldm_220122.lib.gz OA_$(vt)_{corner}_nldm_211120.lib.gz \
+	SEQ_$(vt)_{corner}_nldm_220123.lib SIMPLE_$(vt)_{corner}_nldm_211120.lib.gz)) \
+	$(FLAT_LIB_DIR)/fakeregfile_64x64_{corner}.lib
+
+# laypnr's own lines that carry no result. LPN-0068 says that the design was linked from Liberty without LEF, which
+# is all that timing needs.
+FLAT_QUIET := '^generated-by:\slaypnr\s' '^\[INFO\sORD-0030\]\sUsing\s[0-9]+\sthread' \
+	'^(read|wrote)\s\S+\s(sha256=[0-9a-f]+\s)?generated-by:\s' '^\[WARNING\sLPN-0068\]\sNo\sLEF\shas\sbeen\sread'
+
+.PHONY: flat-timing
+flat-timing: $(KIT_READY)
+	$(PYTHON) scripts/flat_timing.py --out $(FLAT_DIR) \
+	  --run "$(LAYPNR) -exit -no_init -threads $(FLAT_THREADS) $(abspath scripts/flat_timing.tcl)" \
+	  --top-netlist $(FLAT_TOP_NETLIST) --port-netlist $(FLAT_PORT_NETLIST) \
+	  --top-spef $(FLAT_TOP_SPEF) --port-spef $(FLAT_PORT_SPEF) --libs $(FLAT_LIBS) \
+	  $(foreach mode,$(FLAT_MODES),--mode $(mode) $(FLAT_SDC_$(mode))) --corners $(FLAT_CORNERS) \
+	  --partitions $(FLAT_PARTITIONS) --paths $(FLAT_PATHS) --timeout $(FLAT_TIMEOUT_S) \
+	  $(addprefix --accept ,$(FLAT_QUIET))
