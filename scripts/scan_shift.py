@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import shlex
+import signal
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -12,13 +15,14 @@ from check_floorplan import Def, REPEATERS
 MARGIN = 64
 FLOP_CHECKS = 16
 HALF_PERIOD_NS = 5
-PORT_NETS = {"clk_smp": "clk_smp", "scan_en": "1'b1", "test_mode": "1'b1", "rst_n": "1'b1", "scan_in": "scan_in",
-             "scan_out": "scan_out"}
+# Both clocks run at the shift rate, and every reset is held inactive.
+PORT_NETS = {"clk_smp": "clk_shift", "clk_cfg": "clk_shift", "scan_en": "1'b1", "test_mode": "1'b1", "rst_n": "1'b1",
+             "rst_smp_n": "1'b1", "rst_cfg_n": "1'b1", "scan_in": "scan_in", "scan_out": "scan_out"}
 
 
 # CHAINS IN THE LAYOUT
-def follow(layout, net, inversions, depth=0):
-    """Scan inputs and scan_out ports that a net reaches through repeaters."""
+def follow(layout, net, inversions, blocks=(), depth=0):
+    """Scan inputs, scan inputs of hardened blocks and scan_out ports that a net reaches through repeaters."""
     ends = []
     for component, pin in layout.nets.get(net, []):
         if component == "PIN":
@@ -26,40 +30,66 @@ def follow(layout, net, inversions, depth=0):
                 ends.append((component, pin, inversions))
             continue
         master = layout.components[component][0]
-        if pin == "SI" and master.startswith("SDF"):
+        if pin == "SI" and master.startswith("SDF") or master in blocks and pin.startswith("scan_in["):
             ends.append((component, pin, inversions))
         elif pin == "A" and REPEATERS.match(master) and depth < 64:
-            ends += follow(layout, layout.net_of.get((component, "Y")), inversions + ("INV" in master), depth + 1)
+            ends += follow(layout, layout.net_of.get((component, "Y")), inversions + ("INV" in master), blocks,
+                           depth + 1)
     return ends
 
 
-def trace(layout, chain):
-    """The chain's flops in shift order, each with the inversions up to its QN, and the total."""
+def trace(layout, chain, blocks=()):
+    """The chain's flops in shift order, each as its instance path with the inversions up to its QN, and the total.
+    Where the chain enters a hardened block, the block's own chain of that number is taken from blocks."""
     flops = []
     net = "scan_in[%d]" % chain
     inversions = 0
-    while len(flops) <= len(layout.components):
-        ends = follow(layout, net, inversions)
+    for _ in range(len(layout.components) + 1):
+        ends = follow(layout, net, inversions, blocks)
         if len(ends) != 1:
-            where = flops[-1][0] if flops else "scan_in[%d]" % chain
+            where = "/".join(flops[-1][0]) if flops else "scan_in[%d]" % chain
             sys.exit("chain %d: %d scan loads after %s (%d flops in)" % (chain, len(ends), where, len(flops)))
         component, pin, inversions = ends[0]
         if component == "PIN":
             if pin != "scan_out[%d]" % chain:
                 sys.exit("chain %d ends at %s" % (chain, pin))
             return flops, inversions
+        master = layout.components[component][0]
+        if master in blocks:
+            if pin != "scan_in[%d]" % chain or chain >= len(blocks[master]):
+                sys.exit("chain %d enters %s at %s" % (chain, component, pin))
+            inside, through = blocks[master][chain]
+            flops += [((component,) + path, inversions + own) for path, own in inside]
+            inversions += through
+            net = layout.net_of.get((component, "scan_out[%d]" % chain))
+            continue
         inversions += 1
-        flops.append((component, inversions))
+        flops.append(((component,), inversions))
         net = layout.net_of.get((component, "QN"))
     sys.exit("chain %d loops" % chain)
+
+
+def block_chains(path):
+    """Every chain of a hardened block, traced in its own DEF."""
+    layout = Def(path)
+    chains = []
+    while "scan_in[%d]" % len(chains) in layout.nets:
+        chains.append(trace(layout, len(chains)))
+    return chains
+
+
+def blocks_passed(flops):
+    return [path[0] for number, (path, _) in enumerate(flops)
+            if len(path) > 1 and (number == 0 or flops[number - 1][0][0] != path[0])]
 
 
 # NETLIST
 def read_netlist(path):
     text = open(path).read()
+    module = re.search(r"^\s*module\s+(\w+)", text, re.M).group(1)
     ports = re.findall(r"^\s*(input|output)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;", text, re.M)
     masters = set(re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", text, re.M)) - {"module"}
-    return ports, masters
+    return module, ports, masters
 
 
 def read_cells(folder):
@@ -89,12 +119,12 @@ def wrappers(masters, cells):
     return "\n".join(text)
 
 
-def reference(name):
-    return name if re.match(r"[A-Za-z_]\w*$", name) else "\\%s " % name
+def reference(path):
+    return ".".join(name if re.match(r"[A-Za-z_]\w*$", name) else "\\%s " % name for name in path)
 
 
 # TESTBENCH
-def testbench(ports, chains):
+def testbench(module, ports, chains):
     lengths = [len(flops) for flops, _ in chains]
     cycles = max(lengths) + MARGIN
     count = len(chains)
@@ -108,11 +138,11 @@ def testbench(ports, chains):
               "  localparam int REPORT_LIMIT = 5;", ""]
 
     lines += ["  // DUT",
-              "  logic clk_smp = 1'b0;",
+              "  logic clk_shift = 1'b0;",
               "  logic [CHAINS-1:0] scan_in = '0;",
               "  wire [CHAINS-1:0] scan_out;", "",
-              "  always #%d clk_smp = ~clk_smp;" % HALF_PERIOD_NS, "",
-              "  bsa_port dut ("]
+              "  always #%d clk_shift = ~clk_shift;" % HALF_PERIOD_NS, "",
+              "  %s dut (" % module]
     connections = []
     for direction, _, _, name in ports:
         if name in PORT_NETS:
@@ -144,9 +174,9 @@ def testbench(ports, chains):
     # each of the last FLOP_CHECKS cycles, because two swapped flops hold equal bits in half of them.
     lines += ["  task automatic check_flops(int cycle);"]
     for chain, (flops, _) in enumerate(chains):
-        for position, (name, inversions) in enumerate(flops, 1):
+        for position, (path, inversions) in enumerate(flops, 1):
             lines.append("    check_flop(cycle, %d, %d, %d, dut.%s.QN, \"%s\");"
-                         % (chain, position, inversions % 2, reference(name), name.replace("\\", "\\\\")))
+                         % (chain, position, inversions % 2, reference(path), "/".join(path).replace("\\", "\\\\")))
     lines += ["  endtask", ""]
 
     lines += ["  // SHIFT",
@@ -155,8 +185,8 @@ def testbench(ports, chains):
               "    foreach (pattern[cycle]) pattern[cycle] = CHAINS'($urandom);",
               "    for (int cycle = 0; cycle < CYCLES; cycle++) begin",
               "      scan_in = pattern[cycle];",
-              "      @(posedge clk_smp);",
-              "      @(negedge clk_smp);",
+              "      @(posedge clk_shift);",
+              "      @(negedge clk_shift);",
               "      for (int chain = 0; chain < CHAINS; chain++) begin",
               "        automatic int source = cycle + 1 - LENGTH[chain];",
               "        automatic logic want;",
@@ -188,51 +218,124 @@ def testbench(ports, chains):
     return "\n".join(lines) + "\n"
 
 
+def run(command, out, timeout):
+    """Runs the simulator into sim.log. A run past its time is stopped and fails."""
+    print(" ".join(command), flush=True)
+    start = time.time()
+    lines = []
+    with open(out / "sim.log", "w") as log:
+        try:
+            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                       start_new_session=True)
+        except OSError as error:
+            sys.exit("simulator did not start: %s" % error)
+        timer = threading.Timer(timeout, os.killpg, (process.pid, signal.SIGKILL))
+        timer.start()
+        for line in process.stdout:
+            sys.stdout.write(line)
+            log.write(line)
+            lines.append(line.rstrip("\n"))
+        process.wait()
+        timer.cancel()
+    seconds = time.time() - start
+    print("simulation: %.0f s, exit %d" % (seconds, process.returncode))
+    if seconds >= timeout:
+        sys.exit("simulation stopped after %d s" % timeout)
+    return process.returncode, lines
+
+
+def read_summary(lines, chains):
+    """Misses in the simulator's log. Every line must be one that the testbench prints."""
+    misses = []
+    unexpected = []
+    rows = {}
+    passed = False
+    for line in lines:
+        words = line.split()
+        if re.match(r"\d+(\s+\d+){6}$", line.strip()):
+            rows[int(words[0])] = [int(word) for word in words[1:]]
+        elif re.match(r"chain\s+flops\s+inversions", line.strip()):
+            pass
+        elif re.match(r"scan shift passed: %d chains, \d+ cycles$" % len(chains), line.strip()):
+            passed = True
+        else:
+            unexpected.append(line)
+    cycles = max(len(flops) for flops, _ in chains) + MARGIN
+    for chain, (flops, inversions) in enumerate(chains):
+        wanted = [len(flops), inversions, cycles - len(flops) + 1, 0, 0, 0]
+        if rows.get(chain) != wanted:
+            misses.append("chain %d: %s in the log, expected %s" % (chain, rows.get(chain), wanted))
+    if not passed:
+        misses.append("no pass line")
+    if unexpected:
+        misses.append("%d unexpected lines in the log, the first: %s" % (len(unexpected), unexpected[0]))
+    return misses
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Shifts a random pattern through every scan chain of the routed "
-                                                 "partition and checks it against the chains traced in the DEF.")
+    parser = argparse.ArgumentParser(description="Shifts a random pattern through every scan chain of a routed "
+                                                 "netlist and checks it against the chains traced in the DEF.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--block", nargs=2, action="append", default=[], metavar=("DEF", "NETLIST"),
+                        help="a hardened block that the chains pass through, as its own DEF and netlist")
     parser.add_argument("--cells", required=True, help="folder of the kit's cell models")
     parser.add_argument("--models", nargs="*", default=[], help="macro models")
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulate", required=True, help="simulator command, {files} standing for the file list")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds")
     args = parser.parse_args()
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    netlists = [args.netlist] + [netlist for _, netlist in args.block]
+    for path in [args.def_file] + [def_file for def_file, _ in args.block] + netlists + args.models:
+        if not Path(path).is_file():
+            sys.exit("missing input %s" % path)
+
+    # BLOCKS
+    blocks = {}
+    block_flops = {}
+    masters = set()
+    for def_file, netlist in args.block:
+        name, _, used = read_netlist(netlist)
+        masters |= used
+        blocks[name] = block_chains(def_file)
+        block_flops[name] = sum(len(flops) for flops, _ in blocks[name])
+        print("%s: %d chains of %s flops" % (name, len(blocks[name]), ", ".join(str(len(flops))
+                                                                            for flops, _ in blocks[name])))
 
     # TRACE
     layout = Def(args.def_file)
-    ports, masters = read_netlist(args.netlist)
+    module, ports, used = read_netlist(args.netlist)
+    masters |= used
     width = next(int(high) + 1 for _, high, _, name in ports if name == "scan_in")
-    chains = [trace(layout, chain) for chain in range(width)]
+    chains = [trace(layout, chain, blocks) for chain in range(width)]
     on_chains = sum(len(flops) for flops, _ in chains)
-    scan_flops = sum(1 for master, *_ in layout.components.values() if master.startswith("SDF"))
-    print("chain  flops  inversions  polarity")
+    scan_flops = sum(1 if master.startswith("SDF") else block_flops.get(master, 0)
+                     for master, *_ in layout.components.values())
+    print("chain  flops  inversions  polarity   through")
     for chain, (flops, inversions) in enumerate(chains):
-        print("%5d  %5d  %10d  %s" % (chain, len(flops), inversions, "inverting" if inversions % 2 else "true"))
+        row = "%5d  %5d  %10d  %-9s  %s" % (chain, len(flops), inversions, "inverting" if inversions % 2 else "true",
+                                            " ".join(blocks_passed(flops)))
+        print(row.rstrip())
     print("%d of %d scan flops on chains" % (on_chains, scan_flops))
 
     # BENCH
     (out / "cells.v").write_text(wrappers(masters, read_cells(args.cells)))
-    (out / "scan_shift_tb.sv").write_text(testbench(ports, chains))
+    (out / "scan_shift_tb.sv").write_text(testbench(module, ports, chains))
     files = [out / "scan_shift_tb.sv", out / "cells.v"] + sorted(Path(args.cells).glob("asap7sc7p5t_*.v"))
-    files += [Path(model) for model in args.models] + [Path(args.netlist)]
+    files += [Path(model) for model in args.models] + [Path(netlist) for netlist in netlists]
     (out / "files.f").write_text("".join("%s\n" % path.resolve() for path in files))
 
     # RUN
     command = [word.replace("{files}", str(out / "files.f")) for word in shlex.split(args.simulate)]
-    print(" ".join(command), flush=True)
-    start = time.time()
-    with open(out / "sim.log", "w") as log:
-        run = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        for line in run.stdout:
-            sys.stdout.write(line)
-            log.write(line)
-        run.wait()
-    print("simulation: %.0f s, exit %d" % (time.time() - start, run.returncode))
-    sys.exit(run.returncode)
+    status, lines = run(command, out, args.timeout)
+    misses = read_summary(lines, chains)
+    for miss in misses:
+        print(miss)
+    if status or misses:
+        sys.exit("scan shift failed: simulator exit %d" % status)
 
 
 if __name__ == "__main__":
