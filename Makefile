@@ -1,5 +1,7 @@
 include tools/tools.mk
 include tools/pnr.mk
+include tools/sim.mk
+include tools/timing.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff
@@ -57,3 +59,40 @@ pictures: images-bsa_port images-bsa_top build/bsa_port/final/bsa_port.def build
 	    convert build/$$level/$${level}_$$kind.png -resize 700x -colors 64 -strip runs/images/$${level}_$$kind.png; \
 	  done; \
 	done
+
+# SIGN-OFF OF EVERY LEVEL
+# From the RTL to GDS at both levels, then one whole sign-off run a level, the partition first because the top's
+# levels check reads its run, and then the project's own checks on the routed layouts. Every step runs even after
+# a failure, and the target fails if any did.
+.PHONY: layouts signoff own-checks bump-sources check-markers-bsa_top
+layouts:
+	$(MAKE) final-bsa_port views-bsa_port
+	$(MAKE) final-bsa_top
+
+signoff: layouts
+	status=0; \
+	$(SIGNOFF) run signoff/bsa_port.toml -j $(JOBS) --out build/signoff/bsa_port.full || status=1; \
+	$(PYTHON) scripts/bump_sources.py --def build/bsa_top/final/bsa_top.def --toml signoff/bsa_top.toml --check \
+	  || status=1; \
+	$(SIGNOFF) run signoff/bsa_top.toml -j $(JOBS) --out build/signoff/bsa_top.full || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: check-routed-bsa_port check-routed-bsa_top scan-shift-bsa_port scan-shift-bsa_top four-state-bsa_top \
+	flat-timing check-markers-bsa_top
+
+# The floorplan, pin, layer and SLVT targets on the routed layouts.
+check-routed-%: build/%/final/%.def
+	. $(call pnr_vars,$*) && $(PYTHON) scripts/check_floorplan.py --level $* --def $< \
+	  --config flow/$*/config.mk --lef $$SC_LEF $$ADDITIONAL_LEFS
+
+# The feed points under the bumps, written into the top's sign-off configuration.
+bump-sources: build/bsa_top/final/bsa_top.def
+	$(PYTHON) scripts/bump_sources.py --def $< --toml signoff/bsa_top.toml
+
+# The top's deck reads the partitions' register files as empty cells, so their supply bars' markers are placed
+# by hand: every M4.W.3 marker must lie on a bar.
+check-markers-bsa_top: build/signoff/bsa_top.full/drc/violations.txt
+	$(PYTHON) scripts/check_macro_pin_markers.py --markers $< --rule M4.W.3 \
+	  --top-def build/bsa_top/final/bsa_top.def --partition bsa_port --partition-def build/bsa_port/final/bsa_port.def \
+	  --macro fakeregfile_64x64 --lef $(KIT_DIR)/lef/fakeregfile_64x64.lef

@@ -49,5 +49,18 @@ Power
 -----
 
 The block uses M8 and M9 for its supply mesh only, and signals stay at or below M7. The static drop budget is 2.0%
-of the supply in the top and 0.5% in each partition. The feed points on M9 are fixed with the top's routed grid,
-which has not been built yet.
+of the supply in the top and 0.5% in each partition.
+
+The M9 mesh runs north to south and the M8 mesh east to west, 1.9 um straps on a 6.0 um pitch for each rail, VSS
+centred 3.08 um from the die's west and south edges and VDD 3.0 um beyond it. The package feeds M9 through flip-chip
+micro-bumps with 16 um pads:
+
+* a 12 by 15 array on a 30 um pitch, centred on the die (bump centres at x = 23.35 to 353.35 um and y = 15.99 to
+  435.99 um from the die's lower left corner),
+* VDD and VSS alternating along every row and column, so each rail's nearest bumps stand 42.4 um apart on the
+  diagonal (90 VDD and 90 VSS bumps, VDD at the south-west corner),
+* each bump joined to every strap of its rail that lies whole under its pad, two or three straps.
+
+The die draws about 0.82 W at the typical corner (eight partitions at 99.45 mW each and the top's own logic), 1.17 A
+on each rail or about 13 mA a bump. The static drop is judged with the straps fed at three points under each pad,
+6 um apart (scripts/bump_sources.py writes them into the sign-off configuration from the routed DEF).

@@ -10,6 +10,15 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 estimate_parasitics -placement
 
+# The grid's own resistance, where given, in ohms a square for metal and a cut for vias: the kit's LEF has none
+# above M7, and its values below differ from the extraction rules.
+if {[info exists ::env(IR_LAYER_OHMS)] && $::env(IR_LAYER_OHMS) ne ""} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::env(IR_LAYER_OHMS) {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+
 # POWER
 set_power_activity -input -activity $::env(IR_ACTIVITY)
 set block [ord::get_db_block]
@@ -27,6 +36,22 @@ report_power
 foreach net {VDD VSS} {
   set volts [expr {$net eq "VDD" ? $::env(IR_SUPPLY) : 0.0}]
   set sources [open $::env(OUT)/$net.vsrc w]
+
+  # Bump sites, where given, replace the pins: each line is a net and a point on a strap.
+  if {[info exists ::env(IR_SOURCES)] && $::env(IR_SOURCES) ne ""} {
+    set points [open $::env(IR_SOURCES)]
+    foreach line [split [read $points] \n] {
+      if {[llength $line] == 3 && [lindex $line 0] eq $net} {
+        puts $sources [format "%.3f, %.3f, %.3f, %.3f" [lindex $line 1] [lindex $line 2] $::env(IR_SOURCE_SIZE) $volts]
+      }
+    }
+    close $points
+    close $sources
+    set_pdnsim_net_voltage -net $net -voltage $volts
+    analyze_power_grid -net $net -vsrc $::env(OUT)/$net.vsrc -voltage_file $::env(OUT)/$net.voltage.csv
+    continue
+  }
+
   foreach bpin [[$block findBTerm $net] getBPins] {
     foreach box [$bpin getBoxes] {
       set lx [ord::dbu_to_microns [$box xMin]]
