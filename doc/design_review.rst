@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and got only the requirements and the
 plan. A second set of cases was later worked through the plan and the requirements. Each finding below has its failing
-case, its severity, the fix that is now in the specification, and the test or run that covers it. A covering test
-marked "planned" is written but has not yet passed on the design; the runs table gives the state of each run.
+case, its severity, the fix that is now in the specification, and the test or run that covers it. Every covering test
+and run has passed on the design; the runs table gives each run.
 
 First review
 ------------
@@ -17,34 +17,34 @@ DR-1   Two words of lane storage: a word holds its     serious   One word regist
        lane idles 4 cycles in 12 (10.7 samples a                 stalled (plan, Lane launcher)                         against the model
        cycle)
 DR-2   A counter behind a clock gate that never opens  serious   bsa_clock_gate ORs the synchronized reset into its    top_reset_smp (every counter read after
-       during reset keeps its value, and an X enable              enable                                                the reset), four-state check
+       during reset keeps its value, and an X enable             enable                                                the reset), make four-state-bsa_top
        at power-up leaves its flops X
 DR-3   A detector gated by its window misses a burst   serious   The detector runs from RUNIN cycles before the        port_window_edges, top_window_edges
-       whose n0 is at the window's end, and loses               window until its search has ended; the window test
-       history for one at its start                             applies to n0
+       whose n0 is at the window's end, and loses                window until its search has ended; the window test
+       history for one at its start                              applies to n0
 DR-4   All lanes stalled with o = 15: block 15 waits   serious   Capacity is 128 raw words from payload sample 0;      port_capacity_o0, port_capacity_o15,
-       for a 129th word that is never written; at               the next raw word is needed only when o is not 0,    top_capacity_o0, top_capacity_o15
-       o = 0 it waited for a word it does not need              so such a burst ends after 15 blocks                  (FIGURE buffer_samples)
+       for a 129th word that is never written; at                the next raw word is needed only when o is not 0,     top_capacity_o0, top_capacity_o15
+       o = 0 it waited for a word it does not need               so such a burst ends after 15 blocks                  (FIGURE buffer_samples)
 DR-5   A burst whose payload was refused is detected   serious   Refused words are missing; every burst ends after     port_stall_two, top_stall_two,
-       and queued, and later reads ring slots that              its last complete block, a burst with none is        port_enable_cut
-       still hold the previous burst                            dropped, each counts in OVERFLOW (plan, Buffer full)
+       and queued, and later reads ring slots that               its last complete block, a burst with none is         port_enable_cut
+       still hold the previous burst                             dropped, each counts in OVERFLOW (plan, Buffer full)
 DR-6   A delay line without reset feeds X, or stale    serious   Restart rule: sum cleared, products zero for P        port_restart (reset in mid-preamble),
-       preamble products, into the running sum                  samples, M invalid for 3P samples                     four-state check
+       preamble products, into the running sum                   samples, M invalid for 3P samples                     make four-state-bsa_top
 DR-7   Six macros of 8.36 um leave 0.8 um per pin      serious   A 76 um macro block of three MY/R0 pairs per row,     first bsa_port placement and global
-       channel in a 53 um middle third                          central band for registers and bank swap             route, with picture and congestion map
-DR-8   A fractional offset of +1/2 rounds to +32 and   minor     frac saturates at +31, D = 0 gives 0, ties round     tests/test_model.py, port_fit
-       wraps to -32 in 6 bits                                   away from zero (plan, Fit)
+       channel in a 53 um middle third                           central band for registers and bank swap              route, with picture and congestion map
+DR-8   A fractional offset of +1/2 rounds to +32 and   minor     frac saturates at +31, D = 0 gives 0, ties round      tests/test_model.py, port_fit
+       wraps to -32 in 6 bits                                    away from zero (plan, Fit)
 DR-9   A preamble of 48 samples is 37.5 symbols and    minor     PREAMBLE_PERIOD must be 32, 64, 96 or 128;            elaboration check, seen to fail on 48
-       loses the correlation peak                               elaboration stops otherwise
+       loses the correlation peak                                elaboration stops otherwise
 DR-10  Tuning P on synthesized cells misses the        minor     Estimates are placed cells; both counts recorded      runs table
        placed total by the port buffers and hold
        buffers
 DR-11  The payload latency table left out the wait     minor     Slot wait of 0 to 3 cycles in the table; queue and    lane_latency_cycles over all 16 positions
-       for the first block's lane slot                          replay add no cycle to a first block                  and all four first lanes (top_workload)
-DR-12  A register on scan_en or test_mode would be     minor     scan_en, test_mode and the raw reset cross the        scan shift simulation, early sign-off run
-       a scan flop itself                                       boundary unregistered; reset synchronized inside
+       for the first block's lane slot                           replay add no cycle to a first block                  and all four first lanes (top_workload)
+DR-12  A register on scan_en or test_mode would be     minor     scan_en, test_mode and the raw reset cross the        make scan-shift-bsa_port and
+       a scan flop itself                                        boundary unregistered; reset synchronized inside      scan-shift-bsa_top, sign-off crossings
 DR-13  The kit's fakeregfile_64x64 model is single-    minor     Own two-port model from the Liberty pins, named as    bench runs of more than 128 words per port
-       port and ORs writes into the stored word                 the macro's model                                     on RTL and both netlists
+       port and ORs writes into the stored word                  the macro's model                                     on RTL and both netlists
 =====  ==============================================  ========  ====================================================  ==========================================
 
 Second review
@@ -54,20 +54,20 @@ Second review
 no.    failing case                                    severity  fix                                                   covered by
 =====  ==============================================  ========  ====================================================  ==========================================
 DR-14  The detector stops with the running sum at      serious   At every restart the sum is cleared and the new       port_restart, tests/test_model.py
-       full correlation; nothing clears it, so the              products are zero for P/16 words, both into the sum
-       next burst's C(n0) is 0 and every later burst            and into the product delay line
+       full correlation; nothing clears it, so the               products are zero for P/16 words, both into the sum
+       next burst's C(n0) is 0 and every later burst             and into the product delay line
        is missed
 DR-15  A burst detected after its payload words were   serious   The missing-word rule applies to every burst,         port_stall_two, tests/test_model.py
-       refused is queued later and delivered with               including one still being detected: it ends after
-       stale or spliced samples                                 its last complete block or is dropped
+       refused is queued later and delivered with                including one still being detected: it ends after
+       stale or spliced samples                                  its last complete block or is dropped
 DR-16  A late grant waits 65,535 cycles at the head    serious   A grant's start is taken as a lead of 32 to 32,767    top_grants
-       of its queue; start times compared across a              cycles at acceptance and kept on a free-running
-       mac_tsync are ambiguous                                  count; other grants, and heads past their run-in,
-                                                                are dropped and counted in LATE
-DR-17  A peak one sample before the window: the        serious   The search spans P/2 samples either side of the      port_window_edges, top_window_edges,
-       search sees only the window and accepts its              window; the peak is confirmed first and accepted     tests/test_model.py
-       first sample, one sample late                            only if it lies inside
+       of its queue; start times compared across a               cycles at acceptance and kept on a free-running
+       mac_tsync are ambiguous                                   count; other grants, and heads past their run-in,
+                                                                 are dropped and counted in LATE
+DR-17  A peak one sample before the window: the        serious   The search spans P/2 samples either side of the       port_window_edges, top_window_edges,
+       search sees only the window and accepts its               window; the peak is confirmed first and accepted      tests/test_model.py
+       first sample, one sample late                             only if it lies inside
 DR-18  After a clk_cfg reset a held request and a      minor     The requester holds cfg_req low during the reset;     top_reset_cfg
-       new one look alike: a write is applied twice             a high level after it is a new access; the clk_cfg
-       or the first access hangs                                side waits for the clk_smp side's ack to fall
+       new one look alike: a write is applied twice              a high level after it is a new access; the clk_cfg
+       or the first access hangs                                 side waits for the clk_smp side's ack to fall
 =====  ==============================================  ========  ====================================================  ==========================================

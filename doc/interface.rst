@@ -26,7 +26,7 @@ P is the port (0 to 7) and L the lane (0 to 3).
 port                                                          dir    clock     edge    budget (func)
 ============================================================  =====  ========  ======  ==========================
 clk_smp, clk_cfg                                              in               north
-rst_smp_n, rst_cfg_n                                          in       async   north   asserted asynchronously
+rst_smp_n, rst_cfg_n                                          in     async     north   asserted asynchronously
 rxP_data[383:0]                                               in     clk_smp   west    input 450 ps
 laneP_L_data[95:0], _valid, _sob, _first, _last, _frac[5:0]   out    clk_smp   east    output 400 ps
 laneP_L_ready                                                 in     clk_smp   east    input 400 ps
@@ -58,9 +58,9 @@ Lane outputs
 Each lane carries 4 samples a beat, sample 4j+i of an aligned word on bits [24i+23:24i] of beat j (j = 0 to 3), so
 an aligned word takes 4 beats and a 128-sample block takes 32 beats.
 
-==========  ==============================================================================================
+==========  ==================================================================================================
 signal      meaning
-==========  ==============================================================================================
+==========  ==================================================================================================
 _valid      a beat is offered
 _data       four samples
 _sob        first beat of a block
@@ -68,7 +68,7 @@ _first      first beat of the first block of a burst (always with _sob)
 _last       last beat of the last block of a burst
 _frac       the burst's fractional offset, two's complement, in 1/64 sample; the same on every beat of a burst
 _ready      the equalizer lane takes the beat
-==========  ==============================================================================================
+==========  ==================================================================================================
 
 _sob, _first and _last are low in every cycle in which _valid is low, a reset included. _data and _frac carry no
 meaning while _valid is low.
@@ -160,10 +160,10 @@ Top registers:
 =======  ============  ======  ===========================================================================  ==========
 address  name          access  fields                                                                       reset
 =======  ============  ======  ===========================================================================  ==========
-0x000    ID            RO      [31:0] 0x42534101                                                           0x42534101
+0x000    ID            RO      [31:0] 0x42534101                                                            0x42534101
 0x001    SCRATCH       RW      [31:0] free for software                                                     0
 0x002    TIMEBASE      RO      [15:0] the timebase when the read was taken                                  0
-0x003    GRANTS        RO      [15:0] grants taken on the MAC interface (counter, saturates)               0
+0x003    GRANTS        RO      [15:0] grants taken on the MAC interface (counter, saturates)                0
 =======  ============  ======  ===========================================================================  ==========
 
 Port registers, at 0x100 + 0x10 x p for port p:
@@ -171,18 +171,18 @@ Port registers, at 0x100 + 0x10 x p for port p:
 ======  ============  ======  =======================================================================  ===========
 offset  name          access  fields                                                                   reset
 ======  ============  ======  =======================================================================  ===========
-0x0     CTRL          RW      [0] enable; [7:4] R, preamble repetitions (3 to 15)                     0x00000040
+0x0     CTRL          RW      [0] enable; [7:4] R, preamble repetitions (3 to 15)                      0x00000040
 0x1     THRESHOLD     RW      [19:0] metric threshold, unsigned; M must exceed it                      0x00002000
-0x2     BURSTS        RC      [15:0] bursts accepted                                                    0
+0x2     BURSTS        RC      [15:0] bursts accepted                                                   0
 0x3     NOBURST       RC      [15:0] windows closed without an accepted burst                          0
-0x4     OVERFLOW      RC      [15:0] bursts cut or dropped (plan, Buffer full)                          0
-0x5     LATE          RC      [15:0] grants dropped (late, disabled port, zero len or blocks)           0
-0x6     LAST_INDEX    RO      [15:0] n0 of the last accepted burst, from the window start               0
-0x7     LAST_FRAC     RO      [5:0] fractional offset of the last accepted burst                        0
-0x8     LAST_PEAK     RO      [19:0] M(n0) of the last accepted burst, unsigned                          0
+0x4     OVERFLOW      RC      [15:0] bursts cut or dropped (plan, Buffer full)                         0
+0x5     LATE          RC      [15:0] grants dropped (late, disabled port, zero len or blocks)          0
+0x6     LAST_INDEX    RO      [15:0] n0 of the last accepted burst, from the window start              0
+0x7     LAST_FRAC     RO      [5:0] fractional offset of the last accepted burst                       0
+0x8     LAST_PEAK     RO      [19:0] M(n0) of the last accepted burst, unsigned                        0
 0x9     ARRIVAL       RO      [15:0] first preamble sample of the last burst, n0 + 1 - R x P, signed   0
-0xA     HIGH_WATER    RC      [7:0] largest buffer occupancy in words since the last clear              0
-0xB     STATUS        RO      [2:0] queued grants; [3] run-in or window open                          0
+0xA     HIGH_WATER    RC      [7:0] largest buffer occupancy in words since the last clear             0
+0xB     STATUS        RO      [2:0] queued grants; [3] run-in or window open                           0
 ======  ============  ======  =======================================================================  ===========
 
 RC counters count up by one for each event and stop at 0xFFFF. ARRIVAL uses the R that CTRL holds when the burst is
@@ -226,21 +226,21 @@ No interface accepts a transfer while the logic behind it is in reset.
 Partition ports (bsa_port)
 --------------------------
 
-=====================================================================  =====  ======  ================================
-port                                                                   dir    edge    notes
-=====================================================================  =====  ======  ================================
-clk_smp                                                                in     north
-rst_n                                                                  in     north   raw rst_smp_n
-scan_en, test_mode                                                     in     north   not registered
-scan_in[7:0], scan_out[7:0]                                            in/out north   eight chains
-rx_data[383:0]                                                         in     west    capture register at the edge
-laneL_data[95:0], _valid, _sob, _first, _last, _frac[5:0]              out    east    registered, as at the top
-laneL_ready                                                            in     east    registered at the edge
-win_arm, win_open, win_blocks[11:0]                                    in     north   registered at both ends
-ctl_enable, ctl_threshold[19:0]                                        in     north   registered at both ends
-st_detect, st_index[15:0], st_frac[5:0], st_peak[19:0]                 out    north   registered at both ends
-st_nowin, st_overflow, st_level[7:0]                                   out    north   registered at both ends
-=====================================================================  =====  ======  ================================
+=====================================================================  ============  ======  ================================
+port                                                                   dir           edge    notes
+=====================================================================  ============  ======  ================================
+clk_smp                                                                in            north
+rst_n                                                                  in            north   raw rst_smp_n
+scan_en, test_mode                                                     in            north   not registered
+scan_in[7:0], scan_out[7:0]                                            in/out north          eight chains
+rx_data[383:0]                                                         in            west    capture register at the edge
+laneL_data[95:0], _valid, _sob, _first, _last, _frac[5:0]              out           east    registered, as at the top
+laneL_ready                                                            in            east    registered at the edge
+win_arm, win_open, win_blocks[11:0]                                    in            north   registered at both ends
+ctl_enable, ctl_threshold[19:0]                                        in            north   registered at both ends
+st_detect, st_index[15:0], st_frac[5:0], st_peak[19:0]                 out           north   registered at both ends
+st_nowin, st_overflow, st_level[7:0]                                   out           north   registered at both ends
+=====================================================================  ============  ======  ================================
 
 The partition sees the window in its own input registers in the same cycle as the matching word in its capture
 register: the top drives win_open high in exactly the cycles in which the window's words are at rx_data, and win_arm

@@ -72,7 +72,7 @@ which leaves 11-bit values Cr and Ci in [-512, 512]. Then
 
 a 20-bit signed value. M does not depend on the carrier phase, because a frequency offset rotates C(n) and C(n - P)
 alike. Over the repeated periods C(n) and C(n - P) agree and M is negative. When the window of C sits on the inverted
-period, C(n) = -C(n - P) and M reaches |C|^2 at n = n0, the last preamble sample.
+period, C(n) = -C(n - P) and M reaches \|C\|^2 at n = n0, the last preamble sample.
 
 Validity. M(n) is valid from word w0 + 3P/16 on, since it needs 3P samples of history after a restart.
 
@@ -104,10 +104,10 @@ Fit
 
 With M0 = M(n0), Mm = M(n0 - 1) and Mp = M(n0 + 1), the vertex of the parabola through the three points lies at
 delta = (Mp - Mm) / (2·D) samples, D = 2·M0 - Mm - Mp. Since M0 is the largest of the three, D >= 0 and
-|Mp - Mm| <= D, so delta lies in [-1/2, +1/2]. The fractional offset in 1/64 sample is
+\|Mp - Mm\| <= D, so delta lies in [-1/2, +1/2]. The fractional offset in 1/64 sample is
 
 * frac = 0 when D = 0,
-* otherwise r = floor((64·|Mp - Mm| + D) / (2·D)), which is |32·(Mp - Mm)/D| rounded half away from zero, and
+* otherwise r = floor((64·\|Mp - Mm\| + D) / (2·D)), which is \|32·(Mp - Mm)/D\| rounded half away from zero, and
   frac = +min(r, 31) when Mp > Mm, -r otherwise.
 
 So a tie rounds away from zero, and +1/2 saturates to +31 instead of wrapping to -32. The divider produces the six
@@ -316,6 +316,20 @@ That is an aspect of 1:1.2 (width to height), as required, with the long sides e
 pins are. The channels are plain (repeaters, clock branches, power) and at most 12 um. The spine holds the register
 port, register file, grant and statistics slices (each port's slice beside its row), and the crossing repeaters.
 The feedthrough's first stage sits in the south band and its second in the north band.
+
+Outline
+~~~~~~~
+
+These outlines are fixed at RTL freeze:
+
+=========  ==================  =================  =========================================================
+level      die (um)            area (um2)         from
+=========  ==================  =================  =========================================================
+bsa_port   170.419 x 101.012   17,214             52% utilization of the synthesized cells and macros, core
+                                                  168.21 x 98.82 um with a 1.08 um margin
+bsa_top    376.704 x 451.980   170,263            two columns of four partitions, spine, channels, bands and
+                                                  edge columns as above, aspect 1:1.2
+=========  ==================  =================  =========================================================
 
 Port budgets of the partition
 -----------------------------

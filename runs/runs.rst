@@ -7,31 +7,35 @@ at the FF corner. Cells count placed standard cells without taps and endcaps. Ov
 router's overflow in tracks. The fakeregfile_64x64 views are typical only, so every figure that passes through a
 macro is an estimate. The pictures show the latest placement of each level, drawn by make pictures.
 
-=====================  ===========  =============  =========  =======  ====  ========  ===  =============  =======
-run                    level        stage          WNS (ps)   TNS      hold  overflow  DRC  area (um2)     cells
-=====================  ===========  =============  =========  =======  ====  ========  ===  =============  =======
-synth-p64              bsa_port     synthesis      +11 (est)  -        -     -         -    9,115          40,751
-synth-p32              bsa_port     synthesis      met (est)  -        -     -         -    8,592          37,661
-place-port-1           bsa_port     global place   +51.1      0        -     573       -    9,702 (58%)    40,993
-synth-top-1            bsa_top      synthesis      -161 (est) -        -     -         -    2,239          13,674
-place-top-1            bsa_top      global place   -192.7     -2,186   -     2,382     -    142,218        28,233
-place-top-3            bsa_top      global place   -5.0       -5.0     -     4,226     -    142,180        27,712
-place-top-4            bsa_top      global place   -4.6       -4.6     -     544       -    142,378        30,061
-place-top-5            bsa_top      global place   +13.5      0        -     318       -    142,378        29,541
-route-top-3            bsa_top      routed, GDS    +30.3      0        +8.4  270       0    -              39,752
-route-top-6            bsa_top      routed, GDS    +34.8      0        +24.4 257       0    -              38,183
-route-top-7            bsa_top      routed, GDS    +32.0      0        +23.3 200       0    -              37,625
-grt-port-2             bsa_port     global route   +42.7      0        -     988       -    9,703          41,088
-grt-port-3             bsa_port     global route   +47.1      0        -     320       -    9,685          41,111
-grt-port-4             bsa_port     global route   +49.8      0        -     19        -    9,685          41,118
-route-port-1           bsa_port     clock tree     -          -        -28   322       -    -              -
-route-port-2           bsa_port     ECO, GDS       +22.3      0        +10.1 71        0    7,272 cells    46,313
-signoff-port-3         bsa_port     sign-off       +32.8      0        +9.5  -         0    7,272 cells    46,313
-signoff-port-4         bsa_port     sign-off       +32.8      0        +9.5  -         0    7,272 cells    46,313
-=====================  ===========  =============  =========  =======  ====  ========  ===  =============  =======
+==============  ========  ============  ==========  ======  ==========  ========  ========  ===============  ==========
+run             level     stage         WNS (ps)    TNS     hold        overflow  DRC       area (um2)       cells
+==============  ========  ============  ==========  ======  ==========  ========  ========  ===============  ==========
+synth-p64       bsa_port  synthesis     +11 (est)   -       -           -         -         9,115            40,751
+synth-p32       bsa_port  synthesis     met (est)   -       -           -         -         8,592            37,661
+place-port-1    bsa_port  global place  +51.1       0       -           573       -         9,702 (58%)      40,993
+synth-top-1     bsa_top   synthesis     -161 (est)  -       -           -         -         2,239            13,674
+place-top-1     bsa_top   global place  -192.7      -2,186  -           2,382     -         142,218          28,233
+place-top-3     bsa_top   global place  -5.0        -5.0    -           4,226     -         142,180          27,712
+place-top-4     bsa_top   global place  -4.6        -4.6    -           544       -         142,378          30,061
+place-top-5     bsa_top   global place  +13.5       0       -           318       -         142,378          29,541
+route-top-3     bsa_top   routed, GDS   +30.3       0       +8.4        270       0         -                39,752
+route-top-6     bsa_top   routed, GDS   +34.8       0       +24.4       257       0         -                38,183
+route-top-7     bsa_top   routed, GDS   +32.0       0       +23.3       200       0         -                37,625
+signoff-top-2   bsa_top   sign-off      +24.9       0       +19.0       -         2,403     4,990 cells      41,073
+signoff-top-4   bsa_top   sign-off      +35.2       0       +16.3       -         2,344     4,996 cells      40,136
+grt-port-2      bsa_port  global route  +42.7       0       -           988       -         9,703            41,088
+grt-port-3      bsa_port  global route  +47.1       0       -           320       -         9,685            41,111
+grt-port-4      bsa_port  global route  +49.8       0       -           19        -         9,685            41,118
+route-port-1    bsa_port  clock tree    -           -       -28         322       -         -                -
+route-port-2    bsa_port  ECO, GDS      +22.3       0       +10.1       71        0         7,272 cells      46,313
+signoff-port-3  bsa_port  sign-off      +32.8       0       +9.5        -         0         7,272 cells      46,313
+signoff-port-4  bsa_port  sign-off      +32.8       0       +9.5        -         0         7,272 cells      46,313
+==============  ========  ============  ==========  ======  ==========  ========  ========  ===============  ==========
 
-From route-port-1 on, cells include clock, hold and repair buffers; the sign-off row gives extracted timing at
-every corner (setup at SS, hold at FF).
+From route-port-1 on, cells include clock, hold and repair buffers; the sign-off rows give extracted timing at
+every corner (setup at SS, hold at FF) and the sign-off's own count of placed cells. Their DRC column counts the
+markers of rules that stock blocks do not break; at the top these are the register files' supply bars of the
+'tool:' row in signoff/pending.
 
 Placed total at P = 32: 8 x 40,993 + 27,712 = 355,656 cells, against the estimate of 214,000.
 
@@ -111,7 +115,7 @@ because data then left all six mouths. Widening the channel to 11.12 um (ten str
 block) brought it to 320, and lowering the router's reserve on M4 and M5, which carry no cell pins, to 15% to 19.
 
 route-port-1 and route-port-2: clock tree, routing and ECO
----------------------------------------------------------
+----------------------------------------------------------
 
 route-port-1 hung the macros' clock pins on the net one level above the nearest leaf buffer, to clock them early as
 the plan had it. The wire to the far end of each channel slowed those branches by up to 200 ps; hold repair stopped
@@ -260,9 +264,132 @@ Setup, hold, clocks, electrical, sdc, constrained, exceptions, equiv, rtl, gates
 routing, lvs, power, ir (sources at the partitions' and top's pins, not at bumps) and the goals passed. Each miss
 stands in signoff/pending.
 
-Not run
--------
+route-top-8 and signoff-top-2: the DRC markers traced
+-----------------------------------------------------
 
-The flat timing across the hierarchy, the top's scan shift simulation and the four-state script are not done.
-The partition's scan shift simulation passes on its routed netlist (all eight chains, 1,256 cycles, seeds 1 to 3).
-The pictures are drawn by make pictures.
+Both rules of signoff-top-1 came from supply vias, read off the deck's markers and the GDS shapes under them:
+
+* M6.W.2: the stacked vias from the top's M5 straps and the partitions' M5 pins up to the 1.6 um M8 straps had 20
+  rows of cuts, and the stack's M6 pad took the height of the array, 1.536 um, where an M6 shape may be at most
+  640 nm tall. The M5 to M8 connections now keep seven rows (``-max_rows 7``, a 522 nm pad).
+* M4.W.3: every marker is a 0.216 x 0.096 um M4 pad of the partition's macro grid via, drawn exactly on a supply bar
+  of a fakeregfile_64x64 (M4, 0.096 um tall). In the partition's own run the deck draws the register file, which has
+  no layout, as its LEF pins and leaves markers on them out. At the top the register file sits inside the
+  partition's GDS as an empty cell, so the same pads are judged alone. This is a fault of the sign-off command at a
+  level above a black box, so it stands in signoff/pending as a 'tool:' row, and make check-markers-bsa_top stands
+  in for it: it places the register files' supply bars through both levels' placements and fails on any M4.W.3
+  marker outside them (2,403 of 2,403 inside in signoff-top-2; one marker moved off a bar made it fail).
+
+signoff-top-2 is the whole run on route-top-8, with the bump sites of the first plan (7 x 9 bumps at 50 um, 16 um
+pads): SIGNOFF FAIL, 27 passed, with M6.W.2 gone, levels passing and M4.W.3 open. ir failed:
+
+::
+
+    fail drop/VDD: 6.9719 % (at most 2), 48.8 mV at u_port0 (93.372, 393.45)
+    fail drop/VSS: 6.1503 % (at most 2), 43.1 mV at u_port1 (283.884, 393.45)
+
+The die draws 0.82 W at TT (each partition 99.45 mW from its own run), about 4.8 W/mm2. Fed over every M9 strap
+along its whole length (signoff-top-1) the drop was 0.63%; fed at bumps, the current crowds into one or two 1.6 um
+straps under each pad (25 mA in the worst 0.8 um segment of M9, at 0.4 ohm a square).
+
+route-top-9, signoff-top-3 and signoff-top-4: the supply mesh and the bumps
+---------------------------------------------------------------------------
+
+We compared meshes and bump arrays with flow/ir_estimate.tcl on the routed top, with sign-off's sheet and cut
+resistances (IR_LAYER_OHMS) and the bump points (IR_SOURCES, written by scripts/bump_sources.py --points). The
+estimate reads lower than sign-off but moves with it:
+
+==========================================  ===============  ===============  ============================
+mesh and bumps                              estimate VDD     estimate VSS     sign-off
+==========================================  ===============  ===============  ============================
+M8/M9 1.6 um at 11.2 um, bumps 50 um, 16    4.75%            5.25%            6.97%, 6.15% (signoff-top-2)
+M8/M9 1.9 um at 6.0 um, bumps 50 um, 16     1.82%            2.33%            -
+M8/M9 1.9 um at 6.0 um, bumps 40 um, 20     1.06%            1.37%            2.13%, 2.40% (signoff-top-3)
+M8/M9 1.9 um at 6.0 um, bumps 30 um, 16     0.67%            0.88%            1.75%, 1.77% (signoff-top-4)
+==========================================  ===============  ===============  ============================
+
+route-top-9 makes the M8 and M9 straps as wide as the deck allows (1.9 um of at most 2 um) at the deck's 1 um wide
+metal spacing plus 0.1 um, a 6.0 um pitch for each rail, which more than doubles the metal of each rail. Sign-off
+puts the worst drop at the partitions, whose current it draws at their pins, about 2.5 times the estimate's there,
+so the bump array went to 12 x 15 on a 30 um pitch (doc/integration.rst, Power). signoff-top-3 was stopped after
+its ir check failed at the 40 um array.
+
+signoff-top-4: the whole top run
+--------------------------------
+
+The whole run of signoff/bsa_top.toml on route-top-9 with the 30 um bump array (excerpt in runs/signoff/bsa_top.txt,
+figures in runs/signoff.csv) gives SIGNOFF OPEN: 28 checks pass and the only open item is the 'tool:' row for
+M4.W.3 (2,344 markers, all on the register files' supply bars by make check-markers-bsa_top). It took 36 minutes on
+8 cores, most of it in the DRC deck.
+
+::
+
+    PASS  ir           2 of 2 items passed, 543 s
+    OPEN  drc          3 of 4 items passed, 2151 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN bsa_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+==============  ===========================  ===========================
+figure          signoff-top-2 (route-top-8)  signoff-top-4 (route-top-9)
+==============  ===========================  ===========================
+setup, SS       +24.9 ps                     +35.2 ps
+hold, FF        +19.0 ps                     +16.3 ps
+static drop     6.97% (bumps at 50 um)       1.77% (bumps at 30 um)
+M6.W.2 markers  0                            0
+M4.W.3 markers  2,403 (tool)                 2,344 (tool)
+placed cells    41,073                       40,136
+power at TT     819.2 mW                     820.0 mW
+==============  ===========================  ===========================
+
+The record check reads N/A in a run that writes runs/signoff.csv, and compares from the next run on.
+
+Own checks on the routed layouts
+--------------------------------
+
+Run by make own-checks on route-top-9 and the routed partition (signoff-port-4), each seen to fail on a faulty input
+first:
+
+===========================  ===========================================================  ==============================
+check                        result                                                       seen to fail on
+===========================  ===========================================================  ==============================
+check-routed-bsa_port        0 misses: outline, macros, pins, layers, SLVT 8.6%           (the placed check's faults)
+check-routed-bsa_top         0 misses: 1:1.2, channels 10.64 um, pin sides and order,     (the placed check's faults)
+                             M8 and M9 supplies only, SLVT 2.2%
+scan-shift-bsa_port          8 chains of 1,191 or 1,192 flops, 0 wrong, 0 unknown         a cut chain, swapped flops,
+                                                                                          an inverted scan input
+scan-shift-bsa_top           10 chains: 0 to 6 of 9,528 flops, 7 of 9,536, 8 of 4,751,    a cut chain, two flops
+                             9 of 80; 81,063 scan flops, 0 wrong, 0 unknown               swapped in a partition
+four-state-bsa_top           138 control outputs known and idle for 1,000 clk_smp and     a flag's flop with its reset
+                             200 clk_cfg cycles from four edges after the resets rise     cut, reset never released
+flat-timing                  func SS setup +27.8 ps, func FF hold +9.5 ps, shift SS       a 900 ps clock, a missing
+                             setup +218.5 ps, shift FF hold +9.5 ps, TNS 0                SPEF, a killed session
+check-markers-bsa_top        2,344 of 2,344 M4.W.3 markers on supply bars                 one marker moved off a bar
+===========================  ===========================================================  ==============================
+
+The flat timing reads both levels' netlists with each copy's parasitics, so it times the paths inside the
+partitions too: its worst setup (+27.8 ps, u_portN/u_detect.u_metric.product_imag[5][17] in three copies) lies
+5 ps under the partition's own +32.8 ps, and its worst hold is the partition's own (+9.5 ps). No path between the
+top and a partition is worse. The scan chains 8 and 9 (the top's own clk_smp and clk_cfg flops) are shorter than
+0 to 7, so chain 7 sets the shift time.
+
+The four-state run starts every flop and macro word at X. The data outputs lane data and frac, det index and frac
+and cfg_rdata stay X until data arrives, and ft_out is known. In a run of the same testbench on the RTL the lane
+frac outputs are known; the netlist's X there has not been traced to its cause, and no control output depends on
+it.
+
+RTL freeze
+----------
+
+RTL freeze is declared at commit 8dcbacc, the last commit that changed rtl/. Coverage and mutants pass their bars at
+both levels on it, and every layout and sign-off run above from route-top-7 on was built from it. The outlines that
+come with it are in the plan (Floorplan, Outline). A later change to rtl/ needs a reason from a report, a review or
+a failing test, named in its commit.
+
+Not run or open
+---------------
+
+* The sign-off's drc judges the register files' supply bars at the top alone (the 'tool:' row); make
+  check-markers-bsa_top stands in for it.
+* The X on the lane frac outputs of the netlist after reset, above.
+* make signoff, which rebuilds both levels from a clean checkout and runs all of the above, has not been run from a
+  clean checkout in one go; each of its steps was run on its own as recorded here.

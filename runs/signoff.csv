@@ -17,3 +17,21 @@ bsa_port,setup_slack_ns,0.032821
 bsa_port,synth_cells,37649
 bsa_port,timed_endpoints,40972
 bsa_port,wire_length_um,332650
+bsa_top,bench_buffer_samples,2048
+bsa_top,bench_feedthrough_cycles,2
+bsa_top,bench_lane_latency_cycles,24
+bsa_top,bench_offset_latency_cycles,16
+bsa_top,bench_samples_per_cycle,16
+bsa_top,cell_area_um2,4996.22
+bsa_top,core_area_um2,168477
+bsa_top,die_area_um2,170263
+bsa_top,excepted_endpoints,3640
+bsa_top,exceptions,16
+bsa_top,hold_slack_ns,0.016335
+bsa_top,max_delays_ns,1
+bsa_top,period_ns,1
+bsa_top,power_mw,819.981
+bsa_top,setup_slack_ns,0.035223
+bsa_top,synth_cells,13353
+bsa_top,timed_endpoints,34662
+bsa_top,wire_length_um,1.49936e+06

@@ -9,47 +9,52 @@ macros each) in a top (bsa_top).
 
 <img src="runs/images/bsa_top_routed.png" width="320" alt="bsa_top routed, eight partitions in two columns of four">
 
-**The design is not signed off.** The partition bsa_port is routed and gives SIGNOFF PASS. The top is routed to a
-GDS merged with the partition's; its first whole sign-off run passed 26 checks and failed crossings (since listed),
-two DRC rules, levels and record, which stand in signoff/pending.
+**The design is not signed off.** The partition bsa_port gives SIGNOFF PASS. The top bsa_top gives SIGNOFF OPEN:
+28 checks pass, and its one open item is a 'tool:' row in signoff/pending. At the top the sign-off's DRC judges the
+partitions' register-file supply bars as bare metal, because it does not draw a black box inside a hardened
+partition as its LEF pins as it does in the partition's own run. `make check-markers-bsa_top` stands in for that
+item and finds every one of the 2,344 markers on a supply bar. RTL freeze is declared at commit 8dcbacc (runs/runs.rst,
+RTL freeze).
 
 ## Targets and results
 
-Figures come from commit 5bf5cb3 (the runs are named in [runs/runs.rst](runs/runs.rst)); bench figures are from
-`signoff run --only lock,design,bench` at both levels.
+The layout figures come from commit 43132cc (the runs are named in [runs/runs.rst](runs/runs.rst)); bench figures
+are from `signoff run` at both levels.
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port routed and extracted: setup +32.8 ps (SS), hold +9.5 ps (FF); bsa_top routed and extracted: setup +32.0 ps (SS), hold +23.3 ps (FF) | signoff-port-3, route-top-7 |
+| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port: setup +32.8 ps (SS), hold +9.5 ps (FF); bsa_top: setup +35.2 ps (SS), hold +16.3 ps (FF); flat across both levels: setup +27.8 ps, hold +9.5 ps | signoff-port-4, signoff-top-4, flat-timing |
 | throughput with every lane ready | 16 samples a cycle | 16.0 | top bench, top_workload |
 | last preamble sample to offsets | at most 24 cycles | 16 | top bench, every run |
 | first payload sample to its lane | at most 34 cycles | 24 | top bench, every run |
 | feedthrough | exactly 2 cycles | 2 | top bench, every run |
 | buffer capacity | 2,048 samples | 2,048 | top_capacity_o0, top_capacity_o15 |
-| placed cells | about 214,000 | 408,129 (8 x 46,313 + 37,625, routed) | signoff-port-3, route-top-7 |
-| partition utilization | 52% at start | 52% floorplan, 61.2% routed | signoff-port-3 |
-| channels between partitions | at most 12 um | 10.64 um | place-top-5 |
-| top outline | 1:1.2 | 376.7 x 452.0 um | place-top-5 |
-| SLVT share | at most 35% | 8.6% bsa_port (routed), 2.2% bsa_top (placed) | signoff-port-3, place-top-5 |
-| static drop, per rail | 0.5% bsa_port, 2.0% bsa_top | 0.26% (sign-off); top 0.93% (estimate at placement, activity 0.2) | signoff-port-3, place-top-1 |
+| placed cells | about 214,000 | 410,640 (8 x 46,313 + 40,136, routed) | signoff-port-4, signoff-top-4 |
+| partition utilization | 52% at start | 52% floorplan, 61.2% routed | signoff-port-4 |
+| channels between partitions | at most 12 um | 10.64 um | check-routed-bsa_top |
+| top outline | 1:1.2 | 376.7 x 452.0 um | check-routed-bsa_top |
+| SLVT share | at most 35% | 8.6% bsa_port, 2.2% bsa_top (routed) | check-routed-bsa_port, check-routed-bsa_top |
+| static drop, per rail | 0.5% bsa_port, 2.0% bsa_top | 0.26% bsa_port (fed at its pins), 1.77% bsa_top (fed at the bumps of doc/integration.rst) | signoff-port-4, signoff-top-4 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 27 and 17 | signoff, both levels |
 | coverage | 90% of lines and branches | bsa_port 100%, bsa_top 100% of lines, 264 of 266 branches | signoff, both levels |
-| sign-off | SIGNOFF PASS at both levels | bsa_port SIGNOFF PASS (runs/signoff/bsa_port.txt, signoff-port-4); bsa_top SIGNOFF FAIL, 26 passed, 4 failed (runs/signoff/bsa_top.txt) | signoff-port-3, signoff-top-1 |
+| scan | every chain shifts | bsa_port 8 chains, bsa_top 10 chains (81,063 flops), 0 wrong, 0 unknown | scan-shift-bsa_port, scan-shift-bsa_top |
+| control outputs after reset | never X | 138 known and idle from four edges after the resets rise | four-state-bsa_top |
+| sign-off | SIGNOFF PASS at both levels | bsa_port SIGNOFF PASS (runs/signoff/bsa_port.txt); bsa_top SIGNOFF OPEN, 28 passed, drc open on the 'tool:' row (runs/signoff/bsa_top.txt) | signoff-port-4, signoff-top-4 |
 
 ## Open
 
+- bsa_top is not signed off: the drc item M4.W.3 stands as a 'tool:' row (above), with check-markers-bsa_top in
+  its place.
 - The placed total is 1.9 times the 214,000-cell estimate at every preamble period; we build with P = 32, the
-  nearest. The causes are in the plan (Size).
+  nearest. The causes are in the plan (Size). The sign-off counts 314,461 cells over both levels
+  (all_levels_cells), since it counts the partition's cells in its own way.
 - Six top-level mutants survive within the bars: one is a metric bit that no preamble can set, one changes only
   the register port's access time, one a bit of the occupancy that HIGH_WATER shows only at 0 or 128, and three
   need a cut or refused burst on ports that the top cases do not stall (the partition bench covers those).
-- The top's DRC (M4.W.3 and M6.W.2 markers), the levels link to the partition's run and the record stand in
-  signoff/pending.
-- Flat timing across the hierarchy, the top's scan shift simulation and the
-  four-state script are not run. RTL freeze is not declared. About 9,000 of the top's 37,625 cells are hold
-  buffers.
-- The scan shift simulation (`make scan-shift-bsa_port`) passes on the routed partition: eight chains of 1,191 or
-  1,192 flops, every bit back after exactly its chain's length and polarity, no X.
+- The routed netlist leaves the lane frac outputs X after reset where the RTL has them known; the cause is not
+  traced, and no control output depends on them.
+- `make signoff` has not yet been run in one go from a clean checkout; each of its steps was run on its own.
+- About 11,100 of the top's 40,136 cells are hold buffers (8,434 of them delay cells), the next place to cut cells.
 
 ## Using it
 
@@ -58,10 +63,15 @@ lists, with the versions and the step that each runs. The flow runs on OpenROAD-
 hook scripts in flow/.
 
     make check        # the test command: what CI runs on every landing
+    make signoff      # both levels from RTL to GDS, the sign-off command at each level, and the own checks
 
 `make check` runs the model's unit tests, both benches with coverage and mutants, synthesis and
 the partition through global placement with its floorplan and scan check, equivalence of the placed netlist with
-the RTL, and the early sign-off of both levels. Other targets: `make cases` regenerates tests/cases from the model,
+the RTL, and the early sign-off of both levels. `make signoff` takes about an hour and a half on 8 cores; its own
+checks (`make own-checks`) are the floorplan, pin, layer and SLVT check on both routed layouts, the scan shift
+through every chain of both levels, the four-state reset run, flat timing across both levels in both modes at SS
+and FF, and the placement of the top's DRC markers on the register files' supply bars. Each fails on any miss,
+missing input or unread log line. Other targets: `make cases` regenerates tests/cases from the model,
 `make place-bsa_top` places the top, `make pictures` draws the committed pictures.
 
 | folder | contents |
