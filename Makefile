@@ -82,9 +82,13 @@ own-checks: check-routed-bsa_port check-routed-bsa_top scan-shift-bsa_port scan-
 	flat-timing check-markers-bsa_top
 
 # The floorplan, pin, layer and SLVT targets on the routed layouts.
-check-routed-%: build/%/final/%.def
-	. $(call pnr_vars,$*) && $(PYTHON) scripts/check_floorplan.py --level $* --def $< \
-	  --config flow/$*/config.mk --lef $$SC_LEF $$ADDITIONAL_LEFS
+define check_routed
+.PHONY: check-routed-$(1)
+check-routed-$(1): build/$(1)/final/$(1).def
+	. $$(call pnr_vars,$(1)) && $$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< \
+	  --config flow/$(1)/config.mk --lef $$$$SC_LEF $$$$ADDITIONAL_LEFS
+endef
+$(foreach level,bsa_port bsa_top,$(eval $(call check_routed,$(level))))
 
 # The feed points under the bumps, written into the top's sign-off configuration.
 bump-sources: build/bsa_top/final/bsa_top.def

@@ -374,8 +374,9 @@ top and a partition is worse. The scan chains 8 and 9 (the top's own clk_smp and
 
 The four-state run starts every flop and macro word at X. The data outputs lane data and frac, det index and frac
 and cfg_rdata stay X until data arrives, and ft_out is known. In a run of the same testbench on the RTL the lane
-frac outputs are known; the netlist's X there has not been traced to its cause, and no control output depends on
-it.
+frac outputs are known. Read in the RTL, bsa_launch picks a word's frac from entry_frac by fifo_entry, and neither
+is reset: the RTL's if takes an X select as false and gives 0, while the gates pass the X. frac is read only with
+valid, so no control output depends on it.
 
 RTL freeze
 ----------
@@ -390,6 +391,10 @@ Not run or open
 
 * The sign-off's drc judges the register files' supply bars at the top alone (the 'tool:' row); make
   check-markers-bsa_top stands in for it.
-* The X on the lane frac outputs of the netlist after reset, above.
-* make signoff, which rebuilds both levels from a clean checkout and runs all of the above, has not been run from a
-  clean checkout in one go; each of its steps was run on its own as recorded here.
+* The X on the lane frac outputs of the netlist after reset, above, which the RTL simulation hides.
+* make signoff, from a clean clone of fc46645 (62 minutes on 8 cores after make check): both levels rebuilt to DEFs
+  identical to signoff-port-4's and signoff-top-4's, SIGNOFF PASS for bsa_port and SIGNOFF OPEN for bsa_top on the
+  'tool:' row, record passing at both levels, and every own check passing except check-routed-bsa_port and
+  check-routed-bsa_top, which did not run: their pattern rule named the stem twice in one prerequisite and matched
+  nothing (``No rule to make target 'check-routed-bsa_port'``). The rule is now written out for each level, and both
+  checks gave 0 misses on that clone's layouts. make signoff has not been run again in one go since.

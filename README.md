@@ -51,9 +51,13 @@ are from `signoff run` at both levels.
 - Six top-level mutants survive within the bars: one is a metric bit that no preamble can set, one changes only
   the register port's access time, one a bit of the occupancy that HIGH_WATER shows only at 0 or 128, and three
   need a cut or refused burst on ports that the top cases do not stall (the partition bench covers those).
-- The routed netlist leaves the lane frac outputs X after reset where the RTL has them known; the cause is not
-  traced, and no control output depends on them.
-- `make signoff` has not yet been run in one go from a clean checkout; each of its steps was run on its own.
+- The routed netlist leaves the lane frac outputs X after reset where the RTL has them known. In bsa_launch the
+  word's frac is picked from entry_frac by fifo_entry, and neither is reset: the RTL's if takes an X select as
+  false and gives 0, the gates pass the X. frac is read only with valid, and no control output depends on it.
+- `make signoff` ran from a clean clone of fc46645 in 62 minutes on 8 cores: both DEFs came out identical to the
+  recorded ones, the record check passed at both levels, and every own check passed, but the two routed floorplan
+  checks did not run there (a pattern rule that did not match, since fixed and run on that clone's layouts: 0
+  misses). It has not been run again in one go since the fix.
 - About 11,100 of the top's 40,136 cells are hold buffers (8,434 of them delay cells), the next place to cut cells.
 
 ## Using it
