@@ -26,3 +26,8 @@ name = ["clk_smp"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 17215                    # 170.419 x 101.012 um: 52% utilization of the synthesized cells and macros

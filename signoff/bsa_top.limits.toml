@@ -101,3 +101,8 @@ max = 2
 [[goal]]
 figure = "bench_min_buffer_samples"
 min = 2048
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 170270                   # 376.704 x 451.980 um, aspect 1:1.2, partitions at 52% utilization
