@@ -10,8 +10,11 @@ import sys
 import time
 from pathlib import Path
 
-REPORTS = ("annotation.rpt", "check_setup.rpt", "constraints.sdc", "setup.rpt", "hold.rpt", "log.txt")
+REPORTS = ("annotation.rpt", "check_setup.rpt", "constraints.sdc", "setup.rpt", "hold.rpt", "clock_latency.rpt",
+           "clock_pins.rpt", "log.txt")
 SLACK_MATCH = 0.011
+LATENCY_MATCH = 0.011
+CLASSES = ("top", "partitions", "macros")
 
 OWN_LINES = [
     ("session", re.compile(r"session (\S+) (\S+)$")),
@@ -20,6 +23,9 @@ OWN_LINES = [
     ("unannotated load", re.compile(r"unannotated load (\S+)$")),
     ("worst", re.compile(r"worst slack (max|min) (\S+)$")),
     ("tns", re.compile(r"tns (max|min) (\S+)$")),
+    ("arrival", re.compile(r"arrival (\S+) (\S+) pins (\d+) min (\S+) mean (\S+) max (\S+)$")),
+    ("unclocked pin", re.compile(r"unclocked pin (\S+)$")),
+    ("unclocked", re.compile(r"unclocked (\d+)$")),
     ("finished", re.compile(r"finished$")),
 ]
 
@@ -33,6 +39,7 @@ class Session:
         self.slack = {}
         self.tns = {}
         self.paths = {"max": [], "min": []}
+        self.arrivals = {}
         self.seconds = None
 
     def passed(self):
@@ -57,6 +64,7 @@ def session_inputs(args, sdcs, mode, corner):
         "PORT_SPEF": expand(args.port_spef, mode, corner),
         "LIB_FILES": " ".join(expand(lib, mode, corner) for lib in args.libs),
         "SDC_FILES": " ".join(expand(sdc, mode, corner) for sdc in sdcs),
+        "MACRO_CELL": args.macro_cell,
         "PATHS": str(args.paths),
     }
 
@@ -125,8 +133,19 @@ def read_log(session, path, accepted, partitions):
             session.slack[match.group(1)] = number(session, match.group(2), "worst %s slack" % match.group(1))
         elif name == "tns":
             session.tns[match.group(1)] = number(session, match.group(2), "%s tns" % match.group(1))
+        elif name == "arrival":
+            clock, group, pins = match.group(1), match.group(2), int(match.group(3))
+            if (clock, group) in session.arrivals:
+                session.problems.append("log repeats the %s arrival at %s" % (clock, group))
+            figures = [number(session, text, "%s %s arrival %s" % (clock, group, label))
+                       for text, label in zip(match.groups()[3:], ("min", "mean", "max"))]
+            session.arrivals[(clock, group)] = (pins, *figures)
+        elif name == "unclocked pin":
+            session.problems.append("no clock rises at %s" % match.group(1))
+        elif name == "unclocked" and int(match.group(1)):
+            session.problems.append("%s clock pins have no rise arrival" % match.group(1))
 
-    for name in ("session", "copies", "unannotated", "finished"):
+    for name in ("session", "copies", "unannotated", "unclocked", "finished"):
         if seen.get(name, 0) != 1:
             session.problems.append("log has %d '%s' lines, expected 1" % (seen.get(name, 0), name))
     for side in ("max", "min"):
@@ -187,12 +206,88 @@ def read_checks(session, folder):
         session.problems.append("annotation.rpt is missing or has no count")
 
 
+# CLOCK ARRIVALS
+def expected_arrivals(specs, partitions):
+    """{clock: groups} from CLOCK:CLASS,... entries, with 'all' and, inside the partitions, each copy."""
+    expected = {}
+    for spec in specs:
+        clock, _, names = spec.partition(":")
+        classes = names.split(",") if names else []
+        unknown = [name for name in classes if name not in CLASSES]
+        if not clock or not classes or unknown:
+            sys.exit("--arrivals %s: give CLOCK:CLASS,... with classes from %s" % (spec, ", ".join(CLASSES)))
+        copies = list(partitions) if {"partitions", "macros"} & set(classes) else []
+        expected[clock] = classes + ["all"] + copies
+    return expected
+
+
+def read_latency(session, path):
+    """{clock: (min, max)} of the rise -> rise latency in the timer's own report."""
+    if not path.is_file():
+        session.problems.append("%s is missing" % path.name)
+        return {}
+    found = {}
+    for block in re.split(r"^Clock ", path.read_text(errors="replace"), flags=re.M)[1:]:
+        clock = block.split()[0]
+        rise = block.split("fall -> fall")[0]
+        latency = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$", rise, re.M)
+        if "rise -> rise" not in rise or not latency:
+            session.problems.append("%s: no rise latency of %s" % (path.name, clock))
+            continue
+        found[clock] = (float(latency.group(1)), float(latency.group(2)))
+    return found
+
+
+def check_arrivals(session, expected, folder):
+    for clock, groups in expected.items():
+        for group in groups:
+            if (clock, group) not in session.arrivals:
+                session.problems.append("no %s arrival at %s clock pins in the log" % (clock, group))
+    for (clock, group), (pins, least, mean, most) in sorted(session.arrivals.items()):
+        if group not in expected.get(clock, []):
+            session.problems.append("%s reaches %s clock pins, which are not expected" % (clock, group))
+        if pins == 0:
+            session.problems.append("%s arrival at %s counts no pin" % (clock, group))
+        if None not in (least, mean, most) and not least <= mean <= most:
+            session.problems.append("%s arrival at %s: mean %.2f outside %.2f to %.2f"
+                                    % (clock, group, mean, least, most))
+
+    # The timer's report covers the register clock pins, a subset of 'all' without the macros' write clocks.
+    latency = read_latency(session, folder / "clock_latency.rpt")
+    for clock in expected:
+        figures = session.arrivals.get((clock, "all"))
+        if clock not in latency:
+            session.problems.append("clock_latency.rpt has no %s" % clock)
+        elif figures and None not in figures:
+            least, most = latency[clock]
+            if figures[1] > least + LATENCY_MATCH or figures[3] < most - LATENCY_MATCH:
+                session.problems.append("%s arrival %.2f to %.2f does not cover the timer's latency %.2f to %.2f"
+                                        % (clock, figures[1], figures[3], least, most))
+
+
 # SUMMARY
 def figure(value):
     return "-" if value is None else "%.2f" % value
 
 
-def summary(sessions, paths):
+def arrival_table(sessions, expected, copies):
+    """Insertion delay by class: min is the earliest early arrival, max the latest late one, skew their difference."""
+    rows = [("mode", "corner", "clock", "class", "pins", "min ps", "mean ps", "max ps", "skew ps")]
+    for session in sessions:
+        for clock, groups in expected.items():
+            for group in groups:
+                if (clock, group) not in session.arrivals or not (copies or group in CLASSES + ("all",)):
+                    continue
+                pins, least, mean, most = session.arrivals[(clock, group)]
+                skew = None if None in (least, most) else most - least
+                rows.append((session.mode, session.corner, clock, group, str(pins), figure(least), figure(mean),
+                             figure(most), figure(skew)))
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    return ["  ".join(cell.rjust(width) if column >= 4 else cell.ljust(width)
+                      for column, (cell, width) in enumerate(zip(row, widths))).rstrip() for row in rows]
+
+
+def summary(sessions, paths, expected):
     rows = [("mode", "corner", "setup ps", "setup tns", "hold ps", "hold tns", "seconds", "result")]
     for session in sessions:
         rows.append((session.mode, session.corner, figure(session.slack.get("max")), figure(session.tns.get("max")),
@@ -202,6 +297,7 @@ def summary(sessions, paths):
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
     lines = ["  ".join(cell.rjust(width) if column >= 2 and column < 7 else cell.ljust(width)
                        for column, (cell, width) in enumerate(zip(row, widths))).rstrip() for row in rows]
+    lines += [""] + arrival_table(sessions, expected, False)
 
     for session in sessions:
         lines += ["", "%s %s" % (session.mode, session.corner)]
@@ -217,11 +313,13 @@ def summary(sessions, paths):
 
 def main():
     parser = argparse.ArgumentParser(description="Times the top with every partition copy flattened in, one session "
-                                                 "per mode and corner, and fails on negative slack or any gap.")
+                                                 "per mode and corner, measures the clock arrivals at both levels, "
+                                                 "and fails on negative slack or any gap.")
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", required=True, help="command line of one session; its inputs come in the environment")
     parser.add_argument("--top-cell", default="bsa_top")
     parser.add_argument("--port-cell", default="bsa_port")
+    parser.add_argument("--macro-cell", default="fakeregfile_64x64", help="register file inside the partition")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--port-netlist", required=True)
     parser.add_argument("--top-spef", required=True, help="{corner} stands for the corner's name")
@@ -231,6 +329,8 @@ def main():
                         help="a mode's name and its SDC files, read in this order")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--partitions", nargs="+", required=True, help="instances of the partition in the top")
+    parser.add_argument("--arrivals", nargs="+", required=True, metavar="CLOCK:CLASS,...",
+                        help="clock and the classes of clock pins it must reach: %s" % ", ".join(CLASSES))
     parser.add_argument("--paths", type=int, default=3, help="worst paths listed per session and side")
     parser.add_argument("--timeout", type=int, default=900, help="seconds per session")
     parser.add_argument("--accept", action="append", default=[], help="regular expression of a log line to pass over")
@@ -242,6 +342,7 @@ def main():
     out = Path(args.out)
     command = shlex.split(args.run)
     accepted = [re.compile(pattern) for pattern in args.accept]
+    expected = expected_arrivals(args.arrivals, args.partitions)
     sessions = []
     for mode, *sdcs in args.mode:
         if not sdcs:
@@ -276,8 +377,10 @@ def main():
             read_paths(session, folder / "setup.rpt", "max")
             read_paths(session, folder / "hold.rpt", "min")
             read_checks(session, folder)
+            check_arrivals(session, expected, folder)
 
-    text = summary(sessions, args.paths)
+    (out / "clock_arrival.txt").write_text("\n".join(arrival_table(sessions, expected, True)) + "\n")
+    text = summary(sessions, args.paths, expected)
     (out / "summary.txt").write_text(text)
     sys.stdout.write(text)
     failed = [session for session in sessions if not session.passed()]
