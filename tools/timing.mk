@@ -12,6 +12,8 @@ FLAT_PORT_NETLIST ?= $(FLAT_PORT_RUN)/layout/final.v
 FLAT_TOP_SPEF     ?= $(FLAT_TOP_RUN)/parasitics/{corner}.spef
 FLAT_PORT_SPEF    ?= $(FLAT_PORT_RUN)/parasitics/{corner}.spef
 FLAT_PARTITIONS   ?= u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7
+FLAT_MACRO        ?= fakeregfile_64x64
+FLAT_ARRIVALS     ?= clk_smp:top,partitions,macros clk_cfg:top
 FLAT_MODES        ?= func shift
 FLAT_SDC_func     ?= constraints/bsa_top.func.sdc constraints/bsa_top.flat.sdc
 FLAT_SDC_shift    ?= constraints/bsa_top.shift.sdc constraints/bsa_top.flat.sdc
@@ -41,5 +43,6 @@ flat-timing: $(KIT_READY)
 	  --top-netlist $(FLAT_TOP_NETLIST) --port-netlist $(FLAT_PORT_NETLIST) \
 	  --top-spef $(FLAT_TOP_SPEF) --port-spef $(FLAT_PORT_SPEF) --libs $(FLAT_LIBS) \
 	  $(foreach mode,$(FLAT_MODES),--mode $(mode) $(FLAT_SDC_$(mode))) --corners $(FLAT_CORNERS) \
-	  --partitions $(FLAT_PARTITIONS) --paths $(FLAT_PATHS) --timeout $(FLAT_TIMEOUT_S) \
+	  --partitions $(FLAT_PARTITIONS) --macro-cell $(FLAT_MACRO) --arrivals $(FLAT_ARRIVALS) \
+	  --paths $(FLAT_PATHS) --timeout $(FLAT_TIMEOUT_S) \
 	  $(addprefix --accept ,$(FLAT_QUIET))
