@@ -362,7 +362,8 @@ scan-shift-bsa_top           10 chains: 0 to 6 of 9,528 flops, 7 of 9,536, 8 of 
 four-state-bsa_top           138 control outputs known and idle for 1,000 clk_smp and     a flag's flop with its reset
                              200 clk_cfg cycles from four edges after the resets rise     cut, reset never released
 flat-timing                  func SS setup +27.8 ps, func FF hold +9.5 ps, shift SS       a 900 ps clock, a missing
-                             setup +218.5 ps, shift FF hold +9.5 ps, TNS 0                SPEF, a killed session
+                             setup +218.5 ps, shift FF hold +9.5 ps, TNS 0, clock         SPEF, a killed session, a
+                             arrivals at 81,277 clock pins, 0 unclocked (below)           partition copy's clock cut
 check-markers-bsa_top        2,344 of 2,344 M4.W.3 markers on supply bars                 one marker moved off a bar
 ===========================  ===========================================================  ==============================
 
@@ -377,6 +378,59 @@ and cfg_rdata stay X until data arrives, and ft_out is known. In a run of the sa
 frac outputs are known. Read in the RTL, bsa_launch picks a word's frac from entry_frac by fifo_entry, and neither
 is reset: the RTL's if takes an X select as false and gives 0, while the gates pass the X. frac is read only with
 valid, so no control output depends on it.
+
+Clock arrivals across both levels
+---------------------------------
+
+The sign-off reports insertion delay and skew over one level's registers at a time. make flat-timing measures them
+across both levels, in its sessions on signoff-top-4 with the eight copies of signoff-port-4: the rise arrival at
+every register clock pin and at the rclk and wclk pins of every fakeregfile_64x64. Min is the earliest arrival with
+the early derates (0.95), max the latest with the late ones (1.05), and skew is max minus min, as in the timer's own
+latency report. The mean takes each pin midway between its early and late arrival, as the port budgets do. Shift
+mode gives the func figures unchanged, because its case analysis reaches no clock path, so only func is shown (ps).
+
+=======  ==============  ======  ======  =======  ======  =======  ======  =======  ======  =======
+clock    clock pins      pins    SS min  SS mean  SS max  SS skew  FF min  FF mean  FF max  FF skew
+=======  ==============  ======  ======  =======  ======  =======  ======  =======  ======  =======
+clk_smp  top registers    4,754  439.08   487.91  545.77   106.69  265.44   298.37  333.31    67.87
+clk_smp  partitions      76,248  420.74   471.31  533.47   112.73  261.45   296.95  339.65    78.20
+clk_smp  register files     192  460.32   517.09  566.89   106.57  281.63   318.59  357.40    75.77
+clk_smp  all             81,194  420.74   472.39  566.89   146.15  261.45   297.09  357.40    95.95
+clk_cfg  top registers       83  146.21   158.00  172.40    26.19   84.59    93.92  102.14    17.55
+=======  ==============  ======  ======  =======  ======  =======  ======  =======  ======  =======
+
+Each partition copy has 9,531 register clock pins and the 24 clock pins of its twelve register files:
+
+=======  ======  =======  ======  =======  ======  =======  ======  =======
+copy     SS min  SS mean  SS max  SS skew  FF min  FF mean  FF max  FF skew
+=======  ======  =======  ======  =======  ======  =======  ======  =======
+u_port0  431.92   474.02  564.95   133.03  265.24   292.72  340.44    75.20
+u_port1  420.74   462.43  552.95   132.21  261.45   288.91  336.61    75.16
+u_port2  427.98   471.24  563.34   135.36  265.10   293.27  341.68    76.58
+u_port3  428.78   470.79  561.62   132.84  263.04   290.27  337.73    74.69
+u_port4  427.00   470.22  562.27   135.27  264.61   292.78  341.19    76.58
+u_port5  432.11   475.09  566.89   134.78  278.06   307.14  356.47    78.41
+u_port6  431.44   473.99  565.36   133.92  274.49   303.09  351.94    77.45
+u_port7  430.63   473.61  565.42   134.79  278.57   307.86  357.40    78.83
+=======  ======  =======  ======  =======  ======  =======  ======  =======
+
+* The register files' clock pins come last and set the maximum over all pins at both corners. At SS their latest
+  arrival lies 33.4 ps after the latest partition register and 21.1 ps after the latest top register.
+* About half of the skew over all clk_smp pins is the gap between a pin's early and late arrival. The late
+  arrivals alone spread over 75.8 ps at SS and 55.0 ps at FF (the same run's clock_pins.rpt).
+* At FF, u_port5 to u_port7 get their clock about 14 ps later on average than the other copies. At SS the copies'
+  means lie within 13 ps of each other.
+* clk_cfg reaches only the top's own 83 registers.
+
+The four sessions took 13 to 16 s each, 55 s in all on 4 threads. The check fails where a class or a copy has no
+clock pin, where a clock pin has no rise arrival from a clock, where a figure is missing or not a number, and where
+its figures over all pins do not cover the timer's latency report. It was seen to fail on:
+
+* the top's netlist with u_port3's clk_smp left open: 9,555 clock pins without a rise arrival and no u_port3 row
+  (the slack part failed too, on check_setup's 9,543 unclocked pins and on the open net's parasitics)
+* clk_cfg expected at the partitions, where it has no clock pin
+* a replayed session log with one figure given as nan and the register files' row left out
+* a replayed session log with the latest arrival over all clk_smp pins lowered to 500 ps
 
 RTL freeze
 ----------
