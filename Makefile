@@ -10,12 +10,15 @@ JOBS    ?= 8
 .DEFAULT_GOAL := check
 
 # MODEL AND CASES
-.PHONY: cases test-model
+.PHONY: cases test-model test-pin-order
 cases:
 	$(PYTHON) model/gen_cases.py
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+test-pin-order:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_pin_order.py
 
 # SIGN-OFF GROUPS
 # Each run has its own folder, since a run empties the one it writes to.
@@ -35,11 +38,11 @@ early-bsa_top: build/bsa_top/synth/bsa_top.v views-bsa_port
 	$(SIGNOFF) run signoff/bsa_top.toml -j $(JOBS) --early $<
 
 # CHECK
-# What CI runs on every landing: the model, both benches with coverage and mutants, the partition
-# through global placement with its floorplan check, equivalence of the placed netlist, and the early sign-off of
-# both levels.
+# What CI runs on every landing: the model, the pin-order script, both benches with coverage and mutants, the
+# partition through global placement with its floorplan check, equivalence of the placed netlist, and the early
+# sign-off of both levels.
 .PHONY: check
-check: test-model bench-bsa_port bench-bsa_top place-bsa_port check-bsa_port equiv-placed-bsa_port \
+check: test-model test-pin-order bench-bsa_port bench-bsa_top place-bsa_port check-bsa_port equiv-placed-bsa_port \
 	early-bsa_port early-bsa_top
 
 # PICTURES
