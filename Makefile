@@ -2,6 +2,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
 include tools/timing.mk
+include tools/handoff.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff
@@ -65,8 +66,8 @@ pictures: images-bsa_port images-bsa_top build/bsa_port/final/bsa_port.def build
 
 # SIGN-OFF OF EVERY LEVEL
 # From the RTL to GDS at both levels, then one whole sign-off run a level, the partition first because the top's
-# levels check reads its run, and then the project's own checks on the routed layouts. Every step runs even after
-# a failure, and the target fails if any did.
+# levels check reads its run, the hand-off views of both levels, and then the project's own checks on the routed
+# layouts. Every step runs even after a failure, and the target fails if any did.
 .PHONY: layouts signoff own-checks bump-sources check-markers-bsa_top
 layouts:
 	$(MAKE) final-bsa_port views-bsa_port
@@ -78,6 +79,7 @@ signoff: layouts
 	$(PYTHON) scripts/bump_sources.py --def build/bsa_top/final/bsa_top.def --toml signoff/bsa_top.toml --check \
 	  || status=1; \
 	$(SIGNOFF) run signoff/bsa_top.toml -j $(JOBS) --out build/signoff/bsa_top.full || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
@@ -103,3 +105,38 @@ check-markers-bsa_top: build/signoff/bsa_top.full/drc/violations.txt
 	$(PYTHON) scripts/check_macro_pin_markers.py --markers $< --rule M4.W.3 \
 	  --top-def build/bsa_top/final/bsa_top.def --partition bsa_port --partition-def build/bsa_port/final/bsa_port.def \
 	  --macro fakeregfile_64x64 --lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+
+# HAND-OFF
+# What the chip takes of each level, in build/handoff/LEVEL with its manifest. The router's sessions are in
+# tools/handoff.mk.
+HANDOFF_RUN_bsa_port ?= build/signoff/bsa_port.full
+HANDOFF_RUN_bsa_top  ?= build/signoff/bsa_top.full
+HANDOFF_RULES        ?= $(KIT_DIR)/rcx_patterns.rules
+
+handoff_recorded = $(1).def=build/$(1)/final/$(1).def $(1).gds=build/$(1)/final/$(1).gds \
+	$(foreach mode,func shift,$(1).$(mode).sdc=constraints/$(1).$(mode).sdc)
+# The top's run also recorded the partition's GDS and the views that the top was built and timed with.
+handoff_recorded_bsa_top = ../bsa_port/bsa_port.gds=build/bsa_port/final/bsa_port.gds \
+	$(foreach view,bsa_port.lef bsa_port_slow.lib bsa_port_typ.lib bsa_port_fast.lib,../bsa_port/$(view)=$(PNR_PORT_VIEWS)/$(view))
+
+# The top's manifest compares the partition's hand-off with the top's run, so the partition goes first. The levels
+# never run side by side, which keeps the router to HANDOFF_THREADS.
+handoff_after_bsa_top := handoff-bsa_port .WAIT
+
+.PHONY: handoff handoff-bsa_port handoff-bsa_top
+handoff: handoff-bsa_port handoff-bsa_top
+
+handoff_results = $(patsubst $(CURDIR)/%,%,$(call pnr_results,$(1)))
+
+define handoff_level
+handoff-$(1): $(handoff_after_$(1)) handoff-views-$(1)
+	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).def $(HANDOFF_DIR)/$(1)/
+	cp $(handoff_results)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+	$(PYTHON) scripts/pin_order.py --def $(HANDOFF_DIR)/$(1)/$(1).def --out $(HANDOFF_DIR)/$(1)/$(1).pins.tsv
+	$(PYTHON) scripts/handoff_manifest.py --level $(1) --dir $(HANDOFF_DIR)/$(1) --run $(HANDOFF_RUN_$(1)) \
+	  --rules $(HANDOFF_RULES) --spef $(1).spef --out $(HANDOFF_DIR)/$(1)/MANIFEST.txt \
+	  --made-from "router database=$(handoff_results)/6_final.odb" "final extraction=$(handoff_results)/6_final.spef" \
+	  --recorded $(call handoff_recorded,$(1)) $(handoff_recorded_$(1))
+endef
+$(foreach level,bsa_port bsa_top,$(eval $(call handoff_level,$(level))))

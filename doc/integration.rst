@@ -37,6 +37,31 @@ ft_in enters on the south edge and ft_out leaves on the north edge, the register
 reports, clocks and resets are on the north edge, and scan_en, test_mode, scan_in and scan_out on the south edge.
 The exact pin shapes are in the top's DEF and LEF.
 
+Views
+-----
+
+``make handoff`` writes the views of the routed top into build/handoff/bsa_top, and those of the partition into
+build/handoff/bsa_port. MANIFEST.txt in each folder gives every file's checksum, the commit they were made at and the
+sign-off run that judged the layout, with any file that the run did not judge marked as a mismatch.
+
+=============================  ==================================================================================
+file                           contents
+=============================  ==================================================================================
+bsa_top.gds                    the final stream, with the partitions' GDS merged in
+bsa_top.def                    the routed DEF
+bsa_top.lef                    the abstract: the pins, and every layer in use blocked over the die
+bsa_top_slow.lib, _typ, _fast  timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+bsa_top.v, bsa_top.pg.v        the routed netlist, without and with supply ports
+bsa_top.spef                   parasitics at the one RC corner that the kit's extraction rules give
+bsa_top.func.sdc, .shift.sdc   the constraints of each mode
+bsa_top.pins.tsv               each pin's side, order along its edge, layer and offset from the lower-left corner
+=============================  ==================================================================================
+
+Each timing model was written with its corner alone loaded, and without a driving cell on the inputs, so the chip's
+own drivers come in through its timing. The clock arcs start at the pins with no source latency. The SDCs take the
+mean clock arrival from the sign-off's helper script, which they source. The pin order runs anticlockwise from the
+die's lower-left corner, and VDD and VSS are listed as the M9 straps over the core.
+
 Test
 ----
 

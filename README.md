@@ -68,14 +68,16 @@ hook scripts in flow/.
 
     make check        # the test command: what CI runs on every landing
     make signoff      # both levels from RTL to GDS, the sign-off command at each level, and the own checks
+    make handoff      # the views of both routed levels for the chip, in build/handoff
 
 `make check` runs the model's unit tests, the pin-order script's tests, both benches with coverage and mutants,
 synthesis and the partition through global placement with its floorplan and scan check, equivalence of the placed
-netlist with the RTL, and the early sign-off of both levels. `make signoff` takes about an hour and a half on 8 cores; its own
-checks (`make own-checks`) are the floorplan, pin, layer and SLVT check on both routed layouts, the scan shift
-through every chain of both levels, the four-state reset run, flat timing and clock arrivals across both levels
-in both modes at SS and FF, and the placement of the top's DRC markers on the register files' supply bars. Each
-fails on any miss, missing input or unread log line. Other targets: `make cases` regenerates tests/cases from the model,
+netlist with the RTL, and the early sign-off of both levels. `make signoff` takes about an hour and a half on 8
+cores; its own checks (`make own-checks`) are the floorplan, pin, layer and SLVT check on both routed layouts, the
+scan shift through every chain of both levels, the four-state reset run, flat timing and clock arrivals across both
+levels in both modes at SS and FF, and the placement of the top's DRC markers on the register files' supply bars.
+Each fails on any miss, missing input or unread log line. `make signoff` also writes the hand-off views, which the
+integration notes (Views) list. Other targets: `make cases` regenerates tests/cases from the model,
 `make place-bsa_top` places the top, `make pictures` draws the committed pictures.
 
 | folder | contents |
