@@ -432,6 +432,54 @@ its figures over all pins do not cover the timer's latency report. It was seen t
 * a replayed session log with one figure given as nan and the register files' row left out
 * a replayed session log with the latest arrival over all clk_smp pins lowered to 500 ps
 
+handoff-1: the hand-off views of both levels
+--------------------------------------------
+
+make handoff ran at commit 1c6cea6 on a clean tree, on the layouts of signoff-port-4 and signoff-top-4, and took 35 s
+of wall time with the router on 4 threads. A second run with no changed input skips the router's sessions and takes
+3.5 s. We read every view back:
+
+====================================  ==============================  ===============================
+read back                             bsa_port                        bsa_top
+====================================  ==============================  ===============================
+LEF, by the router with the tech LEF  170.419 x 101.012 um, 922 pins  376.704 x 451.98 um, 7,857 pins
+each Liberty alone, OpenSTA, router   3 corners, no message           3 corners, no message
+clock to output at SS, TT, FF         320.4, 235.4, 187.5 ps          666.9, 496.6, 400.8 ps
+netlist linked, instances             46,325                          40,144
+the same with supplies                105,505, VDD and VSS ports      151,762, VDD and VSS ports
+pin-order rows, DEF's PINS            922, 922                        7,857, 7,857
+sign-off run                          bsa_port.full, PASS             bsa_top.full, OPEN
+recorded DEF and GDS                  DEF matches, GDS differs        both match
+====================================  ==============================  ===============================
+
+The clock-to-output figures are medians over the outputs of the late rise from clk_smp at each table's first entry
+(least input slew and load), over 485 arcs in the partition and 4,098 in the top. The partition's LEF and Liberty
+came out byte for byte equal to build/bsa_port/final/views, which the top was built and signed off with, and both
+plain netlists equal the flow's own but for its header line.
+
+The partition's manifest reports a mismatch:
+
+::
+
+    MISMATCH  the run judged another bsa_port.gds than the one handed off; runs that recorded this one:
+              build/signoff/bsa_port.full2 (SIGNOFF PASS), build/signoff/bsa_top.full (SIGNOFF OPEN)
+
+bsa_port.full judged the GDS from before it was streamed again from the same DEF (signoff-top-1, levels). The
+hand-off carries the present GDS, which signoff-port-4 (bsa_port.full2) and the top's run judged. The next whole
+make signoff writes bsa_port.full anew.
+
+The kit's extraction rules hold one model, so each level has one SPEF: the flow's final extraction, on which the
+views were timed. The router's extraction of the same database in a session without Liberty differed from it in the
+resistor networks of 81 of 51,583 nets (with equal total capacitance), so the hand-off copies the flow's file.
+
+scripts/pin_order.py was seen to fail on the partition's DEF with clk_smp moved 1 um in from the north edge
+(``clk_smp: touches no die edge at M5 (1.248 99.928)``, exit 1). Its tests also cover a pin in a corner and a
+PINS count that differs from the list. The manifest writer stops on rules with two models, a missing report and a
+listed file that was not handed off.
+
+The timing models were not compared with the sign-off's timing at the ports, and the top's LEF has not been read
+into a chip. The top's abstract blocks M9 over the whole die around its supply straps, as the partition's blocks M5.
+
 RTL freeze
 ----------
 
