@@ -15,11 +15,6 @@ if {$unplaced > 0} {
   global_placement -skip_io -density $::env(PLACE_DENSITY)
 }
 
-proc center {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Orders {x y item} points along rows that run east and west in turn, from
 # the north, so that neighbours in the list are neighbours on the die.
 proc serpentine {points bands} {
@@ -37,43 +32,6 @@ proc serpentine {points bands} {
 
 proc located {insts} {
   lmap inst $insts { list {*}[center $inst] $inst }
-}
-
-proc net_of_output {inst pin} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# Removes a driver that no longer drives anything, and so on up its inputs.
-proc remove_dead {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set net [$iterm getNet]
-      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { return }
-    }
-  }
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
-      set net [$iterm getNet]
-      $iterm disconnect
-      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
-    }
-  }
-  odb::dbInst_destroy $inst
-  foreach net $inputs {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { remove_dead [$iterm getInst] }
-    }
-  }
 }
 
 # Drives an output port from a net through a new buffer, in place of what the
@@ -183,7 +141,12 @@ dict for {chain length} $chain_lengths {
 # scan_en is held by case analysis in the functional constraints, so repair
 # leaves it alone. Its loads get buffers of at most 24 loads each, grouped by
 # place, and so on up to the port.
+# The first level drives the flops of one place, and the levels above it drive
+# buffers spread over the core, where a BUFx4 broke the slew limit by 10 ps
+# at SS (clock-port-8).
 set tree_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set upper_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
+set level_master $tree_buffer
 set fanout 24
 set net [port_net scan_en]
 set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
@@ -209,7 +172,7 @@ while {[llength [$net getITerms]] > $fanout} {
       incr y $iy
     }
     # A cell and a net of one name break the Verilog netlist.
-    set buffer [odb::dbInst_create $block $tree_buffer "scan_en_buffer_$count"]
+    set buffer [odb::dbInst_create $block $level_master "scan_en_buffer_$count"]
     set branch [odb::dbNet_create $block "scan_en_tree_$count"]
     incr count
     foreach iterm $group {
@@ -222,6 +185,7 @@ while {[llength [$net getITerms]] > $fanout} {
     $buffer setPlacementStatus PLACED
     lappend new_cells $buffer
   }
+  set level_master $upper_buffer
 }
 utl::info FLW 924 "scan_en tree: $count buffers."
 
