@@ -33,7 +33,11 @@ foreach bterm [$block getBTerms] {
     lappend north [$bterm getName]
   }
 }
+# The clock pin goes last, at the east end of the stretch, so that the tree's
+# root wire to the core's centre is short and the top's trunk reaches it from
+# the spine.
 set north [lsort -dictionary $north]
+set north [concat [lsearch -all -inline -not -exact $north clk_smp] clk_smp]
 set macro_lx $core_ux
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

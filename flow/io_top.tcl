@@ -97,8 +97,13 @@ place_edge south $::env(PIN_LAYER_V) $south $spine_lx $spine_ux
 # NORTH: FEEDTHROUGH OUT, CLOCKS, RESETS, REGISTER PORT, GRANTS, DETECTIONS
 set north_wide [ports_matching ft_out*]
 place_edge north $::env(PIN_LAYER_WIDE) $north_wide $core_lx $core_ux
-set north [concat [ports_matching clk*] [ports_matching rst*] [ports_matching cfg*] \
-  [ports_matching mac*] [ports_matching det*]]
+set north [concat [ports_matching rst*] [ports_matching cfg*] [ports_matching mac*] [ports_matching det*]]
+# The clocks enter at the north end of the spine, where the trunk to the
+# eight partitions is shortest. The other pins keep their even spread and
+# make room for them.
+set step [expr {($core_ux - $core_lx) / double([llength $north] + 2)}]
+set split [expr {int(round(($spine_lx + $spine_ux) / 2.0 - $core_lx) / $step) - 1}]
+set north [linsert $north $split {*}[ports_matching clk*]]
 set edges [dict create]
 foreach name [concat [ports_matching rx*] $east $south_wide $south $north_wide $north] {
   dict set edges $name 1

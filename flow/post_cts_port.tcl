@@ -1,89 +1,84 @@
 # MACRO CLOCKS
-# Each macro gets a clock buffer of its own beside its clock pins, driven
-# from the net one level above the nearest leaf buffer, so it is clocked
-# with the registers around it. Only branches free of clock gates and
-# inverters qualify. Leaf nets with the macro pins on them ran 80 to 150 ps
-# late (a long wire to the far end of the channel) and skewed their
-# registers.
-proc tree_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return ""
-}
-
-proc free_branch {net} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    if {[llength [$net getBTerms]] > 0} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [tree_input [$driver getInst]]
-    if {$net eq ""} {
-      return 0
-    }
-  }
-  return 0
-}
-
+# The register files are clocked ahead of the registers, from a tree of their
+# own on the clock pin's net: a root beside the first tree buffer, one buffer
+# a bank and one beside each macro's clock pins. How early, and why, is in the
+# plan (Clocking).
 set block [ord::get_db_block]
-set leaf_buffers [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set buffer [$driver getInst]
-    if {[dict exists $leaf_buffers [$buffer getName]]} continue
-    if {[free_branch [$iterm getNet]]} {
-      dict set leaf_buffers [$buffer getName] $buffer
-    }
-  }
+set db [ord::get_db]
+set clock_net [[$block findBTerm $::env(MACRO_CLOCK_PORT)] getNet]
+set trunk_master [$db findMaster $::env(MACRO_TRUNK_BUFFER)]
+set leaf_master [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
+
+proc clock_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
 }
 
-set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set pins_of [dict create]
 foreach iterm $::macro_clock_pins {
   dict lappend pins_of [[$iterm getInst] getName] $iterm
 }
-set buffer_count 0
+set banks [dict create]
 dict for {macro iterms} $pins_of {
-  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-  set best_distance 1e30
-  dict for {name leaf} $leaf_buffers {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set parent [tree_input $leaf]
-      set best_distance $distance
-    }
-  }
-  set name "clkbuf_macro_[incr buffer_count]"
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal]} {
-      $pin connect $parent
-    } elseif {[$pin isOutputSignal]} {
-      $pin connect $net
-    }
-  }
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "$macro clocked by $name from [$parent getName]"
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  dict lappend banks [expr {$y > ([[$block getDieArea] yMax] / 2)}] [list $x $y $macro]
 }
+
+set first_buffer ""
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} { set first_buffer [$iterm getInst] }
+}
+lassign [$first_buffer getLocation] root_x root_y
+set root_net [clock_buffer $trunk_master clkbuf_macro_root $clock_net $root_x $root_y]
+
+set count 0
+dict for {bank points} $banks {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set bank_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set bank_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set bank_net [clock_buffer $trunk_master clkbuf_macro_bank_$bank $root_net $bank_x $bank_y]
+  foreach point $points {
+    lassign $point x y macro
+    set net [clock_buffer $leaf_master clkbuf_macro_[incr count] $bank_net $x $y]
+    foreach iterm [dict get $pins_of $macro] {
+      $iterm connect $net
+    }
+    puts "$macro clocked by clkbuf_macro_$count on bank $bank"
+  }
+}
+# PORT BUFFERS
+# The placer can leave a port buffer far from its pin: in clock-port-8 the
+# buffers of st_level[0] to [3] stood 170 um from their pins, and the top saw
+# 332 ps of slew there. Port buffers farther than 30 um go beside their pins.
+source [file join [file dirname [info script]] port_buffers.tcl]
+set dbu [$block getDefUnits]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      move_beside_pin [$driver getInst] $bterm [expr {30 * $dbu}]
+    }
+  } elseif {[$bterm getIoType] eq "INPUT" && [llength [$net getITerms]] == 1} {
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      move_beside_pin $buffer $bterm [expr {30 * $dbu}]
+    }
+  }
+}
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
 global_connect
 detailed_placement
+repair_design_helper
 
 source [file join [file dirname [info script]] post_cts.tcl]

@@ -18,21 +18,7 @@ report_clock_skew -include_internal_latency -digits 1
 # repair buffers the wire behind them.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-proc move_beside_pin {buffer bterm limit} {
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  lassign [$buffer getLocation] x y
-  if {abs($x - $pin_x) + abs($y - $pin_y) < $limit} {
-    return
-  }
-  set core [[ord::get_db_block] getCoreArea]
-  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - 2000)}]
-  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 2000)}]
-  unset_dont_touch [get_cells [$buffer getName]]
-  $buffer setLocation $x $y
-  puts "moved [$buffer getName] beside [$bterm getName]"
-}
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -49,21 +35,23 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+source [file join [file dirname [info script]] scan_reorder.tcl]
 detailed_placement
 repair_design_helper
 
 # REPAIR AT BOTH CORNERS
+# On placement estimates, thousands of ports read hold 5 to 10 ps better than
+# global routing then found, and the repair there padded them all again.
+# Repair reads a first global route instead.
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
 repair_timing_helper -setup
 
-# The tree is over 500 ps deep at SS to meet the partitions' latency, and the
-# 5% derates on it leave every port with a zero minimum delay about 80 ps
-# short of hold. Plain buffers took 6,700 cells for that, so hold repair
-# alone may use the delay cells that the platform bars with the weak cells.
-# The global route reads hold up to 33 ps worse at the same ends, so hold is
-# padded to 30 ps here.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 30 -verbose
-set_dont_use $::env(DONT_USE_CELLS)
+# With 5% derates on the tree and budgets counted from the mean arrival, a port
+# with a zero minimum delay starts about 0.1 times the tree's depth short of
+# hold, which delay cells mend.
+source [file join [file dirname [info script]] repair_common.tcl]
+repair_hold 5
 detailed_placement
 
 report_worst_slack -max -digits 1

@@ -64,10 +64,18 @@ export TNS_END_PERCENT   = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL       = $(FLOW_SCRIPTS)/cts_pre_port.tcl
 export POST_CTS_TCL      = $(FLOW_SCRIPTS)/post_cts_port.tcl
-# Each macro's own clock buffer, beside its clock pins
-export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+# The register files' own tree: a root and a buffer a bank, then a buffer
+# beside each macro's clock pins (about 50 fF), which a BUFx6f drove at a
+# slew of 110 ps.
+export MACRO_CLOCK_PORT   = clk_smp
+export MACRO_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export FLOW_SDC          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+# A hook of the router's own, if the make include names one
+export ROUTER_HOOK ?=
 
 # ROUTE
 export SKIP_REPORT_METRICS = 1
