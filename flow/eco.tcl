@@ -1,11 +1,12 @@
-source [file join [file dirname [info script]] timing_port.tcl]
+source [file join [file dirname [info script]] eco_timing.tcl]
+source [file join [file dirname [info script]] repair_common.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # ROUTED TIMING
 # The router may leave a few markers, so the first extraction takes the
 # layout as it is. The nets in those markers are routed again below.
-extract_corners $::env(OUT)/routed.spef -allow_connection_faults
+extract_as_routed $::env(OUT)/routed.spef
 lassign [report_stage before] setup hold slews caps
 report_check_types -violators -max_slew -max_capacitance -max_count 20 > $::env(OUT)/limits_before.rpt
 report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(OUT)/setup_before.rpt
@@ -14,7 +15,9 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(OUT)/hold_b
 # ROUTER MARKERS
 # The markers left sat on stacks of pin-dense cells (OA332x1 and kin) that
 # share nets, where no way into the pins was found. Those cells get a site
-# of room on each side and all their nets are routed again.
+# of room on each side, move two sites east out of line with the stack (with
+# padding alone, two shorts stayed through three calls of the router), and
+# all their nets are routed again.
 set marked [dict create]
 set crowded {}
 if {[file exists $::env(DRC_REPORT)]} {
@@ -43,6 +46,9 @@ if {[file exists $::env(DRC_REPORT)]} {
 puts "before [llength $crowded] cells and [dict size $marked] nets in router markers"
 
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 if {$setup >= 0 && $hold >= $hold_margin && $slews == 0 && $caps == 0 && [dict size $marked] == 0} {
   puts "changed nothing: no setup, hold, limit or router misses"
   write_db $::env(OUT_DB)
@@ -65,13 +71,18 @@ if {$setup < 0} {
   repair_timing -setup -setup_margin 0
 }
 if {$hold < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  repair_hold $hold_margin
 }
 
 set locked {}
 set changed 0
 if {[llength $crowded]} {
   set_placement_padding -instances [get_cells [lmap inst $crowded {$inst getName}]] -left 1 -right 1
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach inst $crowded {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 2 * $site_width}] $y
+  }
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -100,7 +111,16 @@ foreach name [dict keys $marked] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(OUT)/eco_drc.rpt -verbose 1
+# A call that leaves markers can be followed by another, which goes on from
+# its wires.
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route -output_drc $::env(OUT)/eco_drc.rpt -verbose 1
+  set report [open $::env(OUT)/eco_drc.rpt]
+  set markers [regexp -all {violation type:} [read $report]]
+  close $report
+  puts "detailed route call $call: $markers markers"
+  if {$markers == 0} break
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -4,6 +4,9 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(DEF)
 set level [[ord::get_db_block] getName]
 set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
 
 # Display controls work only inside save_image without the GUI.
 save_image -width $width -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \

@@ -75,11 +75,17 @@ export TNS_END_PERCENT   = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(FLOW_SCRIPTS)/post_cts_top.tcl
 export FLOW_SDC          = $(SDC_FILE)
-# Hold is padded to 30 ps behind the tree, with delay cells. The repair at
-# global route has plain buffers alone, and pads ends that meet its margin:
-# at 10 ps it took 9,100 buffers for 424 ends, just under 0 it took 2,400
-# for 19.
-export HOLD_SLACK_MARGIN = -0.1
+# Hold is padded to 5 ps behind the tree, on a first global route, and the
+# project's own repair at global route mends what still misses.
+export HOLD_SLACK_MARGIN = 0
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+# Routed, hold read up to 24 ps worse than at global route, and sign-off read
+# one end 6.6 ps worse than the ECO's own extraction (clock-top-9). The ECO on
+# the routed database pads the ends under 10 ps.
+export ECO_HOLD_MARGIN = 10
+# A hook of the router's own, if the make include names one
+export ROUTER_HOOK ?=
 
 # ROUTE
 # Signals stay on M2 to M7, and M8 and M9 carry the supply mesh alone.
