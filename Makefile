@@ -46,23 +46,38 @@ early-bsa_top: build/bsa_top/synth/bsa_top.v views-bsa_port
 check: test-model test-pin-order bench-bsa_port bench-bsa_top place-bsa_port check-bsa_port equiv-placed-bsa_port \
 	early-bsa_port early-bsa_top
 
+# HOLD BUFFERS
+# The routed netlists' hold repair cells by the class of path they sit on.
+HOLD_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+.PHONY: hold-buffers
+hold-buffers:
+	$(PYTHON) scripts/hold_buffers.py --netlist build/bsa_port/final/bsa_port.v --lef $(HOLD_LEFS) --label bsa_port
+	$(PYTHON) scripts/hold_buffers.py --netlist build/bsa_top/final/bsa_top.v \
+	  --lef $(HOLD_LEFS) build/bsa_port/final/views/bsa_port.lef --label bsa_top
+
 # PICTURES
-# The committed pictures in runs/images are the placed levels' pictures, scaled down.
+# The committed pictures in runs/images are drawn at their final width: each level's routed layout, and its placed
+# layout and congestion.
+PICTURE_WIDTH_bsa_port ?= 700
+PICTURE_WIDTH_bsa_top  ?= 600
+PLACED_PICTURE_WIDTH   ?= 700
+draw = mkdir -p $(3) && . $(call pnr_vars,$(1)) && QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=$(4) DEF=$(abspath $(2)) \
+	OUT=$(abspath $(3)) $(OPENROAD) -no_init -exit flow/images.tcl > $(3)/log.txt 2>&1
+
+define pictures_level
+.PHONY: pictures-$(1)
+pictures-$(1): build/$(1)/placed.def build/$(1)/final/$(1).def
+	mkdir -p runs/images
+	$$(call draw,$(1),build/$(1)/final/$(1).def,build/$(1)/pictures/routed,$$(PICTURE_WIDTH_$(1)))
+	$$(call draw,$(1),build/$(1)/placed.def,build/$(1)/pictures/placed,$$(PLACED_PICTURE_WIDTH))
+	cp build/$(1)/pictures/routed/$(1)_layout.png runs/images/$(1)_routed.png
+	cp build/$(1)/pictures/placed/$(1)_layout.png build/$(1)/pictures/placed/$(1)_congestion.png runs/images/
+endef
+$(foreach level,bsa_port bsa_top,$(eval $(call pictures_level,$(level))))
+
 .PHONY: pictures
-pictures: images-bsa_port images-bsa_top build/bsa_port/final/bsa_port.def build/bsa_top/final/bsa_top.def
-	mkdir -p runs/images build/bsa_port/final/img
-	. $(call pnr_vars,bsa_port) && QT_QPA_PLATFORM=offscreen DEF=$(abspath build/bsa_port/final/bsa_port.def) \
-	  OUT=$(abspath build/bsa_port/final/img) $(OPENROAD) -no_init -exit flow/images.tcl > build/bsa_port/final/img/log.txt 2>&1
-	convert build/bsa_port/final/img/bsa_port_layout.png -resize 700x -colors 64 -strip runs/images/bsa_port_routed.png
-	mkdir -p build/bsa_top/final/img
-	. $(call pnr_vars,bsa_top) && QT_QPA_PLATFORM=offscreen DEF=$(abspath build/bsa_top/final/bsa_top.def) \
-	  OUT=$(abspath build/bsa_top/final/img) $(OPENROAD) -no_init -exit flow/images.tcl > build/bsa_top/final/img/log.txt 2>&1
-	convert build/bsa_top/final/img/bsa_top_layout.png -resize 600x -colors 64 -strip runs/images/bsa_top_routed.png
-	for level in bsa_port bsa_top; do \
-	  for kind in layout congestion; do \
-	    convert build/$$level/$${level}_$$kind.png -resize 700x -colors 64 -strip runs/images/$${level}_$$kind.png; \
-	  done; \
-	done
+pictures: pictures-bsa_port pictures-bsa_top
 
 # SIGN-OFF OF EVERY LEVEL
 # From the RTL to GDS at both levels, then one whole sign-off run a level, the partition first because the top's
