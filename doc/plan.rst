@@ -237,6 +237,59 @@ counters.
 
 Vt: LVT for flops, clock tree and most logic. SLVT only on paths that need it, at most 35% of cells at each level.
 
+Clocking
+--------
+
+Register files
+~~~~~~~~~~~~~~
+
+The twelve register files are clocked E ahead of the registers that write and read them. With the registers' tree
+at a latency L and the 5% derates on both clock paths, the hold slack at a macro input fed straight from a register
+is about
+
+    s = 0.95 L + t_cq - 1.05 (L - E) - 50 ps - 8 ps = 1.05 E - 0.1 L + t_cq - 58 ps
+
+with the macro's 50 ps of hold and the 8 ps of hold uncertainty. At FF, with L about 135 ps and t_cq about 29 ps, s
+reaches the 10 ps that hold repair keeps in hand at E of about 50 ps, so no macro pin needs a buffer. E costs the
+write side 1.05 E of setup at SS, where the worst write path had 331 ps of slack with the macros clocked 90 ps after
+the registers, and it gives the read side as much. We take E at
+about 90 ps at SS and 55 ps at FF. The macros' clock pins are kept off the clock net while the tree is built. The
+tree then gets a root buffer on the clock pin's net beside its own first buffer, a BUFx16f for each bank and a
+BUFx12f beside each macro's clock pins, which load it with about 50 fF. In clock-port-8 the register files see the
+clock at 130 ps at SS and 79 ps at FF, against 207 to 227 ps and about 135 ps at the registers, and 6 macro pins of
+1,704 took a hold buffer (804 before).
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched by place after the first placement, before the tree exists, so about one neighbour in four
+sat on another leaf buffer, and the derates below their common buffer cost a hold buffer at FF. Once the tree is
+built, each clock's chains are stitched again leaf group by leaf group, in nearest-neighbour order from the first
+chain's scan_in, and cut at the old lengths. Chains through a synchronizer's first stage stay excluded.
+
+Partition tree
+~~~~~~~~~~~~~~
+
+The clock pin is the last pin of the north stretch, 42.4 um from the partition's west edge, which is as near the
+core's centre as the north pins reach. With the pin at the corner the tree took 243 to 250 ps at SS, and 207 to 217
+ps from there.
+
+Top tree
+~~~~~~~~
+
+The top's registers exchange data with the partitions' registers every cycle (grants, statistics, register port),
+so the tree balances them to the partitions' registers, and takes each partition's own latency from its views. The
+insertion delay at the top is therefore the trunk to the farthest partition clock pin plus the partition's own tree.
+The clocks enter on the north edge at the spine, so the farthest pin (ports 6 and 7, row 3) is about 480 um of wire
+away, which takes 200 to 260 ps at SS with repeaters, and the partition adds 210 ps. The top's registers are then
+clocked at 420 to 500 ps at SS.
+
+Port budgets count from the mean arrival at the top's registers, so with the 5% derates on both sides every port
+with a zero minimum delay starts about 0.1 times that mean short of hold, 40 to 50 ps at SS and 25 to 30 ps at FF.
+That padding is what remains at the top: the feedthrough's ft_in and ft_out, and the lane outputs that leave the
+partitions with little more delay than their own clock-to-output. Hold repair reads a first global route, keeps
+5 ps in hand there, and pads only the ends that miss.
+
 Size
 ----
 
@@ -285,10 +338,8 @@ of both banks shares an x position, so the read data of words a and a + 1 meet i
 west part and the aligner and launcher the east part, each about 42 um wide, so data flows west to east.
 
 Each macro input needs 50 ps of hold at every corner against about 29 ps of clock-to-output from a register at FF,
-about 3 buffers a pin if they sit at the pins. The macros' clock pins are kept off the clock net while the tree is
-built, and each macro then gets a clock buffer of its own beside its clock pins, fed from the net one level above
-the nearest leaf buffer, so that the macros are clocked with the registers around them. Hanging the pins on a tree
-net directly put a long wire to the far end of the channel on that net and slowed its registers by up to 200 ps.
+about 3 buffers a pin if they sit at the pins. The macros are therefore clocked early, from a tree of their own
+(Clocking).
 
 rx_data enters on the west edge, the lanes leave on the east edge in lane order from the north, and all other pins
 are on the north edge. Signals use M2 to M5, and the supply pins are on M5.
