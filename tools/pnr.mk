@@ -27,7 +27,8 @@ pnr_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(PNR_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST_$(1))) \
 	SDC_FILE=$(abspath $(PNR_SDC_$(1))) \
-	PORT_VIEWS=$(abspath $(PNR_PORT_VIEWS))
+	PORT_VIEWS=$(abspath $(PNR_PORT_VIEWS)) \
+	ROUTER_HOOK=$(abspath tools/router_hooks.tcl)
 
 # The flow's variables as a shell script, for the steps outside the flow.
 pnr_vars = $(abspath build/$(1)/pnr)/objects/asap7/$(1)/base/vars.sh
@@ -143,8 +144,10 @@ abstract-bsa_port: $(PORT_PLACED_VIEWS)/bsa_port.lef
 PORT_RESULTS := $(call pnr_results,bsa_port)
 PORT_STAMPS  := build/bsa_port/pnr/stamps
 PORT_FINAL   := build/bsa_port/final
-pnr_cts_inputs   = $(addprefix $(PNR_FLOW)/,cts_pre_port.tcl post_cts_port.tcl post_cts.tcl)
-pnr_eco_inputs   = $(PNR_FLOW)/eco_port.tcl $(PNR_FLOW)/timing_port.tcl
+pnr_cts_inputs   = $(addprefix $(PNR_FLOW)/,cts_pre_port.tcl post_cts_port.tcl post_cts.tcl scan_reorder.tcl \
+	scan_common.tcl repair_common.tcl port_buffers.tcl) $(abspath tools/router_hooks.tcl)
+pnr_eco_inputs   = $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/eco_timing.tcl $(PNR_FLOW)/repair_common.tcl \
+	$(abspath tools/router_hooks.tcl)
 
 $(PORT_STAMPS)/cts.sha: $(PORT_RESULTS)/3_place.odb FORCE
 	$(call pnr_stamp,$< flow/bsa_port/config.mk $(PNR_SDC_bsa_port) $(pnr_cts_inputs))
@@ -153,7 +156,8 @@ $(PORT_RESULTS)/4_cts.odb: $(PORT_STAMPS)/cts.sha
 	$(call pnr_orfs,bsa_port) do-cts
 
 $(PORT_STAMPS)/route.sha: $(PORT_RESULTS)/4_cts.odb FORCE
-	$(call pnr_stamp,$< flow/bsa_port/config.mk)
+	$(call pnr_stamp,$< flow/bsa_port/config.mk $(PNR_FLOW)/grt_repair.tcl $(PNR_FLOW)/repair_common.tcl \
+	  $(abspath tools/router_hooks.tcl))
 
 $(PORT_RESULTS)/5_3_fillcell.odb: $(PORT_STAMPS)/route.sha
 	$(call pnr_orfs,bsa_port) do-5_1_grt do-5_2_route do-5_3_fillcell
@@ -161,13 +165,20 @@ $(PORT_RESULTS)/5_3_fillcell.odb: $(PORT_STAMPS)/route.sha
 $(PORT_STAMPS)/eco.sha: $(PORT_RESULTS)/5_3_fillcell.odb FORCE
 	$(call pnr_stamp,$< flow/bsa_port/config.mk $(pnr_eco_inputs))
 
+# The ECO reads the routed and filled database and writes it as the flow's
+# 5_route.odb, which the flow's finish then fills, reports and streams.
+define pnr_eco
+	@mkdir -p build/$(1)/eco
+	cp $(call pnr_results,$(1))/5_1_grt.sdc $(call pnr_results,$(1))/5_route.sdc
+	. $(call pnr_vars,$(1)) && DB=$(call pnr_results,$(1))/5_3_fillcell.odb SDC=$(call pnr_results,$(1))/5_route.sdc \
+	  DRC_REPORT=$$REPORTS_DIR/5_route_drc.rpt OUT_DB=$(call pnr_results,$(1))/5_route.odb \
+	  OUT=$(abspath build/$(1)/eco) ROUTER_HOOK=$(abspath tools/router_hooks.tcl) \
+	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) $(PNR_FLOW)/eco.tcl > build/$(1)/eco/eco.log 2>&1
+	grep -E '^(before|after|changed|detailed route call)' build/$(1)/eco/eco.log
+endef
+
 $(PORT_RESULTS)/5_route.odb: $(PORT_STAMPS)/eco.sha
-	@mkdir -p build/bsa_port/eco
-	cp $(PORT_RESULTS)/5_1_grt.sdc $(PORT_RESULTS)/5_route.sdc
-	. $(call pnr_vars,bsa_port) && DB=$(PORT_RESULTS)/5_3_fillcell.odb SDC=$(PORT_RESULTS)/5_route.sdc \
-	  DRC_REPORT=$$REPORTS_DIR/5_route_drc.rpt OUT_DB=$(abspath $@) OUT=$(abspath build/bsa_port/eco) \
-	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) $(PNR_FLOW)/eco_port.tcl > build/bsa_port/eco/eco.log 2>&1
-	grep -E '^(before|after|changed)' build/bsa_port/eco/eco.log
+	$(call pnr_eco,bsa_port)
 
 $(PORT_RESULTS)/6_final.gds: $(PORT_RESULTS)/5_route.odb
 	$(call pnr_orfs,bsa_port) do-finish do-gds
@@ -212,6 +223,8 @@ TOP_STAMPS  := build/bsa_top/pnr/stamps
 TOP_FINAL   := build/bsa_top/final
 TOP_CTS_HOOK := $(abspath tools/top_noise_cures.tcl)
 pnr_cts_top_inputs = $(PNR_FLOW)/post_cts_top.tcl $(PNR_FLOW)/rc_top.tcl $(TOP_CTS_HOOK) \
+	$(PNR_FLOW)/scan_reorder.tcl $(PNR_FLOW)/scan_common.tcl $(PNR_FLOW)/repair_common.tcl \
+	$(PNR_FLOW)/port_buffers.tcl $(abspath tools/router_hooks.tcl) \
 	$(addprefix $(PNR_PORT_VIEWS)/,bsa_port_slow.lib bsa_port_fast.lib)
 
 $(TOP_STAMPS)/cts.sha: $(TOP_RESULTS)/3_place.odb FORCE
@@ -221,7 +234,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha
 	$(call pnr_orfs,bsa_top) PRE_CTS_TCL=$(TOP_CTS_HOOK) do-cts
 
 $(TOP_STAMPS)/grt.sha: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call pnr_stamp,$< flow/bsa_top/config.mk)
+	$(call pnr_stamp,$< flow/bsa_top/config.mk $(PNR_FLOW)/grt_repair.tcl $(PNR_FLOW)/repair_common.tcl \
+	  $(abspath tools/router_hooks.tcl))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha
 	$(call pnr_orfs,bsa_top) do-5_1_grt
@@ -229,8 +243,14 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha
 $(TOP_STAMPS)/route.sha: $(TOP_RESULTS)/5_1_grt.odb FORCE
 	$(call pnr_stamp,$< flow/bsa_top/config.mk)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha
-	$(call pnr_orfs,bsa_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route.sha
+	$(call pnr_orfs,bsa_top) do-5_2_route do-5_3_fillcell
+
+$(TOP_STAMPS)/eco.sha: $(TOP_RESULTS)/5_3_fillcell.odb FORCE
+	$(call pnr_stamp,$< flow/bsa_top/config.mk $(pnr_eco_inputs))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha
+	$(call pnr_eco,bsa_top)
 
 $(TOP_STAMPS)/gds.sha: $(TOP_RESULTS)/5_route.odb FORCE
 	$(call pnr_stamp,$< flow/bsa_top/config.mk $(PNR_FLOW)/final_top.tcl $(PORT_FINAL)/bsa_port.gds)
@@ -244,9 +264,10 @@ $(TOP_FINAL)/bsa_top.def $(TOP_FINAL)/bsa_top.gds $(TOP_FINAL)/bsa_top.v &: $(TO
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/bsa_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/bsa_top.v
 
-.PHONY: cts-bsa_top global-route-bsa_top route-bsa_top gds-bsa_top final-bsa_top
+.PHONY: cts-bsa_top global-route-bsa_top route-bsa_top eco-bsa_top gds-bsa_top final-bsa_top
 cts-bsa_top: $(TOP_RESULTS)/4_cts.odb
 global-route-bsa_top: $(TOP_RESULTS)/5_1_grt.odb
-route-bsa_top: $(TOP_RESULTS)/5_route.odb
+route-bsa_top: $(TOP_RESULTS)/5_3_fillcell.odb
+eco-bsa_top: $(TOP_RESULTS)/5_route.odb
 gds-bsa_top: $(TOP_RESULTS)/6_final.gds
 final-bsa_top: $(TOP_FINAL)/bsa_top.def
