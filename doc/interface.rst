@@ -145,9 +145,18 @@ The register port is a four-phase request/acknowledge port on clk_cfg:
 3. The requester lowers cfg_req, and may change the other inputs only after cfg_ack has risen.
 4. The block lowers cfg_ack. The requester may raise cfg_req again once it has seen cfg_ack low.
 
-Each access is applied exactly once in the clk_smp domain, where the registers live. An access takes about 6 clk_cfg
-cycles from cfg_req to cfg_ack. The requester must hold cfg_req low while rst_cfg_n is low. A high cfg_req after the
-end of a reset is a new access, and is served even when it is raised in the first cycle after rst_cfg_n rises.
+Each access is applied exactly once in the clk_smp domain, where the registers live. With both clocks at their
+nominal periods the access time is exact, counted in rising edges of clk_cfg:
+
+* The block takes a request on the first edge on which it samples cfg_req high, but not before the third edge after
+  the one on which it lowered cfg_ack, because the previous access must first close in the clk_smp domain.
+* cfg_ack rises on the third edge after the request is taken, and falls on the first edge on which the block samples
+  cfg_req low.
+
+A requester that drives cfg_req on the edges therefore sees cfg_ack 5 cycles after it raises cfg_req from idle, and 6
+cycles after it raises cfg_req on the edge on which it saw cfg_ack low. The requester must hold cfg_req low while
+rst_cfg_n is low. A high cfg_req after the end of a reset is a new access, and is served even when it is raised in the
+first cycle after rst_cfg_n rises.
 
 Addresses are word addresses. A read of an unmapped address returns 0, and a write to it does nothing. A write to a
 read-only status register does nothing. A write of any value to a counter clears it.

@@ -18,6 +18,12 @@ module bsa_top_tb;
   localparam int DRAIN_LIMIT = 6000;
   localparam int QUIET_CYCLES = 64;
   localparam int ACK_LIMIT = 64;                // clk_cfg cycles outside a clk_smp reset
+  localparam real CFG_PERIOD_NS = 5.0;
+  localparam real CFG_OFFSET_NS = 1.37;
+  localparam real NOMINAL_PERIOD_NS = 1.0;      // clk_smp period at which the register port is timed
+  localparam int TAKE_AFTER_LOWER = 3;          // clk_cfg edges from cfg_ack low to the next request taken
+  localparam int ACK_AFTER_TAKE = 3;
+  localparam int SMP_SETTLE_CYCLES = 8;         // clk_smp cycles after a reset before an access is timed
   localparam int WATCHDOG_CYCLES = 150000;      // beyond the case and its drain
   localparam int MESSAGE_LIMIT = 120;
   localparam int LANE_MESSAGE_LIMIT = 6;
@@ -60,9 +66,14 @@ module bsa_top_tb;
 
   // clk_cfg is placed off the clk_smp grid so that no edges coincide.
   initial begin
-    #1.37;
-    forever #2.5 clk_cfg = ~clk_cfg;
+    #CFG_OFFSET_NS;
+    forever #(CFG_PERIOD_NS / 2.0) clk_cfg = ~clk_cfg;
   end
+
+  // Rising edges of clk_cfg, numbered from the first
+  function automatic int cfg_edge();
+    return int'(($realtime - CFG_OFFSET_NS - CFG_PERIOD_NS / 2.0) / CFG_PERIOD_NS);
+  endfunction
 
   // DUT
   logic [383:0] rx_data [PORTS];
@@ -215,6 +226,12 @@ module bsa_top_tb;
   int cfg_ack_max = 0;
   int access_span_max = 0;        // clk_smp cycles of the longest access
   realtime cfg_free_time = -1.0;
+  int cfg_lowered_edge = 0;       // edge on which the block last lowered cfg_ack
+  bit cfg_lowered_known = 0;
+  int cfg_resets = 0;
+  int smp_low_cycles = 0;
+  int cfg_timed = 0;
+  int cfg_timing_errors = 0;
   int taken_at_request = 0;
   int taken_at_ack = 0;
   int register_checks = 0;
@@ -696,6 +713,7 @@ module bsa_top_tb;
     // reset window: from the second cycle of the reset to two cycles after its release
     if (!rst_smp_n) begin
       smp_low_run++;
+      smp_low_cycles++;
       smp_since_release = 0;
     end else begin
       smp_low_run = 0;
@@ -757,11 +775,18 @@ module bsa_top_tb;
     end
   end
 
+  always @(negedge rst_cfg_n) begin
+    cfg_resets++;
+    cfg_lowered_known = 0;
+  end
+
   // REGISTER PORT REQUESTER
   task automatic cfg_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                             output logic [31:0] data, output bit served);
     int waited = 0;
     int started = sim_cycle;
+    int request_edge, take_edge, ack_edge, resets, smp_low;
+    bit timed;
     served = 0;
     data = '0;
     if (cfg_dead) return;
@@ -776,6 +801,15 @@ module bsa_top_tb;
     cfg_request <= 1'b1;
     cfg_busy = 1;
     taken_at_request = grants_taken;
+
+    // Outside resets every access is timed to the edge. The first access after a reset of clk_cfg is left out,
+    // since it may wait for an access that the reset cut.
+    request_edge = cfg_edge();
+    take_edge = request_edge + 1;
+    if (take_edge < cfg_lowered_edge + TAKE_AFTER_LOWER) take_edge = cfg_lowered_edge + TAKE_AFTER_LOWER;
+    timed = cfg_lowered_known && rst_smp_n && smp_since_release > SMP_SETTLE_CYCLES;
+    resets = cfg_resets;
+    smp_low = smp_low_cycles;
 
     forever begin
       @(posedge clk_cfg or negedge rst_cfg_n);
@@ -803,6 +837,17 @@ module bsa_top_tb;
     if (waited + 1 > cfg_ack_max) cfg_ack_max = waited + 1;
     cfg_request <= 1'b0;
 
+    ack_edge = cfg_edge();
+    timed = timed && smp_low_cycles == smp_low && cfg_resets == resets;
+    if (timed) begin
+      cfg_timed++;
+      if (ack_edge != take_edge + ACK_AFTER_TAKE + 1)
+        fail_repeated(cfg_timing_errors,
+                      $sformatf("%s %s: cfg_ack seen %0d clk_cfg cycles after cfg_req rose, expected %0d",
+                                write ? "write" : "read", reg_name(address), ack_edge - request_edge,
+                                take_edge + ACK_AFTER_TAKE + 1 - request_edge));
+    end
+
     waited = 0;
     do begin
       @(posedge clk_cfg or negedge rst_cfg_n);
@@ -818,6 +863,14 @@ module bsa_top_tb;
     end while (cfg_ack !== 1'b0);
     cfg_busy = 0;
     cfg_free_time = $realtime;
+    if (cfg_resets == resets) begin
+      if (timed && cfg_edge() != ack_edge + 2)
+        fail_repeated(cfg_timing_errors,
+                      $sformatf("%s %s: cfg_ack seen low %0d clk_cfg cycles after cfg_req fell, expected 2",
+                                write ? "write" : "read", reg_name(address), cfg_edge() - ack_edge));
+      cfg_lowered_edge = cfg_edge() - 1;
+      cfg_lowered_known = 1;
+    end
     if (sim_cycle - started > access_span_max) access_span_max = sim_cycle - started;
   endtask
 
@@ -1291,6 +1344,7 @@ module bsa_top_tb;
       if (case_cycle >= 0 && det_next[port] < port_dets[port].size())
         fail($sformatf("det%0d gave %0d of %0d reports", port, det_next[port], port_dets[port].size()));
     if (grant_queue.size() > 0) fail($sformatf("%0d grants were never taken", grant_queue.size()));
+    if (cfg_accesses > 0 && cfg_timed == 0) fail("no register access was timed");
     if (ft_checked > 0 && (ft_max != 2 || ft_min != 2))
       fail($sformatf("feedthrough measured %0d to %0d cycles", ft_min, ft_max));
 
@@ -1300,8 +1354,8 @@ module bsa_top_tb;
     $display("  detection: %0d reports checked, %0d wrong, %0d extra", dets_checked, det_mismatches, dets_extra);
     $display("  grants: %0d offered, %0d taken, %0d dropped by a reset; ready low in %0d cycles, %0d with a full queue",
              grants_offered, grants_taken, grants_flushed, ready_low_cycles, ready_full_checks);
-    $display("  register port: %0d accesses, %0d values checked, ack after %0d to %0d clk_cfg cycles",
-             cfg_accesses, register_checks, cfg_accesses > 0 ? cfg_ack_min : 0, cfg_ack_max);
+    $display("  register port: %0d accesses, %0d values checked, ack after %0d to %0d clk_cfg cycles, %0d timed",
+             cfg_accesses, register_checks, cfg_accesses > 0 ? cfg_ack_min : 0, cfg_ack_max, cfg_timed);
     if (smp_resets > 0)
       $display("  clk_smp resets: %0d, grant after the last one taken %0d cycles after it was offered", smp_resets,
                probe_grant_wait);
@@ -1353,6 +1407,8 @@ module bsa_top_tb;
       finish_run();
     end
     case_dir = {"tests/cases/", case_name};
+    if (period_ns < 0.99 * NOMINAL_PERIOD_NS || period_ns > 1.01 * NOMINAL_PERIOD_NS)
+      fail($sformatf("clk_smp period %.3f ns: the register port is timed at %.1f ns", period_ns, NOMINAL_PERIOD_NS));
     load_case();
     if (errors > 0) finish_run();
 
