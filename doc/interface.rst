@@ -197,6 +197,11 @@ offset  name          access  fields                                            
 RC counters count up by one for each event and stop at 0xFFFF. ARRIVAL uses the R that CTRL holds when the burst is
 accepted. R below 3 is not a legal preamble; the register stores it and ARRIVAL is computed with it as written.
 
+HIGH_WATER is the largest occupancy over the cycles since the last clear. The occupancy in a cycle is the number of
+words from F (plan, Buffer full) up to the word at rx in that cycle, both counted, and at most 128. A block holds F up
+to and including the cycle in which its last beat is taken, and the occupancy is 0 in a cycle in which no accepted
+burst is held.
+
 Where requests meet
 -------------------
 

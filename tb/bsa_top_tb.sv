@@ -12,6 +12,9 @@ module bsa_top_tb;
   localparam int MAX_EVENTS = 4096;
   localparam int MAX_BEATS = 16384;             // per lane
   localparam int MAX_DETS = 2048;
+  localparam int BLOCK_BEATS = 32;
+  localparam int BLOCK_WORDS = 8;
+  localparam int RING_WORDS = 128;
   localparam int LANE_LATENCY_BOUND = 24;       // the payload path as built, inside the plan's bound of 34
   localparam int OFFSET_LATENCY_BOUND = 24;
   localparam int LONG_BURST_BLOCKS = 125;       // 1,000 cycles of payload
@@ -142,6 +145,8 @@ module bsa_top_tb;
   int beat_total [LANE_COUNT];
   int port_dets [PORTS][$];       // expect_det rows of a port, in order
   int port_delivering [PORTS][$]; // the rows with at least one block delivered
+  int smp_reset_cycles [$];       // case cycles of RESET_SMP, each with its release
+  int smp_release_cycles [$];
 
   // RUN STATE
   int errors = 0;
@@ -241,6 +246,7 @@ module bsa_top_tb;
   int cut_trials = 0;
   int cut_applied = 0;
   real samples_per_cycle = -1.0;
+  string high_waters = "";
   int buffer_samples = -1;
 
   // MESSAGES
@@ -345,6 +351,11 @@ module bsa_top_tb;
     end
     for (int i = 1; i < event_total; i++)
       if (events[i][127:104] < events[i-1][127:104]) fail($sformatf("events.hex line %0d is out of order", i));
+    for (int i = 0; i < event_total; i++)
+      if (events[i][103:96] == EV_RESET_SMP && events[i][15:0] != 0) begin
+        smp_reset_cycles.push_back(int'(events[i][127:104]));
+        smp_release_cycles.push_back(int'(events[i][127:104]) + int'(events[i][15:0]));
+      end
 
     foreach (rx_words[i]) rx_words[i] = RX_FILL;
     for (port = 0; port < PORTS; port++) begin
@@ -1114,14 +1125,49 @@ module bsa_top_tb;
       end
   endtask
 
+  // A block holds the ring from its first raw word up to the cycle in which its last beat is taken, so the
+  // largest occupancy since the last clear is the longest hold, at most the ring. Blocks are matched to lane
+  // beats as they were dealt: in stream order, one lane after another, the stream starting again at lane 0
+  // after a reset of clk_smp.
+  function automatic int longest_hold(input int port);
+    int since = -1000000;
+    int stream = 0;
+    int previous = -1000000;
+    int dealt [LANES];
+    int row, first, lane, beat, hold, longest;
+    foreach (smp_release_cycles[r]) if (smp_release_cycles[r] <= case_cycle) since = smp_release_cycles[r];
+    foreach (dealt[l]) dealt[l] = 0;
+    longest = 0;
+    for (int b = 0; b < port_delivering[port].size(); b++) begin
+      row = port_delivering[port][b];
+      first = int'(expect_det[row][99:76]);
+      foreach (smp_reset_cycles[r]) if (smp_reset_cycles[r] > previous && smp_reset_cycles[r] <= first) stream = 0;
+      previous = first;
+      for (int block = 0; block < int'(expect_det[row][33:22]); block++) begin
+        lane = port * LANES + stream % LANES;
+        beat = BLOCK_BEATS * dealt[stream % LANES] + BLOCK_BEATS - 1;
+        dealt[stream % LANES]++;
+        stream++;
+        if (beat >= beat_next[lane] || take_cycle[lane*MAX_BEATS + beat] < since) continue;
+        hold = take_cycle[lane*MAX_BEATS + beat] - (first + BLOCK_WORDS * block) + 1;
+        if (hold > longest) longest = hold;
+      end
+    end
+    return longest > RING_WORDS ? RING_WORDS : longest;
+  endfunction
+
   task automatic check_counters();
     logic [15:0] late;
+    int hold;
     for (int port = 0; port < PORTS; port++) begin
       late = expect_counts[port][15:0] + 16'(extra_late[port]);
       reg_expect(port_reg(port, BURSTS), {16'd0, expect_counts[port][63:48]}, "end of case");
       reg_expect(port_reg(port, NOBURST), {16'd0, expect_counts[port][47:32]}, "end of case");
       reg_expect(port_reg(port, OVERFLOW), {16'd0, expect_counts[port][31:16]}, "end of case");
       reg_expect(port_reg(port, LATE), {16'd0, late}, "end of case");
+      hold = longest_hold(port);
+      reg_expect(port_reg(port, HIGH_WATER), 32'(hold), "the longest hold of a block");
+      high_waters = {high_waters, $sformatf(" %0d", hold)};
     end
     reg_expect(REG_GRANTS, 32'(grants_since_reset), "grants taken since the last reset");
   endtask
@@ -1365,6 +1411,7 @@ module bsa_top_tb;
     $display("  lane latency: %0d bursts timed, %0d behind a busy lane; offset latency over %0d reports",
              lane_latency_timed, lane_latency_untimed, dets_checked);
     $display("  feedthrough: %0d cycles checked", ft_checked);
+    if (high_waters != "") $display("  HIGH_WATER by port:%s", high_waters);
     if (lane_latency_max >= 0) $display("FIGURE lane_latency_cycles %0d", lane_latency_max);
     if (offset_latency_max >= 0) $display("FIGURE offset_latency_cycles %0d", offset_latency_max);
     if (ft_max >= 0) $display("FIGURE feedthrough_cycles %0d", ft_max);
