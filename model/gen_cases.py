@@ -688,20 +688,54 @@ def top_capacity_o15():
     return top_capacity("top_capacity_o15", 15)
 
 
-def top_stall_two():
-    top = Top("top_stall_two", 920, 5)
-    expect = {}
+# The first stalled burst of each port delivers 16 blocks at o = 0 and 15 otherwise.
+STALL_OFFSETS = [0, 5, 6, 15, 0, 9, 3, 11]
+STALL_SHIFTS = [14, 5, 0, 18, 11, 3, 16, 9]
+
+# Three bursts of 8, 8 and 2 blocks start 40 and 104 words after the first. Each carries one block of signal, so
+# that the next preamble lies clear of it inside the granted payload. The lane of the first block is held from the
+# start, so it holds four blocks of the first two bursts when the third is found with the dealer idle. Every lane
+# stops 40 words before the ring fills, as the model needs for the refusal that follows.
+FULL_LANE_STEPS = [0, 40, 104]
+FULL_LANE_BLOCKS = [8, 8, 2]
+FULL_LANE_STOP = 86                                     # words after the first burst's a0
+FULL_LANE_RELEASE = 200
+
+
+def full_lane(top, port, first, lane, lead):
+    a0 = (top.found[port][first] + 1) // model.WORD_SAMPLES
+    start = top.streams[port].bursts[first].start // model.WORD_SAMPLES
+    top.events += [Event(start - 10, model.READY, port, mask=1 << lane, value=0),
+                   Event(a0 + FULL_LANE_STOP, model.READY, port, mask=0xF, value=0),
+                   Event(a0 + FULL_LANE_RELEASE, model.READY, port, mask=0xF, value=1)]
     wanted = []
-    for port, shift in ((2, 0), (7, 9)):
-        top.bursts(port, 40 + shift, [20, 10], [4 + port, 12 - port], seed=3000 + 100 * port)
+    for number, blocks in enumerate(FULL_LANE_BLOCKS):
+        start, length = window_around(top.found[port][first + number])
+        wanted.append((port, start, length, blocks, lead))
+    return wanted
+
+
+def top_stall_two():
+    top = Top("top_stall_two", 1300, 5)
+    expect = {}
+    for port in range(model.PORTS):
+        offset = STALL_OFFSETS[port]
+        top.bursts(port, 40 + STALL_SHIFTS[port], [20, 10], [offset, (12 - port) % 16], seed=3000 + 100 * port)
         second = top.streams[port].bursts[1]
         top.bursts(port, words_after(second, 300), [8], [9], seed=3050 + 100 * port)
+        first = words_after(top.streams[port].bursts[2], 100)
+        for number, step in enumerate(FULL_LANE_STEPS):
+            top.bursts(port, first + step, [1], [(3 * port + 5 * number) % 16], seed=3070 + 100 * port + number)
+        expect[port] = (6, 0, 2, 0, [15 if offset else 16, 0, 8] + FULL_LANE_BLOCKS)
+    top.settle()
+    wanted = []
+    for port in range(model.PORTS):
+        second = top.streams[port].bursts[1]
         top.events += [Event(top.streams[port].bursts[0].start // 16 - 10, model.READY, port, mask=0xF, value=0),
                        Event(words_after(second, 60), model.READY, port, mask=0xF, value=1)]
-        expect[port] = (3, 0, 2, 0, [15, 0, 8])
-    top.settle()
-    for port in (2, 7):
         wanted += [top.around(port, number, 40 + 20 * number) for number in range(3)]
+        lane = ((15 if STALL_OFFSETS[port] else 16) + 8) % model.LANES
+        wanted += full_lane(top, port, 3, lane, 40 + 2 * port)
     top.grants(wanted)
     return top.case(expect)
 
