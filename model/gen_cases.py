@@ -328,6 +328,14 @@ def indices(wanted, port=0):
     return check
 
 
+def first_lane(port, number, lane):
+    def check(ports):
+        got = ports[port].bursts[number].lane_first
+        if got != lane:
+            raise AssertionError(f"port {port} burst {number} starts on lane {got}")
+    return check
+
+
 def fit_frac_of(kind):
     return {"half": 31, "near+": 31, "near-": -32}.get(kind)
 
@@ -852,24 +860,39 @@ def top_reset_cfg():
     return top.case(expect)
 
 
+# Words from a0 to the release of a port's stalled lanes, which set its HIGH_WATER. Port 0 stalls its second
+# burst, which starts on lane 3, and port 2 has the cut burst.
+REGISTER_RELEASE = [45, 28, None, 36, 44, 52, 60, 68]
+
+
 def top_registers():
     top = Top("top_registers", 640, 11)
     for port in range(model.PORTS):
         top.bursts(port, 40 + 6 * port, [3 + port] if port != 2 else [20], [(5 * port + 2) % 16],
                    seed=9000 + 100 * port)
+    top.bursts(0, words_after(top.streams[0].bursts[0], 80), [6], [13], seed=9050)
     top.bursts(6, 300, [4], [6], seed=9700)
     top.settle()
-    top.grants([top.around(port, 0, 40 + 3 * port) for port in range(model.PORTS)] + [top.around(6, 1, 80)])
+    top.grants([top.around(port, 0, 40 + 3 * port) for port in range(model.PORTS)] + [top.around(6, 1, 80)] +
+               [top.around(0, 1, 60)])
     top.grants([(1, 250, 8, 4, 60)])
     top.events += [grant_at(3, 200, 10, 4, 4), grant_at(5, 210, 60, 4, 0)]
     stalled = top.streams[2].bursts[0]
     top.events += [Event(stalled.start // 16 - 10, model.READY, 2, mask=0xF, value=0),
                    Event(words_after(stalled, 60), model.READY, 2, mask=0xF, value=1)]
+    for port, release in enumerate(REGISTER_RELEASE):
+        if release is None:
+            continue
+        number = 1 if port == 0 else 0
+        burst = top.streams[port].bursts[number]
+        a0 = (top.found[port][number] + 1) // model.WORD_SAMPLES
+        top.events += [Event(burst.start // 16 - 10, model.READY, port, mask=0xF, value=0),
+                       Event(a0 + release, model.READY, port, mask=0xF, value=1)]
     cut = 15 if (top.found[2][0] + 1) % 16 else 16
     expect = {port: (1, 0, 0, 0, [3 + port]) for port in range(model.PORTS)}
-    expect.update({1: (1, 1, 0, 0, [4]), 2: (1, 0, 1, 0, [cut]), 3: (1, 0, 0, 1, [6]), 5: (1, 0, 0, 1, [8]),
-                   6: (2, 0, 0, 0, [9, 4])})
-    return top.case(expect)
+    expect.update({0: (2, 0, 0, 0, [3, 6]), 1: (1, 1, 0, 0, [4]), 2: (1, 0, 1, 0, [cut]), 3: (1, 0, 0, 1, [6]),
+                   5: (1, 0, 0, 1, [8]), 6: (2, 0, 0, 0, [9, 4])})
+    return top.case(expect, first_lane(0, 1, 3))
 
 
 BUILDERS = [port_smoke, top_smoke, port_workload, port_backpressure, port_capacity_o0, port_capacity_o15,
