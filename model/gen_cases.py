@@ -724,26 +724,37 @@ def full_lane(top, port, first, lane, lead):
 
 
 def top_stall_two():
-    top = Top("top_stall_two", 1300, 5)
+    top = Top("top_stall_two", 1550, 5)
     expect = {}
+    leading = {}
     for port in range(model.PORTS):
+        # (port + 2) % 3 bursts of 4 blocks go first, so the burst that is cut takes a different entry of the
+        # burst queue from port to port while the lanes stay as they were.
+        count = leading[port] = (port + 2) % 3
+        first = 40
+        if count:
+            top.bursts(port, first, [4] * count, [(7 * port + 3 * number) % 16 for number in range(count)], guard=80,
+                       seed=2900 + 100 * port)
+            first = words_after(top.streams[port].bursts[-1], 80)
         offset = STALL_OFFSETS[port]
-        top.bursts(port, 40 + STALL_SHIFTS[port], [20, 10], [offset, (12 - port) % 16], seed=3000 + 100 * port)
-        second = top.streams[port].bursts[1]
+        top.bursts(port, first + STALL_SHIFTS[port], [20, 10], [offset, (12 - port) % 16], seed=3000 + 100 * port)
+        second = top.streams[port].bursts[-1]
         top.bursts(port, words_after(second, 300), [8], [9], seed=3050 + 100 * port)
-        first = words_after(top.streams[port].bursts[2], 100)
+        first = words_after(top.streams[port].bursts[-1], 100)
         for number, step in enumerate(FULL_LANE_STEPS):
             top.bursts(port, first + step, [1], [(3 * port + 5 * number) % 16], seed=3070 + 100 * port + number)
-        expect[port] = (6, 0, 2, 0, [15 if offset else 16, 0, 8] + FULL_LANE_BLOCKS)
+        expect[port] = (count + 6, 0, 2, 0, [4] * count + [15 if offset else 16, 0, 8] + FULL_LANE_BLOCKS)
     top.settle()
     wanted = []
     for port in range(model.PORTS):
-        second = top.streams[port].bursts[1]
-        top.events += [Event(top.streams[port].bursts[0].start // 16 - 10, model.READY, port, mask=0xF, value=0),
+        count = leading[port]
+        stalled, second = top.streams[port].bursts[count:count + 2]
+        top.events += [Event(stalled.start // 16 - 10, model.READY, port, mask=0xF, value=0),
                        Event(words_after(second, 60), model.READY, port, mask=0xF, value=1)]
-        wanted += [top.around(port, number, 40 + 20 * number) for number in range(3)]
+        wanted += [top.around(port, number, 36) for number in range(count)]
+        wanted += [top.around(port, count + number, 40 + 20 * number) for number in range(3)]
         lane = ((15 if STALL_OFFSETS[port] else 16) + 8) % model.LANES
-        wanted += full_lane(top, port, 3, lane, 40 + 2 * port)
+        wanted += full_lane(top, port, count + 3, lane, 40 + 2 * port)
     top.grants(wanted)
     return top.case(expect)
 
