@@ -872,15 +872,15 @@ def top_reset_cfg():
 
 
 # Words from a0 to the release of a port's stalled lanes, which set its HIGH_WATER. Port 0 stalls its second
-# burst, which starts on lane 3, and port 2 has the cut burst.
-REGISTER_RELEASE = [45, 28, None, 36, 44, 52, 60, 68]
+# burst, which starts on lane 1 behind a first burst of 5 blocks, and port 2 has the cut burst.
+REGISTER_RELEASE = [44, 28, None, 36, 44, 52, 60, 68]
 
 
 def top_registers():
     top = Top("top_registers", 640, 11)
     for port in range(model.PORTS):
-        top.bursts(port, 40 + 6 * port, [3 + port] if port != 2 else [20], [(5 * port + 2) % 16],
-                   seed=9000 + 100 * port)
+        blocks = {0: 5, 2: 20}.get(port, 3 + port)
+        top.bursts(port, 40 + 6 * port, [blocks], [(5 * port + 2) % 16], seed=9000 + 100 * port)
     top.bursts(0, words_after(top.streams[0].bursts[0], 80), [6], [13], seed=9050)
     top.bursts(6, 300, [4], [6], seed=9700)
     top.settle()
@@ -901,9 +901,9 @@ def top_registers():
                        Event(a0 + release, model.READY, port, mask=0xF, value=1)]
     cut = 15 if (top.found[2][0] + 1) % 16 else 16
     expect = {port: (1, 0, 0, 0, [3 + port]) for port in range(model.PORTS)}
-    expect.update({0: (2, 0, 0, 0, [3, 6]), 1: (1, 1, 0, 0, [4]), 2: (1, 0, 1, 0, [cut]), 3: (1, 0, 0, 1, [6]),
+    expect.update({0: (2, 0, 0, 0, [5, 6]), 1: (1, 1, 0, 0, [4]), 2: (1, 0, 1, 0, [cut]), 3: (1, 0, 0, 1, [6]),
                    5: (1, 0, 0, 1, [8]), 6: (2, 0, 0, 0, [9, 4])})
-    return top.case(expect, first_lane(0, 1, 3))
+    return top.case(expect, first_lane(0, 1, 1))
 
 
 BUILDERS = [port_smoke, top_smoke, port_workload, port_backpressure, port_capacity_o0, port_capacity_o15,
