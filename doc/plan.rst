@@ -99,6 +99,14 @@ complete block counts both as accepted and as an overflow, and one granted 0 blo
 words, and a peak that lies just outside the window is confirmed and then rejected, not replaced by the largest value
 inside the window.
 
+A chosen metric never reaches 2^18, so bit 18 of the held peak is always 0 (the sign-off's mutant that holds it at 0
+changes no output). C(n) and C(n - P) are sums of 64 products over three consecutive periods x, y and z of 3-bit
+samples, A = sum z·conj(y) and B = sum y·conj(x), and they share y. -Re(A·conj(B)) = (\|A - B\|^2 - \|A + B\|^2)/4 is at
+most \|A - B\|^2/4, each term of A - B is at most 56 in size, so at P = 32 -Re(A·conj(B)) <= (64 x 56)^2/4 =
+3,211,264. The shifts by SH divide it by 16, which gives 200,704, and the rounding of C's parts adds at most 1,440, so
+M <= 202,144 < 262,144. P = 64 and 128 give the same bound, and P = 96 about 114,000. The largest M that the
+model's detector gave for any preamble tried is 196,608.
+
 Fit
 ~~~
 
