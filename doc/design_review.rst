@@ -31,7 +31,9 @@ DR-5   A burst whose payload was refused is detected   serious   Refused words a
 DR-6   A delay line without reset feeds X, or stale    serious   Restart rule: sum cleared, products zero for P        port_restart (reset in mid-preamble),
        preamble products, into the running sum                   samples, M invalid for 3P samples                     make four-state-bsa_top
 DR-7   Six macros of 8.36 um leave 0.8 um per pin      serious   A 76 um macro block of three MY/R0 pairs per row,     first bsa_port placement and global
-       channel in a 53 um middle third                           central band for registers and bank swap              route, with picture and congestion map
+       channel in a 53 um middle third, and each                 central band for registers and bank swap, and the     route, with picture and congestion map;
+       macro input needs 50 ps of hold                           macros clocked early from a tree of their own         clock-port-9 (no macro hold cell, make
+                                                                 (plan, Clocking)                                      hold-buffers) and its sign-off
 DR-8   A fractional offset of +1/2 rounds to +32 and   minor     frac saturates at +31, D = 0 gives 0, ties round      tests/test_model.py, port_fit
        wraps to -32 in 6 bits                                    away from zero (plan, Fit)
 DR-9   A preamble of 48 samples is 37.5 symbols and    minor     PREAMBLE_PERIOD must be 32, 64, 96 or 128;            elaboration check, seen to fail on 48

@@ -6,17 +6,38 @@ These notes are for the chip that places bsa_top. The ports, protocols and regis
 Clocks and resets
 -----------------
 
-* clk_smp runs at 1.0 GHz and clk_cfg at 200 MHz, asynchronous to each other. Both enter on the north edge.
+* clk_smp runs at 1.0 GHz and clk_cfg at 200 MHz, asynchronous to each other. Both enter on the north edge at
+  the spine (x = 187.2 and 188.4 um).
+* Inside the block the clocks reach the registers after an insertion delay that the chip's tree must allow for
+  (flat timing on signoff-top-5 with the eight copies of signoff-port-5, mean over the register clock pins):
+
+  =======  ===================  ============  ============
+  clock    clock pins           SS (ps)       FF (ps)
+  =======  ===================  ============  ============
+  clk_smp  the top's registers  433 (384-490) 268 (237-304)
+  clk_smp  the partitions'      451 (389-506) 284 (242-327)
+  clk_smp  the register files   381 (320-434) 243 (200-286)
+  clk_cfg  the top's registers  194 (179-210) 120 (108-131)
+  =======  ===================  ============  ============
+
+  The ranges run from the earliest arrival with the early derates to the latest with the late ones. The timing
+  models carry this delay in their arcs, counted from the clock pins with no source latency.
 * rst_smp_n and rst_cfg_n may be asserted at any time, asynchronously; each is released inside the block through a
   two-flop synchronizer in its own domain (and in each partition for clk_smp), so logic leaves reset 2 to 3 cycles
   after the pin rises. No timing is required of their release edges at the pins.
 * The requester of the register port must hold cfg_req low while rst_cfg_n is low.
+* Either domain may be reset alone. While rst_smp_n is low the ports drop any burst in progress, the lanes hold
+  valid low, and mac_grant_ready and the register port's acknowledge stay low. While rst_cfg_n is low the
+  handshake returns to idle and an access in flight completes or is dropped as the interface note states, and no
+  write is applied twice. No interface accepts a transfer while its logic is in reset.
 
 Port timing
 -----------
 
-Budgets count from the mean arrival of the clock at the block's registers (the sign-off's convention), with a
-BUFx4_ASAP7_75t_L driving every input and 5 fF on every output:
+Budgets count from the mean arrival of the clock at the top's own registers (the sign-off's convention, 433 ps at
+SS and 268 ps at FF above), not from the clock pin, with a BUFx4_ASAP7_75t_L driving every input and 5 fF on every
+output. The chip's launching and capturing registers are taken to see the clock at that mean arrival. Every
+minimum delay is 0:
 
 =====================================  ==========  ===========
 ports                                  input (ps)  output (ps)
@@ -62,6 +83,14 @@ own drivers come in through its timing. The clock arcs start at the pins with no
 mean clock arrival from the sign-off's helper script, which they source. The pin order runs anticlockwise from the
 die's lower-left corner, and VDD and VSS are listed as the M9 straps over the core.
 
+Estimates
+---------
+
+The fakeregfile_64x64 register file has typical views only. The sign-off derates it by 10% at every corner, but every
+figure that passes through it is an estimate: the partition's paths into and out of the register files, their
+share of the power (81.6 mW of the partition's 99 mW in signoff-port-4) and so the static drop. The top's timing
+models inherit this through the partition's views.
+
 Test
 ----
 
@@ -69,6 +98,9 @@ Ten scan chains: chain k (0 to 7) runs through chain k of the partitions in the 
 chain 8 holds the top's own clk_smp flops and chain 9 its clk_cfg flops. Shift mode holds scan_en and test_mode at 1
 with both clocks at 100 MHz. The chains' flops capture on the rising edge, and ASAP7's scan flops have only an
 inverting output, so data inverts along a chain.
+
+The clock gates take their test enable from scan_en. test_mode is held at 0 in functional mode and at 1 in shift mode
+by the constraints, and no logic reads it. The chains' lengths are in runs/runs.rst (Own checks).
 
 Power
 -----
@@ -89,3 +121,13 @@ micro-bumps with 16 um pads:
 The die draws about 0.82 W at the typical corner (eight partitions at 99.45 mW each and the top's own logic), 1.17 A
 on each rail or about 13 mA a bump. The static drop is judged with the straps fed at three points under each pad,
 6 um apart (scripts/bump_sources.py writes them into the sign-off configuration from the routed DEF).
+
+Open items
+----------
+
+* The top is not signed off: the sign-off's DRC judges the partitions' register-file supply bars at the top as
+  bare metal (M4.W.3), which stands as a 'tool:' row in signoff/pending. make check-markers-bsa_top finds every
+  marker on a bar.
+* After reset the routed netlist drives X on the lane frac outputs until the first word, where the RTL drives 0.
+  frac is meant to be read only with valid.
+* The figures through the register file are estimates (above).

@@ -23,6 +23,8 @@ route-top-6     bsa_top   routed, GDS   +34.8       0       +24.4       257     
 route-top-7     bsa_top   routed, GDS   +32.0       0       +23.3       200       0         -                37,625
 signoff-top-2   bsa_top   sign-off      +24.9       0       +19.0       -         2,403     4,990 cells      41,073
 signoff-top-4   bsa_top   sign-off      +35.2       0       +16.3       -         2,344     4,996 cells      40,136
+clock-top-10    bsa_top   ECO, GDS      +49.9       0       +10.1       -         0         -                31,687
+signoff-top-5   bsa_top   sign-off      +66.6       0       +8.2        -         2,428     4,442 cells      31,679
 grt-port-2      bsa_port  global route  +42.7       0       -           988       -         9,703            41,088
 grt-port-3      bsa_port  global route  +47.1       0       -           320       -         9,685            41,111
 grt-port-4      bsa_port  global route  +49.8       0       -           19        -         9,685            41,118
@@ -30,6 +32,8 @@ route-port-1    bsa_port  clock tree    -           -       -28         322     
 route-port-2    bsa_port  ECO, GDS      +22.3       0       +10.1       71        0         7,272 cells      46,313
 signoff-port-3  bsa_port  sign-off      +32.8       0       +9.5        -         0         7,272 cells      46,313
 signoff-port-4  bsa_port  sign-off      +32.8       0       +9.5        -         0         7,272 cells      46,313
+clock-port-9    bsa_port  ECO, GDS      +28.9       0       +10.2       -         0         -                42,133
+signoff-port-5  bsa_port  sign-off      +39.8       0       +9.6        -         0         6,926 cells      42,121
 ==============  ========  ============  ==========  ======  ==========  ========  ========  ===============  ==========
 
 From route-port-1 on, cells include clock, hold and repair buffers; the sign-off rows give extracted timing at
@@ -343,34 +347,152 @@ power at TT     819.2 mW                     820.0 mW
 
 The record check reads N/A in a run that writes runs/signoff.csv, and compares from the next run on.
 
+clock-port-1 to clock-port-9 and clock-top-3 to clock-top-10: clock trees and hold repair
+------------------------------------------------------------------------------------------
+
+About 48,000 of the 410,000 placed cells of signoff-port-4 and signoff-top-4 were hold buffers. make hold-buffers
+classes each routed level's hold cells by the path they sit on: port (from an input port or to an output port),
+macro (into a register file), scan (into a scan input), partition (into a partition pin) and other. Four causes
+were found, one a tool behaviour:
+
+* The register files were clocked late, not early. Each macro's BUFx6f drove its two clock pins (50 fF) at 110 ps of
+  slew, so the macros saw the clock at 293 ps at SS against 203 ps at the registers, and 804 of the 1,704 macro
+  inputs took a hold buffer. They now have a tree of their own, about 90 ps (SS) and 55 ps (FF) ahead of the
+  registers, as derived in the plan (Clocking).
+* The scan chains were stitched by place before the tree existed. They are stitched again after it, leaf group by
+  leaf group: 314 leaf nets for 9,529 flops in the partition, 309 for 4,751 at the top.
+* The router's hold repair pads ends that meet its margin narrowly, on wires taken a little worse, besides the ends
+  that miss. At the top's global route it inserted 4,401 buffers for 21 missing ends in route-top-9, and 4,299 delay
+  cells for 12 in clock-top-3, on about 4,100 lane and feedthrough outputs. The router's hook now pads only the ends
+  under the margin (tools/README.rst).
+* The top's hold repair behind the tree kept 30 ps in hand against the global route's later view. It now reads a
+  first global route, keeps 5 ps, and the routed top gets the ECO that the partition had, to 10 ps.
+
+Moving the clock pins (the partition's to the east end of its north stretch, the top's to the spine) took the
+partition's tree from 243 to 250 ps to 207 to 217 ps at SS and the top's from 262 to 528 ps (depth 7 to 16) to 235 to
+466 ps (depth 6 to 13). What sets the top's insertion delay, and why the port paths keep their hold cells, is in the
+plan (Clocking, Top tree).
+
+=============  ========  =======  ======  =====  =====  =========  =====  ================================================
+run            level     cells    hold    macro  scan   port       other  note
+=============  ========  =======  ======  =====  =====  =========  =====  ================================================
+signoff-4      bsa_port  46,325   4,684   804    2,122  1,389      369    landed layouts (48042a9)
+clock-port-1   bsa_port  42,767   1,317   82     164    922        149    macro tree, chains by leaf
+clock-port-2   bsa_port  42,544   1,160   54     146    877        83     clock pin at the core's side
+clock-port-8   bsa_port  41,855   467     6      120    329        12     pad only missing ends, delay cells
+clock-port-9   bsa_port  42,133   622     0      117    490        15     port buffers at their pins, scan_en tree
+signoff-4      bsa_top   40,144   11,103  0      4,718  5,855      530    landed layouts (48042a9)
+clock-top-3    bsa_top   34,944   5,726   0      122    5,047      557    chains by leaf, margins 10 and 5
+clock-top-4    bsa_top   36,933   7,143   0      145    6,246      752    repair on a first global route
+clock-top-8    bsa_top   32,051   2,104   0      48     1,814      242    pad only missing ends
+clock-top-10   bsa_top   31,687   2,140   0      84     1,998      58     ECO on the routed top to 10 ps
+=============  ========  =======  ======  =====  =====  =========  =====  ================================================
+
+Cells are the routed netlist's instances without fillers and taps; the hold column counts the repair's hold cells,
+and at both levels delay cells make up most of them from clock-port-8 and clock-top-3 on. No hold cell sits on a
+partition pin at the top.
+
+The sign-off's slack and electrical checks (signoff run --only slack,electrical) between layouts:
+
+* clock-port-8: slack passed (setup +31.1 ps, hold +5.3 ps), electrical failed on 13 scan enable buffers at 330 ps
+  of slew at SS, behind BUFx4 tree buffers that drove buffers spread over the partition. Their upper levels are now
+  BUFx12f.
+* clock-top-8: hold failed at 216 ends at FF (worst -8.9 ps, rx0_data[1]) and 3 at SS (a scan input, -5.6 ps), and
+  slew failed at st_level[0] and [3] of every partition (332 ps), whose port buffers the partition's placer had left
+  170 um from their pins. The partition now moves port buffers over 30 um from their pins beside them, and the top
+  has an ECO.
+* clock-top-9: one end at FF missed by 1.7 ps (mac_grant_len[11]) after the ECO had padded to 5 ps by its own
+  extraction, which read that end 6.6 ps better than the sign-off. The ECO pads to 10 ps.
+* clock-port-9: passed, setup +39.8 ps, hold +9.6 ps. clock-top-10: passed, setup +66.6 ps, hold +8.2 ps.
+
+In clock-port-5 to clock-port-7 the partition's ECO left one or two M2 shorts on a stack of OA332x1 cells through
+three router calls, with one site of padding and with the cells a micron round the marker padded too. Moving the
+marked cells two sites out of line with the stack cleared it in one call.
+
+signoff-port-5 and signoff-top-5: the whole runs on the new layouts
+-------------------------------------------------------------------
+
+The whole sign-off of clock-port-9 gave SIGNOFF PASS in 11 minutes (-j 6), and that of clock-top-10 SIGNOFF OPEN in
+37 minutes (-j 8), with 28 checks passed and drc open on the 'tool:' row alone: 2,428 M4.W.3 markers, each inside a
+register file's supply bar (make check-markers-bsa_top). The excerpts are runs/signoff/bsa_port.txt and
+bsa_top.txt. Both runs wrote runs/signoff.csv. The top's bench figures were written again after the sharper top
+cases below (signoff run --only bench --record), and came out unchanged.
+
+==============  ===========================  ===========================
+figure          signoff-port-4 / top-4       signoff-port-5 / top-5
+==============  ===========================  ===========================
+setup at SS     +32.8 / +35.2 ps             +39.8 / +66.6 ps
+hold at FF      +9.5 / +16.3 ps              +9.6 / +8.2 ps
+placed cells    46,313 / 40,136              42,121 / 31,679
+cell area       7,272 / 4,996 um2            6,926 / 4,442 um2
+power at TT     99.4 / 820.0 mW              98.8 / 812.9 mW
+static drop     0.26 / 1.77%                 0.24 / 1.76%
+clock latency   -                            211 / 433 ps at SS
+==============  ===========================  ===========================
+
+The placed total is now 8 x 42,121 + 31,679 = 368,647 cells. The clock latency is the sign-off's mean arrival at
+the level's own registers. The drc of signoff-top-4's layout was also run again alone on signoff 1.6d (drc-retry-1),
+since the closing notes ask for each 'tool:' row to be tried again: the same 2,344 markers of the same rule.
+
+bench-top-1: sharper top cases for the surviving mutants
+--------------------------------------------------------
+
+signoff-top-4 left six top mutants alive. The top cases now stall the lanes of all eight ports (top_stall_two, with
+cut and refused bursts in different entries of each port's burst queue and one lane held full while the dealer is
+idle), hold every port's HIGH_WATER between 0 and 128 (top_registers, 60 to 100 words), check HIGH_WATER of every
+port at the end of every case, and time every register access to the clk_cfg cycle that the interface note now
+states (5 cycles from idle, 6 back to back). Each mutant was first applied by hand to a copy of the RTL outside the
+project and seen to fail the new case:
+
+======  ===========================================  ==============  ================================================
+mutant  change                                       caught by       first miss
+======  ===========================================  ==============  ================================================
+6       occupancy fives[26] at 0                     top_registers   HIGH_WATER[0] reads 0x4b, expected 0x4d
+18      regport ~done_seen at 1                      top_smoke       cfg_ack 5 clk_cfg cycles after cfg_req, not 6
+95      dealer_lane[1] inverted in lane_room         top_stall_two   wrong data on port 0 lane 0 after a full lane
+96      entry_stopped's written condition at 0       top_stall_two   BURSTS[5] reads 4, expected 7
+108     first_complete at 1                          top_stall_two   lane 6.3 delivers a block it should refuse
+21      best_value bit 18 at 0                       none            no input sets the bit (plan, Peak search)
+======  ===========================================  ==============  ================================================
+
+make bench-bsa_top on the new cases: 29 of 30 mutants caught and 20 of 20 control mutants (before 27 and 17), with
+21 the only survivor; design, bench and coverage pass (760 of 760 lines, 264 of 266 branches), and the run took 7 min
+48 s on 4 jobs against 13 min 35 s, since fewer survivors run every case. make bench-bsa_port also passes, 30 of 30
+and 20 of 20. All twelve top cases also passed on the synthesized and routed netlists of signoff-top-4. top_stall_two
+grew from 920 to 1,550 cycles. Mutant 95 is caught because a burst reaches a full lane within about 5 cycles of the
+previous one ending; an RTL change in that timing could let the case pass without reaching that state.
+
 Own checks on the routed layouts
 --------------------------------
 
-Run by make own-checks on route-top-9 and the routed partition (signoff-port-4), each seen to fail on a faulty input
-first:
+Run by make own-checks on clock-port-9 and clock-top-10 (the layouts of signoff-port-5 and signoff-top-5), each
+seen to fail on a faulty input first:
 
 ===========================  ===========================================================  ==============================
 check                        result                                                       seen to fail on
 ===========================  ===========================================================  ==============================
-check-routed-bsa_port        0 misses: outline, macros, pins, layers, SLVT 8.6%           (the placed check's faults)
+check-routed-bsa_port        0 misses: outline, macros, pins, layers, SLVT 8.5%           (the placed check's faults)
 check-routed-bsa_top         0 misses: 1:1.2, channels 10.64 um, pin sides and order,     (the placed check's faults)
-                             M8 and M9 supplies only, SLVT 2.2%
+                             M8 and M9 supplies only, SLVT 12.0%
 scan-shift-bsa_port          8 chains of 1,191 or 1,192 flops, 0 wrong, 0 unknown         a cut chain, swapped flops,
                                                                                           an inverted scan input
 scan-shift-bsa_top           10 chains: 0 to 6 of 9,528 flops, 7 of 9,536, 8 of 4,751,    a cut chain, two flops
                              9 of 80; 81,063 scan flops, 0 wrong, 0 unknown               swapped in a partition
 four-state-bsa_top           138 control outputs known and idle for 1,000 clk_smp and     a flag's flop with its reset
                              200 clk_cfg cycles from four edges after the resets rise     cut, reset never released
-flat-timing                  func SS setup +27.8 ps, func FF hold +9.5 ps, shift SS       a 900 ps clock, a missing
-                             setup +218.5 ps, shift FF hold +9.5 ps, TNS 0, clock         SPEF, a killed session, a
+flat-timing                  func SS setup +34.6 ps, func FF hold +4.4 ps, shift SS       a 900 ps clock, a missing
+                             setup +335.3 ps, shift FF hold +4.4 ps, TNS 0, clock         SPEF, a killed session, a
                              arrivals at 81,277 clock pins, 0 unclocked (below)           partition copy's clock cut
-check-markers-bsa_top        2,344 of 2,344 M4.W.3 markers on supply bars                 one marker moved off a bar
+check-markers-bsa_top        2,428 of 2,428 M4.W.3 markers on supply bars                 one marker moved off a bar
 ===========================  ===========================================================  ==============================
 
-The flat timing reads both levels' netlists with each copy's parasitics, so it times the paths inside the
-partitions too: its worst setup (+27.8 ps, u_portN/u_detect.u_metric.product_imag[5][17] in three copies) lies
-5 ps under the partition's own +32.8 ps, and its worst hold is the partition's own (+9.5 ps). No path between the
-top and a partition is worse. The scan chains 8 and 9 (the top's own clk_smp and clk_cfg flops) are shorter than
+On signoff-top-4 and signoff-port-4 the same checks had passed with flat setup +27.8 ps and hold +9.5 ps. The flat
+run's worst hold now lies at the top (u_feedthrough.north_stage[510] to ft_out[510], +4.4 ps at FF), 3.8 ps under
+the sign-off's +8.2 ps for the top alone, which times the partitions by their views; the worst setup is inside the
+partitions (u_portN/u_detect.u_correlator to u_detect.u_metric, +34.6 ps).
+
+On signoff-top-4 the flat timing's worst setup (+27.8 ps, u_portN/u_detect.u_metric.product_imag[5][17]) lay 5 ps
+under the partition's own, and its worst hold was the partition's own (+9.5 ps). The scan chains 8 and 9 (the top's own clk_smp and clk_cfg flops) are shorter than
 0 to 7, so chain 7 sets the shift time.
 
 The four-state run starts every flop and macro word at X. The data outputs lane data and frac, det index and frac
@@ -431,6 +553,26 @@ its figures over all pins do not cover the timer's latency report. It was seen t
 * clk_cfg expected at the partitions, where it has no clock pin
 * a replayed session log with one figure given as nan and the register files' row left out
 * a replayed session log with the latest arrival over all clk_smp pins lowered to 500 ps
+
+On the new layouts (make flat-timing on signoff-top-5 with the copies of signoff-port-5), in the same terms:
+
+=======  ==============  ======  ======  =======  ======  =======  ======  =======  ======  =======
+clock    clock pins      pins    SS min  SS mean  SS max  SS skew  FF min  FF mean  FF max  FF skew
+=======  ==============  ======  ======  =======  ======  =======  ======  =======  ======  =======
+clk_smp  top registers    4,754  384.28   433.11  490.05   105.77  237.36   267.67  303.63    66.27
+clk_smp  partitions      76,248  388.81   450.96  505.76   116.95  242.33   284.24  326.83    84.50
+clk_smp  register files     192  319.87   380.95  434.32   114.45  200.29   243.46  285.75    85.46
+clk_smp  all             81,194  319.87   449.75  505.76   185.89  200.29   283.17  326.83   126.54
+clk_cfg  top registers       83  178.60   194.13  209.94    31.34  108.42   119.65  130.52    22.10
+=======  ==============  ======  ======  =======  ======  =======  ======  =======  ======  =======
+
+* The top's registers see the clock 55 ps earlier at SS (mean 433 against 488 ps) and the partitions' 20 ps
+  earlier (451 against 471 ps), from the moved clock pins.
+* The register files now come first, 70 ps ahead of the partitions' registers at SS and 41 ps at FF on the mean,
+  as planned, which makes them the minimum over all pins and widens the skew over all pins from 146 to 186 ps at
+  SS. Over the registers alone the spread is 389 to 506 ps.
+* u_port4 gets the clock about 25 ps earlier than the other copies at SS (mean 429 against 445 to 460 ps).
+* clk_cfg's tree is 36 ps deeper (mean 194 against 158 ps at SS). Its cause was not traced.
 
 handoff-1: the hand-off views of both levels
 --------------------------------------------
