@@ -273,7 +273,7 @@ Scan chains
 The chains are stitched by place after the first placement, before the tree exists, so about one neighbour in four
 sat on another leaf buffer, and the derates below their common buffer cost a hold buffer at FF. Once the tree is
 built, each clock's chains are stitched again leaf group by leaf group, in nearest-neighbour order from the first
-chain's scan_in, and cut at the old lengths. Chains through a synchronizer's first stage stay excluded.
+chain's scan_in, and cut at the old lengths. A synchronizer's first stage stays off the chains.
 
 Partition tree
 ~~~~~~~~~~~~~~
@@ -288,9 +288,10 @@ Top tree
 The top's registers exchange data with the partitions' registers every cycle (grants, statistics, register port),
 so the tree balances them to the partitions' registers, and takes each partition's own latency from its views. The
 insertion delay at the top is therefore the trunk to the farthest partition clock pin plus the partition's own tree.
-The clocks enter on the north edge at the spine, so the farthest pin (ports 6 and 7, row 3) is about 480 um of wire
-away, which takes 200 to 260 ps at SS with repeaters, and the partition adds 210 ps. The top's registers are then
-clocked at 420 to 500 ps at SS.
+The clocks enter on the north edge at the spine, so the farthest pin (port 6, row 3) is about 480 um of wire
+away, which takes 200 to 260 ps at SS with repeaters, and the partition adds 210 ps. The tree builder lays the
+trunk, and reaches the partitions' pins at about 220 to 250 ps. The top's registers are then clocked at 384 to 490 ps
+at SS, 433 ps on the mean (flat timing on signoff-top-5).
 
 Port budgets count from the mean arrival at the top's registers, so with the 5% derates on both sides every port
 with a zero minimum delay starts about 0.1 times that mean short of hold, 40 to 50 ps at SS and 25 to 30 ps at FF.

@@ -434,6 +434,25 @@ The placed total is now 8 x 42,121 + 31,679 = 368,647 cells. The clock latency i
 the level's own registers. The drc of signoff-top-4's layout was also run again alone on signoff 1.6d (drc-retry-1),
 since the closing notes ask for each 'tool:' row to be tried again: the same 2,344 markers of the same rule.
 
+signoff-port-6 and signoff-top-6: make signoff from a clean clone
+------------------------------------------------------------------
+
+make check and then make signoff ran in one go on a clean clone of commit 27f0d9c (every change above, the sharper
+top cases included) with an empty build folder: make check in 12 minutes and make signoff in 45 minutes on 8 cores,
+57 in all, exit 0. Both levels' DEFs came out byte for byte equal to those of signoff-port-5 and signoff-top-5, and
+every sign-off figure equal but for those that the new top cases move (the top's mutants, 29 of 30 and 20 of 20, and
+its workload power, 812.3 mW). The excerpts in runs/signoff/ are this run's.
+
+* bsa_port (signoff-port-6): SIGNOFF PASS, 28 checks passed, record within 2% of runs/signoff.csv.
+* bsa_top (signoff-top-6): SIGNOFF OPEN, 28 checks passed, record and levels among them; drc open on the 'tool:'
+  row alone, 2,428 M4.W.3 markers.
+* make handoff: both manifests name commit 27f0d9c (clean), and every file that the level's run recorded matches the
+  one handed off.
+* make own-checks: every check passed, as in the table below (the same layouts).
+
+The lock check reads N/A in a clone outside the project's folder, which has no lock to compare; it passed in
+signoff-port-5 and signoff-top-5 (2 of 2).
+
 bench-top-1: sharper top cases for the surviving mutants
 --------------------------------------------------------
 
@@ -636,9 +655,6 @@ Not run or open
 * The sign-off's drc judges the register files' supply bars at the top alone (the 'tool:' row); make
   check-markers-bsa_top stands in for it.
 * The X on the lane frac outputs of the netlist after reset, above, which the RTL simulation hides.
-* make signoff, from a clean clone of fc46645 (62 minutes on 8 cores after make check): both levels rebuilt to DEFs
-  identical to signoff-port-4's and signoff-top-4's, SIGNOFF PASS for bsa_port and SIGNOFF OPEN for bsa_top on the
-  'tool:' row, record passing at both levels, and every own check passing except check-routed-bsa_port and
-  check-routed-bsa_top, which did not run: their pattern rule named the stem twice in one prerequisite and matched
-  nothing (``No rule to make target 'check-routed-bsa_port'``). The rule is now written out for each level, and both
-  checks gave 0 misses on that clone's layouts. make signoff has not been run again in one go since.
+* The top's trunk is the tree builder's: no hand-built trunk on M6 and M7 with a non-default rule was built.
+* The hand-off's timing models were not compared with the sign-off's timing at the ports, and the top's LEF has not
+  been read into a chip.
