@@ -13,52 +13,94 @@ macros each) in a top (bsa_top).
 28 checks pass, and its one open item is a 'tool:' row in signoff/pending. At the top the sign-off's DRC judges the
 partitions' register-file supply bars as bare metal, because it does not draw a black box inside a hardened
 partition as its LEF pins as it does in the partition's own run. `make check-markers-bsa_top` stands in for that
-item and finds every one of the 2,344 markers on a supply bar. RTL freeze is declared at commit 8dcbacc (runs/runs.rst,
+item and finds every one of the 2,428 markers on a supply bar. RTL freeze is declared at commit 8dcbacc (runs/runs.rst,
 RTL freeze).
+
+## Release 1.0
+
+Release 1.0 is declared at commit 27f0d9c. From a clean clone of it, `make signoff` and `make handoff` built both
+levels and their hand-off views, and `signoff run --release` then ran at each level (runs/runs.rst, release-port-1
+and release-top-1):
+
+| level | release run | signed off |
+|---|---|---|
+| bsa_port | SIGNOFF PASS, 28 checks passed (runs/signoff/bsa_port.release.txt) | yes |
+| bsa_top | SIGNOFF FAIL, 28 checks passed, drc failed on the 2,428 M4.W.3 markers of the 'tool:' row (runs/signoff/bsa_top.release.txt) | **no** |
+
+bsa_top is not signed off. The release bars let no item stay open, and its one failing item is the sign-off's DRC
+at the top, which reads the partitions' register-file supply bars as bare metal. Every marker lies on such a bar
+(make check-markers-bsa_top, 2,428 of 2,428). The open items, each with its figure and cause, are listed under Open
+below.
+
+## Rebank results
+
+The rebank doubles the register files to twelve per port. The bench runs each case against the reference model,
+and the sign-off's bench check reads the figures from every run at both levels (signoff-port-6, signoff-top-6):
+
+| figure | required | measured | testbench runs |
+|---|---|---|---|
+| buffer capacity | 2,048 samples | 2,048 in every run | port_capacity_o0, port_capacity_o15, top_capacity_o0, top_capacity_o15 (every lane stalled, o = 0 and 15) |
+| first payload sample at the port to its lane | at most 34 cycles | 21 to 24 (partition), 22 to 24 (top) | every partition and top case; lane_latency_cycles over all 16 positions and all four first lanes |
 
 ## Targets and results
 
-The layout figures come from commit 43132cc (the runs are named in [runs/runs.rst](runs/runs.rst)); bench figures
-are from `signoff run` at both levels.
+The figures come from `make signoff` on a clean clone of commit 27f0d9c (signoff-port-6 and signoff-top-6 in
+[runs/runs.rst](runs/runs.rst)), whose layouts are byte for byte those of signoff-port-5 and signoff-top-5.
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port: setup +32.8 ps (SS), hold +9.5 ps (FF); bsa_top: setup +35.2 ps (SS), hold +16.3 ps (FF); flat across both levels: setup +27.8 ps, hold +9.5 ps | signoff-port-4, signoff-top-4, flat-timing |
+| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port: setup +39.8 ps (SS), hold +9.6 ps (FF); bsa_top: setup +66.6 ps (SS), hold +8.2 ps (FF); flat across both levels: setup +34.6 ps, hold +4.4 ps | signoff-port-6, signoff-top-6, flat-timing |
 | throughput with every lane ready | 16 samples a cycle | 16.0 | top bench, top_workload |
 | last preamble sample to offsets | at most 24 cycles | 16 | top bench, every run |
 | first payload sample to its lane | at most 34 cycles | 24 | top bench, every run |
 | feedthrough | exactly 2 cycles | 2 | top bench, every run |
 | buffer capacity | 2,048 samples | 2,048 | top_capacity_o0, top_capacity_o15 |
-| placed cells | about 214,000 | 410,640 (8 x 46,313 + 40,136, routed) | signoff-port-4, signoff-top-4 |
-| partition utilization | 52% at start | 52% floorplan, 61.2% routed | signoff-port-4 |
+| placed cells | about 214,000 | 368,647 (8 x 42,121 + 31,679, routed) | signoff-port-6, signoff-top-6 |
+| hold cells | (cut at their causes) | 622 in the partition, 2,140 at the top (4,684 and 11,103 before) | make hold-buffers, runs/runs.rst |
+| clock insertion delay at SS | (for the chip) | mean 433 ps at the top's registers, 451 ps at the partitions', 381 ps at the register files; skew 186 ps over all 81,194 clock pins | flat-timing |
+| partition utilization | 52% at start | 52% floorplan, 59.1% routed | signoff-port-6 |
 | channels between partitions | at most 12 um | 10.64 um | check-routed-bsa_top |
 | top outline | 1:1.2 | 376.7 x 452.0 um | check-routed-bsa_top |
-| SLVT share | at most 35% | 8.6% bsa_port, 2.2% bsa_top (routed) | check-routed-bsa_port, check-routed-bsa_top |
-| static drop, per rail | 0.5% bsa_port, 2.0% bsa_top | 0.26% bsa_port (fed at its pins), 1.77% bsa_top (fed at the bumps of doc/integration.rst) | signoff-port-4, signoff-top-4 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 27 and 17 | signoff, both levels |
+| SLVT share | at most 35% | 8.5% bsa_port, 12.0% bsa_top (routed) | check-routed-bsa_port, check-routed-bsa_top |
+| static drop, per rail | 0.5% bsa_port, 2.0% bsa_top | 0.24% bsa_port (fed at its pins), 1.76% bsa_top (fed at the bumps of doc/integration.rst) | signoff-port-6, signoff-top-6 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 29 and 20 | signoff-port-6, signoff-top-6 |
 | coverage | 90% of lines and branches | bsa_port 100%, bsa_top 100% of lines, 264 of 266 branches | signoff, both levels |
 | scan | every chain shifts | bsa_port 8 chains, bsa_top 10 chains (81,063 flops), 0 wrong, 0 unknown | scan-shift-bsa_port, scan-shift-bsa_top |
 | control outputs after reset | never X | 138 known and idle from four edges after the resets rise | four-state-bsa_top |
-| sign-off | SIGNOFF PASS at both levels | bsa_port SIGNOFF PASS (runs/signoff/bsa_port.txt); bsa_top SIGNOFF OPEN, 28 passed, drc open on the 'tool:' row (runs/signoff/bsa_top.txt) | signoff-port-4, signoff-top-4 |
+| sign-off | SIGNOFF PASS at both levels | bsa_port SIGNOFF PASS (runs/signoff/bsa_port.txt); bsa_top SIGNOFF OPEN, 28 passed, drc open on the 'tool:' row (runs/signoff/bsa_top.txt) | signoff-port-6, signoff-top-6 |
+
+## Closed in this pass
+
+- The register files are clocked about 90 ps (SS) ahead of their registers from a tree of their own, and take no
+  hold cell. The scan chains are stitched again after the tree by clock leaf. Hold repair pads only the ends that
+  miss, reads a first global route at the top, and the routed top has an ECO. The hold cells fell from 4,684 to 622
+  in the partition and from 11,103 to 2,140 at the top (runs/runs.rst).
+- What sets the top's insertion delay is in the plan (Clocking): the trunk to the farthest partition clock pin and
+  the partition's own tree. The remaining top hold cells sit on ports with a zero minimum delay.
+- Five of the six top mutants that survived are caught by sharper top cases, and the plan shows why no input
+  reaches the sixth.
+- `make handoff` builds every hand-off view of both levels, and `make pictures` draws at the final width.
+- The deck ran on two further draws of windows at each level (runs/runs.rst, drc-seed-1 and drc-seed-2): no rule
+  beyond the top's 'tool:' row, whose markers all lie on supply bars in every draw.
 
 ## Open
 
 - bsa_top is not signed off: the drc item M4.W.3 stands as a 'tool:' row (above), with check-markers-bsa_top in
-  its place.
-- The placed total is 1.9 times the 214,000-cell estimate at every preamble period; we build with P = 32, the
-  nearest. The causes are in the plan (Size). The sign-off counts 314,461 cells over both levels
-  (all_levels_cells), since it counts the partition's cells in its own way.
-- Six top-level mutants survive within the bars: one is a metric bit that no preamble can set, one changes only
-  the register port's access time, one a bit of the occupancy that HIGH_WATER shows only at 0 or 128, and three
-  need a cut or refused burst on ports that the top cases do not stall (the partition bench covers those).
+  its place. It was tried again on signoff 1.6d with the same result.
+- The placed total is 1.7 times the 214,000-cell estimate; we build with P = 32. The causes are in the plan (Size).
+  The sign-off counts 314,461 cells over both levels (all_levels_cells), since it counts the partition's cells in
+  its own way.
+- The top's trunk is the tree builder's, not a hand-built trunk on M6 and M7 with a non-default rule, which was
+  not built. It reaches the partitions' clock pins at about 220 to 250 ps at SS (each copy's mean register arrival
+  less the partition's own 211 ps), no earlier than before the clock pins moved; the top's registers gained 55 ps
+  from the partition's shorter tree alone. The plan puts the 480 um to the farthest pin at 200 to 260 ps with
+  repeaters. The top's remaining 1,998 port hold cells follow from that depth.
+- Mutant 21 (bit 18 of the peak's value) survives at the top; no input reaches it (plan, Peak search).
 - The routed netlist leaves the lane frac outputs X after reset where the RTL has them known. In bsa_launch the
   word's frac is picked from entry_frac by fifo_entry, and neither is reset: the RTL's if takes an X select as
   false and gives 0, the gates pass the X. frac is read only with valid, and no control output depends on it.
-- `make signoff` ran from a clean clone of fc46645 in 62 minutes on 8 cores: both DEFs came out identical to the
-  recorded ones, the record check passed at both levels, and every own check passed, but the two routed floorplan
-  checks did not run there (a pattern rule that did not match, since fixed and run on that clone's layouts: 0
-  misses). It has not been run again in one go since the fix.
-- About 11,100 of the top's 40,136 cells are hold buffers (8,434 of them delay cells), the next place to cut cells.
+- Every figure through the register file is an estimate, since it has typical views only.
+- The flat timing's hold at the top (+4.4 ps) is 3.8 ps under the sign-off's for the top alone (+8.2 ps).
 
 ## Using it
 
@@ -72,13 +114,14 @@ hook scripts in flow/.
 
 `make check` runs the model's unit tests, the pin-order script's tests, both benches with coverage and mutants,
 synthesis and the partition through global placement with its floorplan and scan check, equivalence of the placed
-netlist with the RTL, and the early sign-off of both levels. `make signoff` takes about an hour and a half on 8
+netlist with the RTL, and the early sign-off of both levels. `make signoff` takes about an hour on 8
 cores; its own checks (`make own-checks`) are the floorplan, pin, layer and SLVT check on both routed layouts, the
 scan shift through every chain of both levels, the four-state reset run, flat timing and clock arrivals across both
 levels in both modes at SS and FF, and the placement of the top's DRC markers on the register files' supply bars.
 Each fails on any miss, missing input or unread log line. `make signoff` also writes the hand-off views, which the
 integration notes (Views) list. Other targets: `make cases` regenerates tests/cases from the model,
-`make place-bsa_top` places the top, `make pictures` draws the committed pictures.
+`make place-bsa_top` places the top, `make hold-buffers` counts each routed level's hold cells by path class, and
+`make pictures` draws the committed pictures.
 
 | folder | contents |
 |---|---|
