@@ -11,14 +11,14 @@ Clocks and resets
 * Inside the block the clocks reach the registers after an insertion delay that the chip's tree must allow for
   (flat timing on signoff-top-5 with the eight copies of signoff-port-5, mean over the register clock pins):
 
-  =======  ===================  ============  ============
-  clock    clock pins           SS (ps)       FF (ps)
-  =======  ===================  ============  ============
-  clk_smp  the top's registers  433 (384-490) 268 (237-304)
-  clk_smp  the partitions'      451 (389-506) 284 (242-327)
-  clk_smp  the register files   381 (320-434) 243 (200-286)
-  clk_cfg  the top's registers  194 (179-210) 120 (108-131)
-  =======  ===================  ============  ============
+  =======  ===================  ===============  ===============
+  clock    clock pins           SS (ps)          FF (ps)
+  =======  ===================  ===============  ===============
+  clk_smp  the top's registers  433 (384-490)    268 (237-304)
+  clk_smp  the partitions'      451 (389-506)    284 (242-327)
+  clk_smp  the register files   381 (320-434)    243 (200-286)
+  clk_cfg  the top's registers  194 (179-210)    120 (108-131)
+  =======  ===================  ===============  ===============
 
   The ranges run from the earliest arrival with the early derates to the latest with the late ones. The timing
   models carry this delay in their arcs, counted from the clock pins with no source latency.
