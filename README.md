@@ -92,8 +92,8 @@ The figures come from `make signoff` on a clean clone of commit 27f0d9c (signoff
   its own way.
 - The top's trunk is the tree builder's, not a hand-built trunk on M6 and M7 with a non-default rule, which was
   not built. It reaches the partitions' clock pins at about 220 to 250 ps at SS (each copy's mean register arrival
-  less the partition's own 211 ps), no earlier than before the clock pins moved; the top's registers gained 55 ps
-  from the partition's shorter tree alone. The plan puts the 480 um to the farthest pin at 200 to 260 ps with
+  less the partition's own 211 ps), no earlier than before the clock pins moved; the top's registers' mean arrival fell by
+  55 ps, about 35 ps of it from the partition's shorter tree. The plan puts the 480 um to the farthest pin at 200 to 260 ps with
   repeaters. The top's remaining 1,998 port hold cells follow from that depth.
 - Mutant 21 (bit 18 of the peak's value) survives at the top; no input reaches it (plan, Peak search).
 - The routed netlist leaves the lane frac outputs X after reset where the RTL has them known. In bsa_launch the
