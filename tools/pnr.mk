@@ -147,7 +147,7 @@ PORT_FINAL   := build/bsa_port/final
 pnr_cts_inputs   = $(addprefix $(PNR_FLOW)/,cts_pre_port.tcl post_cts_port.tcl post_cts.tcl scan_reorder.tcl \
 	scan_common.tcl repair_common.tcl port_buffers.tcl) $(abspath tools/router_hooks.tcl)
 pnr_eco_inputs   = $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/eco_timing.tcl $(PNR_FLOW)/repair_common.tcl \
-	$(abspath tools/router_hooks.tcl)
+	$(PNR_FLOW)/rf_supply_vias.tcl $(abspath tools/router_hooks.tcl)
 
 $(PORT_STAMPS)/cts.sha: $(PORT_RESULTS)/3_place.odb FORCE
 	$(call pnr_stamp,$< flow/bsa_port/config.mk $(PNR_SDC_bsa_port) $(pnr_cts_inputs))
