@@ -76,6 +76,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 # A hook of the router's own, if the make include names one
 export ROUTER_HOOK ?=
+# The routed ECO's last step redraws the macro grid's vias onto these macros'
+# supply bars with an M4 pad that is legal outside the macro's abstract
+# (flow/rf_supply_vias.tcl).
+export RF_VIA_MACRO      = fakeregfile_64x64
 
 # ROUTE
 export SKIP_REPORT_METRICS = 1
