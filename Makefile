@@ -11,7 +11,7 @@ JOBS    ?= 8
 .DEFAULT_GOAL := check
 
 # MODEL AND CASES
-.PHONY: cases test-model test-pin-order
+.PHONY: cases test-model test-pin-order test-def-compare
 cases:
 	$(PYTHON) model/gen_cases.py
 
@@ -20,6 +20,9 @@ test-model:
 
 test-pin-order:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_pin_order.py
+
+test-def-compare:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_def_compare.py
 
 # SIGN-OFF GROUPS
 # Each run has its own folder, since a run empties the one it writes to.
@@ -39,11 +42,11 @@ early-bsa_top: build/bsa_top/synth/bsa_top.v views-bsa_port
 	$(SIGNOFF) run signoff/bsa_top.toml -j $(JOBS) --early $<
 
 # CHECK
-# What CI runs on every landing: the model, the pin-order script, both benches with coverage and mutants, the
+# What CI runs on every landing: the model, the pin-order and DEF comparison scripts, both benches with coverage and mutants, the
 # partition through global placement with its floorplan check, equivalence of the placed netlist, and the early
 # sign-off of both levels.
 .PHONY: check
-check: test-model test-pin-order bench-bsa_port bench-bsa_top place-bsa_port check-bsa_port equiv-placed-bsa_port \
+check: test-model test-pin-order test-def-compare bench-bsa_port bench-bsa_top place-bsa_port check-bsa_port equiv-placed-bsa_port \
 	early-bsa_port early-bsa_top
 
 # HOLD BUFFERS
@@ -120,6 +123,17 @@ check-markers-bsa_top: build/signoff/bsa_top.full/drc/violations.txt
 	$(PYTHON) scripts/check_macro_pin_markers.py --markers $< --rule M4.W.3 \
 	  --top-def build/bsa_top/final/bsa_top.def --partition bsa_port --partition-def build/bsa_port/final/bsa_port.def \
 	  --macro fakeregfile_64x64 --lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+
+# METAL-ONLY CHANGES
+# A level's routed DEF against an earlier one (REF_DEF=path): fails unless the cells, pins and connections are the
+# same, and lists what changed in the wiring by net class and layer.
+.PHONY: compare-def-bsa_port compare-def-bsa_top
+define compare_def
+compare-def-$(1): build/$(1)/final/$(1).def
+	@test -n "$$(REF_DEF)" || { echo "compare-def: give REF_DEF=path of the earlier routed DEF"; exit 1; }
+	$$(PYTHON) scripts/def_compare.py $$(REF_DEF) $$< --metal-only
+endef
+$(foreach level,bsa_port bsa_top,$(eval $(call compare_def,$(level))))
 
 # HAND-OFF
 # What the chip takes of each level, in build/handoff/LEVEL with its manifest. The router's sessions are in
