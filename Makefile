@@ -124,6 +124,22 @@ check-markers-bsa_top: build/signoff/bsa_top.full/drc/violations.txt
 	  --top-def build/bsa_top/final/bsa_top.def --partition bsa_port --partition-def build/bsa_port/final/bsa_port.def \
 	  --macro fakeregfile_64x64 --lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
 
+# PROBE OF THE PARTITION'S WIRING OVER ITS REGISTER FILES
+# The partition's own sign-off judges the wiring over a register file against the register file's LEF pins, which
+# hide what lies on them. A level above holds the register file as the empty cell of the GDS. This probe cuts the
+# partition's GDS down to the twelve footprints (0.5 um around each), runs the kit's deck on that alone, and fails
+# on any marker that touches a footprint; markers wholly in the margin come from the cut.
+PROBE_DIR  = build/probe/macro_regions
+PROBE_ARGS = --def build/bsa_port/final/bsa_port.def --macro fakeregfile_64x64 --lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+.PHONY: probe-macro-regions
+probe-macro-regions: build/bsa_port/final/bsa_port.def
+	@mkdir -p $(PROBE_DIR)
+	$(PYTHON) scripts/clip_macro_regions.py $(PROBE_ARGS) --gds build/bsa_port/final/bsa_port.gds \
+	  --out $(PROBE_DIR)/bsa_port_macro_regions.gds > $(PROBE_DIR)/clip.log
+	klayout -b -r $(KIT_DIR)/drc/asap7.lydrc -rd in_gds=$(abspath $(PROBE_DIR))/bsa_port_macro_regions.gds \
+	  -rd report_file=$(abspath $(PROBE_DIR))/markers.lyrdb > $(PROBE_DIR)/deck.log 2>&1
+	$(PYTHON) scripts/clip_macro_regions.py $(PROBE_ARGS) --markers $(PROBE_DIR)/markers.lyrdb
+
 # METAL-ONLY CHANGES
 # A level's routed DEF against an earlier one (REF_DEF=path): fails unless the cells, pins and connections are the
 # same, and lists what changed in the wiring by net class and layer.
