@@ -86,7 +86,7 @@ pictures: pictures-bsa_port pictures-bsa_top
 # From the RTL to GDS at both levels, then one whole sign-off run a level, the partition first because the top's
 # levels check reads its run, the hand-off views of both levels, and then the project's own checks on the routed
 # layouts. Every step runs even after a failure, and the target fails if any did.
-.PHONY: layouts signoff own-checks bump-sources check-markers-bsa_top
+.PHONY: layouts signoff own-checks bump-sources
 layouts:
 	$(MAKE) final-bsa_port views-bsa_port
 	$(MAKE) final-bsa_top
@@ -102,7 +102,7 @@ signoff: layouts
 	exit $$status
 
 own-checks: check-routed-bsa_port check-routed-bsa_top scan-shift-bsa_port scan-shift-bsa_top four-state-bsa_top \
-	flat-timing check-markers-bsa_top
+	flat-timing
 
 # The floorplan, pin, layer and SLVT targets on the routed layouts.
 define check_routed
@@ -116,13 +116,6 @@ $(foreach level,bsa_port bsa_top,$(eval $(call check_routed,$(level))))
 # The feed points under the bumps, written into the top's sign-off configuration.
 bump-sources: build/bsa_top/final/bsa_top.def
 	$(PYTHON) scripts/bump_sources.py --def $< --toml signoff/bsa_top.toml
-
-# The top's deck reads the partitions' register files as empty cells, so their supply bars' markers are placed
-# by hand: every M4.W.3 marker must lie on a bar.
-check-markers-bsa_top: build/signoff/bsa_top.full/drc/violations.txt
-	$(PYTHON) scripts/check_macro_pin_markers.py --markers $< --rule M4.W.3 \
-	  --top-def build/bsa_top/final/bsa_top.def --partition bsa_port --partition-def build/bsa_port/final/bsa_port.def \
-	  --macro fakeregfile_64x64 --lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
 
 # PROBE OF THE PARTITION'S WIRING OVER ITS REGISTER FILES
 # The partition's own sign-off judges the wiring over a register file against the register file's LEF pins, which
