@@ -30,7 +30,7 @@ bsa_top,exceptions,16
 bsa_top,hold_slack_ns,0.008227
 bsa_top,max_delays_ns,1
 bsa_top,period_ns,1
-bsa_top,power_mw,812.91
+bsa_top,power_mw,812.256
 bsa_top,setup_slack_ns,0.066602
 bsa_top,synth_cells,13353
 bsa_top,timed_endpoints,34662
