@@ -79,8 +79,18 @@ pictures-$(1): build/$(1)/placed.def build/$(1)/final/$(1).def
 endef
 $(foreach level,bsa_port bsa_top,$(eval $(call pictures_level,$(level))))
 
+# A close-up of one strap crossing a register file's supply bar in the partition's GDS (M4, V4, M5): the supply
+# via that the routed ECO draws there. runs/images/bsa_port_rf_via_release_1.0.png is the same view of release 1.0's
+# GDS (commit 27f0d9c), drawn with RF_VIA=via4_5_216_96_2_1_250_58 and that build's DEF and GDS.
+RF_VIA ?= bsa_rf_v45_216x72
+.PHONY: pictures-rf-via
+pictures-rf-via: build/bsa_port/final/bsa_port.def
+	mkdir -p runs/images
+	$(PYTHON) scripts/draw_rf_via.py --def $< --gds build/bsa_port/final/bsa_port.gds --via $(RF_VIA) \
+	  --width 0.6 --height 0.4 --out runs/images/bsa_port_rf_via.png
+
 .PHONY: pictures
-pictures: pictures-bsa_port pictures-bsa_top
+pictures: pictures-bsa_port pictures-bsa_top pictures-rf-via
 
 # SIGN-OFF OF EVERY LEVEL
 # From the RTL to GDS at both levels, then one whole sign-off run a level, the partition first because the top's
