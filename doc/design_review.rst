@@ -73,3 +73,22 @@ DR-18  After a clk_cfg reset a held request and a      minor     The requester h
        new one look alike: a write is applied twice              a high level after it is a new access; the clk_cfg
        or the first access hangs                                 side waits for the clk_smp side's ack to fall
 =====  ==============================================  ========  ====================================================  ==========================================
+
+Review of release 1.0
+---------------------
+
+Release 1.0 left bsa_top failing its release run on one drc rule, which stood as a 'tool:' row. Read at the layout
+and the kit's deck, the markers turned out to be the partition's own metal.
+
+=====  ==============================================  ========  ====================================================  ==========================================
+no.    failing case                                    severity  fix                                                   covered by
+=====  ==============================================  ========  ====================================================  ==========================================
+DR-19  The partition's macro-grid vias onto the        serious   The routed partition's ECO redraws each such via as   rf-vias-2 (make compare-def-bsa_port:
+       register files' M4 supply bars have an M4 pad             one cut in a 0.216 x 0.072 um pad, three minimum      metal-only against release 1.0), make
+       of 0.216 x 0.096 um, an even multiple of the              widths, inside the bar and on the grid                probe-macro-regions (no marker on a
+       minimum width (M4.W.3). The partition's run               (flow/rf_supply_vias.tcl)                             footprint), signoff-top-7 and the top's
+       hides the pads inside the register files' LEF                                                                   drc seeds (no M4.W.3 marker),
+       pins; the top, and any deck run on the                                                                          release-top-2 (SIGNOFF PASS)
+       partition's GDS, judges them alone: 2,428
+       markers, and the top was not signed off
+=====  ==============================================  ========  ====================================================  ==========================================

@@ -78,6 +78,13 @@ bsa_top.func.sdc, .shift.sdc   the constraints of each mode
 bsa_top.pins.tsv               each pin's side, order along its edge, layer and offset from the lower-left corner
 =============================  ==================================================================================
 
+The partition's GDS holds each register file as an empty cell. Every shape that the partition draws onto a
+register file is legal on its own, so a deck run on the partition's or the top's GDS finds no marker there. Release
+1.0's supply vias onto the register files' M4 bars were not (M4.W.3), and stood as a 'tool:' row with make
+check-markers-bsa_top in its place; release 1.1 redraws them, and the row and that check are retired (runs/runs.rst,
+rf-vias-1 and rf-vias-2). make probe-macro-regions runs the kit's deck on the partition's GDS over its register
+files alone.
+
 Each timing model was written with its corner alone loaded, and without a driving cell on the inputs, so the chip's
 own drivers come in through its timing. The clock arcs start at the pins with no source latency. The SDCs take the
 mean clock arrival from the sign-off's helper script, which they source. The pin order runs anticlockwise from the
@@ -105,8 +112,9 @@ by the constraints, and no logic reads it. The chains' lengths are in runs/runs.
 Power
 -----
 
-The block uses M8 and M9 for its supply mesh only, and signals stay at or below M7. The static drop budget is 2.0%
-of the supply in the top and 0.5% in each partition.
+The block uses M8 and M9 for its supply mesh only, and signals stay at or below M7. The specification allows at
+most 2.5% of static drop per rail. The drops of the levels add, so the project splits it as a budget of 2.0% in
+the top and 0.5% in each partition.
 
 The M9 mesh runs north to south and the M8 mesh east to west, 1.9 um straps on a 6.0 um pitch for each rail, VSS
 centred 3.08 um from the die's west and south edges and VDD 3.0 um beyond it. The package feeds M9 through flip-chip
@@ -125,9 +133,6 @@ on each rail or about 13 mA a bump. The static drop is judged with the straps fe
 Open items
 ----------
 
-* The top is not signed off: the sign-off's DRC judges the partitions' register-file supply bars at the top as
-  bare metal (M4.W.3), which stands as a 'tool:' row in signoff/pending. make check-markers-bsa_top finds every
-  marker on a bar.
 * After reset the routed netlist drives X on the lane frac outputs until the first word, where the RTL drives 0.
   frac is meant to be read only with valid.
 * The figures through the register file are estimates (above).
