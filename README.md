@@ -23,6 +23,13 @@ wherever the register file is read as the empty cell of its GDS, as at the top).
 partition keeps every cell, pin, connection and signal wire, and its netlist and views are the same files
 (make compare-def-bsa_port, runs/runs.rst rf-vias-2). The top is rebuilt on it unchanged but for the partition's GDS.
 
+<img src="runs/images/bsa_port_rf_via_release_1.0.png" width="300" alt="release 1.0: two cuts in an M4 pad the size of the 0.096 um bar">
+<img src="runs/images/bsa_port_rf_via.png" width="300" alt="release 1.1: one cut in a 0.072 um M4 pad inside the bar">
+
+One M5 strap (red outline) crossing a register file's supply bar, 0.6 x 0.4 um of the partition's GDS, where the
+register file is an empty cell: release 1.0's via (left, M4 pad in blue the size of the bar, two cuts in white) and
+release 1.1's (right), drawn by `make pictures-rf-via`.
+
 From a clean clone of dd1f46d placed beside the lock, `make check`, `make signoff` and `make handoff` ran, and
 then `signoff run --release` at each level, each with its own --out (runs/runs.rst, release-port-2 and
 release-top-2):
