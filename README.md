@@ -121,11 +121,11 @@ signoff-top-8 in [runs/runs.rst](runs/runs.rst)). Its layouts keep every cell an
 - The placed total is 1.7 times the 214,000-cell estimate; we build with P = 32. The causes are in the plan (Size).
   The sign-off counts 314,461 cells over both levels (all_levels_cells), since it counts the partition's cells in
   its own way.
-- The top's trunk is the tree builder's, not a hand-built trunk on M6 and M7 with a non-default rule, which was
-  not built. It reaches the partitions' clock pins at about 220 to 250 ps at SS (each copy's mean register arrival
-  less the partition's own 211 ps), no earlier than before the clock pins moved; the top's registers' mean arrival fell by
-  55 ps, about 35 ps of it from the partition's shorter tree. The plan puts the 480 um to the farthest pin at 200 to 260 ps with
-  repeaters. The top's remaining 1,998 port hold cells follow from that depth.
+- The top's trunk is the tree builder's, not a hand-built trunk on M6 and M7 with a non-default rule, which was not
+  built. It reaches the partitions' clock pins at about 220 to 250 ps at SS (each copy's mean register arrival less
+  the partition's own 211 ps), no earlier than before the clock pins moved; the top's registers' mean arrival fell by
+  55 ps, about 35 ps of it from the partition's shorter tree. The plan puts the 480 um to the farthest pin at 200 to
+  260 ps with repeaters. The top's remaining 1,998 port hold cells follow from that depth.
 - Mutant 21 (bit 18 of the peak's value) survives at the top; no input reaches it (plan, Peak search).
 - The routed netlist leaves the lane frac outputs X after reset where the RTL has them known. In bsa_launch the
   word's frac is picked from entry_frac by fifo_entry, and neither is reset: the RTL's if takes an X select as
@@ -143,19 +143,19 @@ hook scripts in flow/.
     make signoff      # both levels from RTL to GDS, the sign-off command at each level, and the own checks
     make handoff      # the views of both routed levels for the chip, in build/handoff
 
-`make check` runs the model's unit tests, the pin-order and DEF comparison scripts' tests, both benches with coverage and mutants,
-synthesis and the partition through global placement with its floorplan and scan check, equivalence of the placed
-netlist with the RTL, and the early sign-off of both levels. `make signoff` took 44 minutes 32 s in
-release 1.1's clean run (-j 8 and 8 router threads); its own checks (`make own-checks`) are the floorplan, pin, layer and SLVT check on both routed layouts, the
-scan shift through every chain of both levels, the four-state reset run, flat timing and clock arrivals across both
-levels in both modes at SS and FF. Each fails on any miss, missing input or unread log line; the check that placed
-the top's DRC markers on the register files' supply bars (make check-markers-bsa_top) was retired in release 1.1,
-with the 'tool:' row that it stood in for. `make signoff` also writes the hand-off views, which the
-integration notes (Views) list. Other targets: `make cases` regenerates tests/cases from the model,
-`make place-bsa_top` places the top, `make hold-buffers` counts each routed level's hold cells by path class, and
-`make pictures` draws the committed pictures, `make compare-def-LEVEL REF_DEF=...` shows whether a routed layout
-differs from an earlier one in its metal only, and `make probe-macro-regions` runs the kit's deck on the
-partition's wiring over its register files alone.
+`make check` runs the model's unit tests, the pin-order and DEF comparison scripts' tests, both benches with coverage
+and mutants, synthesis and the partition through global placement with its floorplan and scan check, equivalence of
+the placed netlist with the RTL, and the early sign-off of both levels. `make signoff` took 44 minutes 32 s in release
+1.1's clean run (-j 8 and 8 router threads); its own checks (`make own-checks`) are the floorplan, pin, layer and SLVT
+check on both routed layouts, the scan shift through every chain of both levels, the four-state reset run, flat timing
+and clock arrivals across both levels in both modes at SS and FF. Each fails on any miss, missing input or unread log
+line; the check that placed the top's DRC markers on the register files' supply bars (make check-markers-bsa_top) was
+retired in release 1.1, with the 'tool:' row that it stood in for. `make signoff` also writes the hand-off views,
+which the integration notes (Views) list. Other targets: `make cases` regenerates tests/cases from the model, `make
+place-bsa_top` places the top, `make hold-buffers` counts each routed level's hold cells by path class, `make
+pictures` draws the committed pictures, `make compare-def-LEVEL REF_DEF=...` shows whether a routed layout differs
+from an earlier one in its metal only, and `make probe-macro-regions` runs the kit's deck on the partition's wiring
+over its register files alone.
 
 | folder | contents |
 |---|---|
