@@ -139,6 +139,7 @@ module bsa_port #(
 
   bsa_buffer u_buffer (
     .clk           (clk_smp),
+    .test_enable   (scan_en),
     .write_enable  (write_enable),
     .write_address (word_number[6:0]),
     .write_data    (word),
