@@ -1,14 +1,21 @@
 # The tree builder would give the macros a tree of their own, clocked well
 # before the registers that drive them. Their clock pins are taken off the
-# clock net here and fed from the register tree once it is built.
-set ::macro_clock_pins {}
+# gated clock nets here, and the gates themselves off the clock net, and both
+# are hung on an early tree of their own once the register tree is built.
+set ::macro_clock_gates [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {[regexp {clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend ::macro_clock_pins $iterm
-      $iterm disconnect
+    if {![regexp {clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "cts_pre_port: [$inst getName] [[$iterm getMTerm] getName] is not driven by a clock gate"
     }
+    dict lappend ::macro_clock_gates [[$driver getInst] getName] $iterm
+    $iterm disconnect
   }
 }
-puts "Took [llength $::macro_clock_pins] macro clock pins off the clock net."
+dict for {gate iterms} $::macro_clock_gates {
+  [[[ord::get_db_block] findInst $gate] findITerm CLK] disconnect
+  puts "Took $gate and its [llength $iterms] macro clock pins off the clock tree."
+}

@@ -1,12 +1,13 @@
 # MACRO CLOCKS
 # The register files are clocked ahead of the registers, from a tree of their
-# own on the clock pin's net: a root beside the first tree buffer, one buffer
-# a bank and one beside each macro's clock pins. How early, and why, is in the
-# plan (Clocking).
+# own on the clock pin's net: a root beside the first tree buffer, the bank's
+# write and read clock gates at the bank's centre, and one buffer a gate beside
+# each macro's clock pin. How early, and why, is in the plan (Clocking).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set clock_net [[$block findBTerm $::env(MACRO_CLOCK_PORT)] getNet]
 set trunk_master [$db findMaster $::env(MACRO_TRUNK_BUFFER)]
+set gate_master [$db findMaster $::env(MACRO_CLOCK_GATE)]
 set leaf_master [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
 
 proc clock_buffer {master name input x y} {
@@ -21,16 +22,6 @@ proc clock_buffer {master name input x y} {
   return $net
 }
 
-set pins_of [dict create]
-foreach iterm $::macro_clock_pins {
-  dict lappend pins_of [[$iterm getInst] getName] $iterm
-}
-set banks [dict create]
-dict for {macro iterms} $pins_of {
-  lassign [[lindex $iterms 0] getAvgXY] found x y
-  dict lappend banks [expr {$y > ([[$block getDieArea] yMax] / 2)}] [list $x $y $macro]
-}
-
 set first_buffer ""
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal]} { set first_buffer [$iterm getInst] }
@@ -39,19 +30,26 @@ lassign [$first_buffer getLocation] root_x root_y
 set root_net [clock_buffer $trunk_master clkbuf_macro_root $clock_net $root_x $root_y]
 
 set count 0
-dict for {bank points} $banks {
+dict for {gate_name iterms} $::macro_clock_gates {
+  set gate [$block findInst $gate_name]
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
   set xs [lmap point $points { lindex $point 0 }]
   set ys [lmap point $points { lindex $point 1 }]
-  set bank_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set bank_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set bank_net [clock_buffer $trunk_master clkbuf_macro_bank_$bank $root_net $bank_x $bank_y]
+  $gate swapMaster $gate_master
+  $gate setLocation [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}] \
+    [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $root_net
+  set gated_net [[$gate findITerm GCLK] getNet]
   foreach point $points {
-    lassign $point x y macro
-    set net [clock_buffer $leaf_master clkbuf_macro_[incr count] $bank_net $x $y]
-    foreach iterm [dict get $pins_of $macro] {
-      $iterm connect $net
-    }
-    puts "$macro clocked by clkbuf_macro_$count on bank $bank"
+    lassign $point x y iterm
+    set net [clock_buffer $leaf_master clkbuf_macro_[incr count] $gated_net $x $y]
+    $iterm connect $net
+    puts "[[$iterm getInst] getName] [[$iterm getMTerm] getName] clocked by clkbuf_macro_$count behind $gate_name"
   }
 }
 # PORT BUFFERS

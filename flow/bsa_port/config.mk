@@ -64,11 +64,12 @@ export TNS_END_PERCENT   = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL       = $(FLOW_SCRIPTS)/cts_pre_port.tcl
 export POST_CTS_TCL      = $(FLOW_SCRIPTS)/post_cts_port.tcl
-# The register files' own tree: a root and a buffer a bank, then a buffer
-# beside each macro's clock pins (about 50 fF), which a BUFx6f drove at a
-# slew of 110 ps.
+# The register files' own tree: a root, each bank's write and read clock
+# gates, then a buffer a gate beside each macro's clock pin. A gate drives six
+# leaf buffers across its bank, where the bank buffer was a BUFx16f.
 export MACRO_CLOCK_PORT   = clk_smp
 export MACRO_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export MACRO_CLOCK_GATE   = ICGx4_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export FLOW_SDC          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
