@@ -125,11 +125,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# SUPPLY VIAS ONTO THE REGISTER FILES (the partition only)
-if {[info exists ::env(RF_VIA_MACRO)] && $::env(RF_VIA_MACRO) ne ""} {
-  source [file join [file dirname [info script]] rf_supply_vias.tcl]
-}
-
 extract_corners $::env(OUT)/eco.spef
 report_stage after
 report_check_types -violators -max_slew -max_capacitance -max_count 20 > $::env(OUT)/limits_after.rpt

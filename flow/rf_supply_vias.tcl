@@ -1,6 +1,6 @@
 # REGISTER-FILE SUPPLY VIAS
-# The last step of the routed partition's ECO (flow/eco.tcl), on the routed
-# database: a metal-only change of the supply wiring.
+# The partition's POST_PDN_TCL step, right after the power grid is drawn and
+# before any cell is placed.
 #
 # The power grid (flow/pdn_port.tcl, grid "macros") joins each M5 strap to a
 # register file's M4 supply bar (0.096 um high) with a generated via of two
@@ -18,14 +18,11 @@
 #       two opposite sides) and it is as wide as the M5 strap (V4.M5.AUX.2)
 #   M5  0.216 x 0.072 um, inside the strap
 # Every new shape lies inside the old via's metal (the bar's area on M4, the
-# strap on M5), and no signal via lies over a bar, so nothing the router drew
-# comes closer to supply metal than before.
-#
-# Why not in the grid itself: drawn there (as a POST_PDN_TCL step), the smaller
-# pads changed the global router's capacity under the bars, and the layout
-# from the clock tree on came out different. Here cells, nets and signal
-# wiring stay as routed. The script stops if a via on a bar is not the
-# generated one, or if a bar is off the grid.
+# strap on M5). Drawn here, the placer, the tree builder and both routers see
+# the final supply wiring. Until release 1.1 the same swap ran on the routed
+# database instead, since that release changed the metal only. The script
+# stops if a via on a bar is not the generated one, or if a bar is off the
+# grid.
 
 set rf_master  $::env(RF_VIA_MACRO)
 set rf_via_name bsa_rf_v45_216x72

@@ -40,6 +40,11 @@ export MACRO_HALO        = 0.5
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL           = $(FLOW_SCRIPTS)/pdn_port.tcl
+# Right after the grid, its vias onto these macros' supply bars are redrawn
+# with an M4 pad that is legal outside the macro's abstract
+# (flow/rf_supply_vias.tcl).
+export POST_PDN_TCL      = $(FLOW_SCRIPTS)/rf_supply_vias.tcl
+export RF_VIA_MACRO      = fakeregfile_64x64
 # M5 straps of each net every 2.784 um (58 tracks), the first centre on a
 # track with the core 1.08 um in
 export STRAP_PITCH       = 2.784
@@ -77,10 +82,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 # A hook of the router's own, if the make include names one
 export ROUTER_HOOK ?=
-# The routed ECO's last step redraws the macro grid's vias onto these macros'
-# supply bars with an M4 pad that is legal outside the macro's abstract
-# (flow/rf_supply_vias.tcl).
-export RF_VIA_MACRO      = fakeregfile_64x64
 
 # ROUTE
 export SKIP_REPORT_METRICS = 1
