@@ -48,7 +48,7 @@ FORCE:
 # The flow reads the partition's LEF into the top's first database, so a new
 # LEF has to rebuild that too.
 pnr_synth_bsa_top = $(PNR_PORT_VIEWS)/bsa_port.lef
-pnr_floorplan_bsa_port = $(addprefix $(PNR_FLOW)/,floorplan_port.tcl io_port.tcl pdn_port.tcl \
+pnr_floorplan_bsa_port = $(addprefix $(PNR_FLOW)/,floorplan_port.tcl io_port.tcl pdn_port.tcl rf_supply_vias.tcl \
 	scan_swap.tcl scan_common.tcl route_layers_port.tcl)
 pnr_floorplan_bsa_top = $(addprefix $(PNR_FLOW)/,floorplan_top.tcl io_top.tcl pdn_top.tcl \
 	scan_swap.tcl scan_common.tcl top_outline.tcl rc_top.tcl) \
@@ -147,7 +147,7 @@ PORT_FINAL   := build/bsa_port/final
 pnr_cts_inputs   = $(addprefix $(PNR_FLOW)/,cts_pre_port.tcl post_cts_port.tcl post_cts.tcl scan_reorder.tcl \
 	scan_common.tcl repair_common.tcl port_buffers.tcl) $(abspath tools/router_hooks.tcl)
 pnr_eco_inputs   = $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/eco_timing.tcl $(PNR_FLOW)/repair_common.tcl \
-	$(PNR_FLOW)/rf_supply_vias.tcl $(abspath tools/router_hooks.tcl)
+	$(abspath tools/router_hooks.tcl)
 
 $(PORT_STAMPS)/cts.sha: $(PORT_RESULTS)/3_place.odb FORCE
 	$(call pnr_stamp,$< flow/bsa_port/config.mk $(PNR_SDC_bsa_port) $(pnr_cts_inputs))

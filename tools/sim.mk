@@ -35,3 +35,18 @@ four-state-bsa_top:
 	  --cells $(ASAP7_CELL_MODELS) --models $(MACRO_MODELS) --out $(FOUR_STATE_DIR) --timeout $(SIM_TIMEOUT_S) \
 	  --simulate "$(POPPY) sim -f {files} --top four_state_tb --seed $(FOUR_STATE_SEED) -nospecify \
 	  --threads $(FOUR_STATE_THREADS) $(FOUR_STATE_PLUSARGS)"
+
+# REGISTER-FILE CLOCKS
+# The partition's bench with bench/bsa_rf_clock_check.sv bound into each of its twelve register files, one run a
+# case, as the design's description lists them.
+RF_CLOCKS_DIR ?= build/rf_clocks
+RF_CLOCKS_DESIGN ?= designs/bsa_port.json
+RF_CLOCKS_THREADS ?= 2
+
+.PHONY: rf-clocks-bsa_port
+rf-clocks-bsa_port:
+	/usr/bin/time -f "register-file clock check of bsa_port: %e s, %M kB" python3 scripts/rf_clocks.py \
+	  --design $(RF_CLOCKS_DESIGN) --checker bench/bsa_rf_clock_check.sv --macros 12 --settle-ns 8 \
+	  --cells $(ASAP7_CELL_MODELS) --models $(MACRO_MODELS) --out $(RF_CLOCKS_DIR) --timeout 600 \
+	  --simulate "$(POPPY) sim -f {files} --top {top} --timescale 1ns/1ps --seed 1 --threads $(RF_CLOCKS_THREADS) \
+	  {plusargs}"
