@@ -43,11 +43,11 @@ early-bsa_top: build/bsa_top/synth/bsa_top.v views-bsa_port
 
 # CHECK
 # What CI runs on every landing: the model, the pin-order and DEF comparison scripts, both benches with coverage and mutants, the
-# partition through global placement with its floorplan check, equivalence of the placed netlist, and the early
-# sign-off of both levels.
+# register-file clock check, the partition through global placement with its floorplan check, equivalence of the
+# placed netlist, and the early sign-off of both levels.
 .PHONY: check
-check: test-model test-pin-order test-def-compare bench-bsa_port bench-bsa_top place-bsa_port check-bsa_port equiv-placed-bsa_port \
-	early-bsa_port early-bsa_top
+check: test-model test-pin-order test-def-compare bench-bsa_port bench-bsa_top rf-clocks-bsa_port place-bsa_port \
+	check-bsa_port equiv-placed-bsa_port early-bsa_port early-bsa_top
 
 # HOLD BUFFERS
 # The routed netlists' hold repair cells by the class of path they sit on.
