@@ -22,34 +22,13 @@ module bsa_buffer (
   assign read_row[1] = read_address[6:1];
 
   // MACROS
-  // Each bank's six macros take a write clock edge only on a cycle that writes that bank, and a read clock edge only
-  // on a cycle that reads. The register files take no reset, so the gates stay shut through it.
   logic [383:0] bank_data [2];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic write_clk;
-    logic read_clk;
-
-    bsa_clock_gate u_write_gate (
-      .clk         (clk),
-      .enable      (bank_write[bank]),
-      .reset       (1'b0),
-      .test_enable (test_enable),
-      .gated_clk   (write_clk)
-    );
-
-    bsa_clock_gate u_read_gate (
-      .clk         (clk),
-      .enable      (read_enable),
-      .reset       (1'b0),
-      .test_enable (test_enable),
-      .gated_clk   (read_clk)
-    );
-
     for (genvar slice = 0; slice < 6; slice++) begin : g_slice
       bsa_sram_64x64 u_sram (
-        .wclk          (write_clk),
-        .rclk          (read_clk),
+        .clk           (clk),
+        .test_enable   (test_enable),
         .write_enable  (bank_write[bank]),
         .write_address (write_address[6:1]),
         .write_data    (write_data[64*slice +: 64]),
