@@ -219,11 +219,11 @@ def check_port(layout, settings, sizes, check):
         master = layout.components[name][0]
         if master in sizes and not master.startswith(("FILLER", "DECAP")):
             area += sizes[master][0] * sizes[master][1]
-    target = float(settings["CORE_UTILIZATION"]) / 100
+    target = float(settings["FLOORPLAN_UTILIZATION"]) / 100
     utilization = area / (width * height)
     check.expect(target - 0.02 <= utilization <= target + 0.12,
                  "utilization %.1f%% after placement, sized at %.0f%%" % (100 * utilization, 100 * target))
-    aspect = float(settings["CORE_ASPECT_RATIO"])
+    aspect = float(settings["FLOORPLAN_ASPECT_RATIO"])
     check.expect(abs(height / width - aspect) < 0.03, "height:width %.3f (set %.3f)" % (height / width, aspect))
 
     # MACROS

@@ -25,11 +25,14 @@ export GDS_ALLOW_EMPTY  = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* DHLx* DLLx* SDFL*
 
 # FLOORPLAN
-# Core area = (cell area + macro area of the synthesized netlist) / 0.52, at
-# height:width = 94:160.
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.5875
-export CORE_MARGIN       = 1.08
+# The outline was sized at 52% utilization of release 1.1's synthesized
+# netlist (core area = (cell area + macro area) / 0.52) at height:width =
+# 94:160, and is kept as it is, so that the top's floorplan and channels and
+# the hand-off's footprint stay as released.
+FLOORPLAN_UTILIZATION  = 52
+FLOORPLAN_ASPECT_RATIO = 0.5875
+export DIE_AREA          = 0 0 170.419 101.012
+export CORE_AREA         = 1.08 1.08 169.29 99.9
 export FOOTPRINT_TCL     = $(FLOW_SCRIPTS)/floorplan_port.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 # A pair of macros and its channel span ten M5 strap pitches. About 290 wires
