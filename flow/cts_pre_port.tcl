@@ -1,7 +1,7 @@
 # The tree builder would give the macros a tree of their own, clocked well
-# before the registers that drive them. Their clock pins are taken off the
-# gated clock nets here, and the gates themselves off the clock net, and both
-# are hung on an early tree of their own once the register tree is built.
+# before the registers that drive them. Their clock gates are taken off the
+# clock net here, with the macro clock pins off the gates, and both are hung
+# on an early tree of their own once the register tree is built.
 set ::macro_clock_gates [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -1,14 +1,13 @@
 # MACRO CLOCKS
 # The register files are clocked ahead of the registers, from a tree of their
-# own on the clock pin's net: a root beside the first tree buffer, the bank's
-# write and read clock gates at the bank's centre, and one buffer a gate beside
-# each macro's clock pin. How early, and why, is in the plan (Clocking).
+# own on the clock pin's net: a root beside the first tree buffer, one buffer
+# a bank, and each macro's write and read clock gates beside its clock pins.
+# How early, and why, is in the plan (Clocking).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set clock_net [[$block findBTerm $::env(MACRO_CLOCK_PORT)] getNet]
 set trunk_master [$db findMaster $::env(MACRO_TRUNK_BUFFER)]
 set gate_master [$db findMaster $::env(MACRO_CLOCK_GATE)]
-set leaf_master [$db findMaster $::env(MACRO_CLOCK_BUFFER)]
 
 proc clock_buffer {master name input x y} {
   set block [ord::get_db_block]
@@ -22,6 +21,12 @@ proc clock_buffer {master name input x y} {
   return $net
 }
 
+set banks [dict create]
+dict for {gate_name iterms} $::macro_clock_gates {
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  dict lappend banks [expr {$y > ([[$block getDieArea] yMax] / 2)}] [list $x $y $gate_name]
+}
+
 set first_buffer ""
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal]} { set first_buffer [$iterm getInst] }
@@ -29,27 +34,24 @@ foreach iterm [$clock_net getITerms] {
 lassign [$first_buffer getLocation] root_x root_y
 set root_net [clock_buffer $trunk_master clkbuf_macro_root $clock_net $root_x $root_y]
 
-set count 0
-dict for {gate_name iterms} $::macro_clock_gates {
-  set gate [$block findInst $gate_name]
-  set points {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $x $y $iterm]
-  }
+dict for {bank points} $banks {
   set xs [lmap point $points { lindex $point 0 }]
   set ys [lmap point $points { lindex $point 1 }]
-  $gate swapMaster $gate_master
-  $gate setLocation [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}] \
-    [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-  $gate setPlacementStatus PLACED
-  [$gate findITerm CLK] connect $root_net
-  set gated_net [[$gate findITerm GCLK] getNet]
+  set bank_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set bank_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set bank_net [clock_buffer $trunk_master clkbuf_macro_bank_$bank $root_net $bank_x $bank_y]
   foreach point $points {
-    lassign $point x y iterm
-    set net [clock_buffer $leaf_master clkbuf_macro_[incr count] $gated_net $x $y]
-    $iterm connect $net
-    puts "[[$iterm getInst] getName] [[$iterm getMTerm] getName] clocked by clkbuf_macro_$count behind $gate_name"
+    lassign $point x y gate_name
+    set gate [$block findInst $gate_name]
+    $gate swapMaster $gate_master
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $bank_net
+    set gated_net [[$gate findITerm GCLK] getNet]
+    foreach iterm [dict get $::macro_clock_gates $gate_name] {
+      $iterm connect $gated_net
+    }
+    puts "$gate_name clocked by clkbuf_macro_bank_$bank"
   }
 }
 # PORT BUFFERS
@@ -58,6 +60,25 @@ dict for {gate_name iterms} $::macro_clock_gates {
 # 332 ps of slew there. Port buffers farther than 30 um go beside their pins.
 source [file join [file dirname [info script]] port_buffers.tcl]
 set dbu [$block getDefUnits]
+
+# The placer's port buffering leaves rst_n, which drives only the reset
+# synchronizer's asynchronous set pins, without a buffer. Until release 1.2 a
+# slew repair had happened to put one there. Such an input gets a buffer
+# beside its pin.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+  set pins [lmap iterm [$net getITerms] { [$iterm getMTerm] getName }]
+  if {[llength $pins] == 0 || [llength [lsearch -all -inline -regexp -not $pins {^(SETN|RESETN)$}]] > 0} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 2000) / double($dbu)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 2000) / double($dbu)}]
+  insert_buffer -net [$net getName] -buffer_cell $::env(INPUT_BUFFER_CELL) -location [list $x $y] \
+    -buffer_name input_[$bterm getName]
+  puts "buffered [$bterm getName] at its pin"
+}
+
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue

@@ -63,6 +63,7 @@ export FASTROUTE_TCL     = $(FLOW_SCRIPTS)/route_layers_port.tcl
 export PLACE_DENSITY     = 0.62
 # The lane outputs drive the top's long wires to the east edge.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx6f_ASAP7_75t_L
+export INPUT_BUFFER_CELL = BUFx6f_ASAP7_75t_L
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS       = clk_smp:0:8
 export TNS_END_PERCENT   = 100
@@ -72,13 +73,12 @@ export TNS_END_PERCENT   = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL       = $(FLOW_SCRIPTS)/cts_pre_port.tcl
 export POST_CTS_TCL      = $(FLOW_SCRIPTS)/post_cts_port.tcl
-# The register files' own tree: a root, each bank's write and read clock
-# gates, then a buffer a gate beside each macro's clock pin. A gate drives six
-# leaf buffers across its bank, where the bank buffer was a BUFx16f.
+# The register files' own tree: a root and a buffer a bank, then each macro's
+# two clock gates beside its clock pins, each gate driving one pin (about
+# 25 fF).
 export MACRO_CLOCK_PORT   = clk_smp
 export MACRO_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export MACRO_CLOCK_GATE   = ICGx4_ASAP7_75t_L
-export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export FLOW_SDC          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SKIP_INCREMENTAL_REPAIR = 1
