@@ -3,6 +3,17 @@ source [file join [file dirname [info script]] repair_common.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# REGISTER-FILE CLOCK PINS
+# Behind their clock gates the register files are clocked level with the
+# registers at FF, and the sign-off read hold at their data pins 5 ps worse
+# than this extraction does (+7.7 against +13.0 ps). Their clock pins get the
+# larger hold uncertainty, so the repair pads those ends by that much more.
+if {[info exists ::env(MACRO_HOLD_UNCERTAINTY)]} {
+  set macro_clock_pins [get_pins -hierarchical *u_macro/?clk]
+  set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
+  puts "hold uncertainty $::env(MACRO_HOLD_UNCERTAINTY) ps on [llength $macro_clock_pins] register-file clock pins"
+}
+
 # ROUTED TIMING
 # The router may leave a few markers, so the first extraction takes the
 # layout as it is. The nets in those markers are routed again below.
@@ -15,9 +26,9 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $::env(OUT)/hold_b
 # ROUTER MARKERS
 # The markers left sat on stacks of pin-dense cells (OA332x1 and kin) that
 # share nets, where no way into the pins was found. Those cells get a site
-# of room on each side, move two sites east out of line with the stack (with
-# padding alone, two shorts stayed through three calls of the router), and
-# all their nets are routed again.
+# of room on each side and move two sites out of line with the stack, east
+# in even rows and west in odd ones (with padding alone, two shorts stayed
+# through three calls of the router), and all their nets are routed again.
 set marked [dict create]
 set crowded {}
 if {[file exists $::env(DRC_REPORT)]} {
@@ -26,8 +37,12 @@ if {[file exists $::env(DRC_REPORT)]} {
   close $report
   set dbu [$block getDefUnits]
   foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+    # The cells in the rows just above and below the marker count too: one
+    # moved out of line alone met the next cell of the stack instead.
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set marker [odb::Rect]
-    $marker init [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    $marker init [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu) - $row_height}] [expr {round($x2 * $dbu)}] \
+      [expr {round($y2 * $dbu) + $row_height}]
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       if {[$master getType] ne "CORE" || [$inst isFixed]} continue
@@ -79,9 +94,11 @@ set changed 0
 if {[llength $crowded]} {
   set_placement_padding -instances [get_cells [lmap inst $crowded {$inst getName}]] -left 1 -right 1
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   foreach inst $crowded {
     lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + 2 * $site_width}] $y
+    set step [expr {($y / $row_height) % 2 ? -2 : 2}]
+    $inst setLocation [expr {$x + $step * $site_width}] $y
   }
 }
 foreach inst [$block getInsts] {
@@ -111,15 +128,27 @@ foreach name [dict keys $marked] {
   }
 }
 global_route -end_incremental
-# A call that leaves markers can be followed by another, which goes on from
-# its wires.
+# A call that leaves markers is followed by another. Going on from its own
+# wires, the router kept one M2 short between two stacked OA332x1 cells
+# through three calls, so the nets in the markers lose their wires first and
+# are routed afresh on their guides.
 for {set call 1} {$call <= 3} {incr call} {
   detailed_route -output_drc $::env(OUT)/eco_drc.rpt -verbose 1
   set report [open $::env(OUT)/eco_drc.rpt]
-  set markers [regexp -all {violation type:} [read $report]]
+  set text [read $report]
   close $report
+  set markers [regexp -all {violation type:} $text]
   puts "detailed route call $call: $markers markers"
   if {$markers == 0} break
+  set rerouted {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" && $name ni $rerouted} {
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted $name
+    }
+  }
+  puts "detailed route call $call: [llength $rerouted] nets in its markers unrouted"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

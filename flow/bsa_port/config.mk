@@ -81,6 +81,16 @@ export MACRO_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export MACRO_CLOCK_GATE   = ICGx4_ASAP7_75t_L
 export FLOW_SDC          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# The routed ECO pads hold to 14 ps, since the sign-off's own extraction read
+# up to 4 ps less at ports and registers (+8.4 ps at FF after padding to 10,
+# +8.6 after 12), and it gives the register files' clock pins the SDC's 8 ps
+# of hold uncertainty and 6 ps more (flow/eco.tcl).
+export ECO_HOLD_MARGIN   = 14
+export MACRO_HOLD_UNCERTAINTY = 14
+# Setup repair works to 35 ps, which the sign-off read about 7 ps better
+# than the routed ECO in the partition's first layout with gated register
+# files.
+export SETUP_SLACK_MARGIN = 35
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 # A hook of the router's own, if the make include names one
