@@ -240,8 +240,8 @@ two-flop synchronizer, and the access fields and read data that they qualify, wh
 Modes are func, and shift with scan_en and test_mode at 1 and both clocks at 100 MHz. We use full scan with ASAP7
 scan flops, swapped after the floorplan and stitched by location after the first global placement. Each chain stays
 in one clock domain and never ends on a synchronizer's first stage. Clock gates are ICG cells behind bsa_clock_gate,
-with their test enable on scan_en. We gate the detector between windows, the lane word registers and the statistics
-counters.
+with their test enable on scan_en. We gate the detector between windows, the lane word registers, the statistics
+counters and each register file's write and read clocks.
 
 Vt: LVT for flops, clock tree and most logic. SLVT only on paths that need it, at most 35% of cells at each level.
 
@@ -260,12 +260,25 @@ is about
 with the macro's 50 ps of hold and the 8 ps of hold uncertainty. At FF, with L about 135 ps and t_cq about 29 ps, s
 reaches the 10 ps that hold repair keeps in hand at E of about 50 ps, so no macro pin needs a buffer. E costs the
 write side 1.05 E of setup at SS, where the worst write path had 331 ps of slack with the macros clocked 90 ps after
-the registers, and it gives the read side as much. We take E at
-about 90 ps at SS and 55 ps at FF. The macros' clock pins are kept off the clock net while the tree is built. The
-tree then gets a root buffer on the clock pin's net beside its own first buffer, a BUFx16f for each bank and a
-BUFx12f beside each macro's clock pins, which load it with about 50 fF. In clock-port-8 the register files see the
-clock at 130 ps at SS and 79 ps at FF, against 207 to 227 ps and about 135 ps at the registers, and 6 macro pins of
-1,704 took a hold buffer (804 before).
+the registers, and it gives the read side as much. The macros' clock pins are kept off the clock net while the tree
+is built. The tree then gets a root buffer on the clock pin's net beside its own first buffer and a BUFx16f for each
+bank.
+
+Each register file's write clock is gated by its write enable and its read clock by its read enable, because the
+register file's Liberty charges about 1.35 pJ on every edge of each clock pin whether or not the port is used. The
+two gates (bsa_clock_gate, test enable scan_en, no reset, since the register file takes none) sit beside the
+register file's clock pins at the tap of the tree, in place of release 1.1's BUFx12f leaf. Their enables come from
+registers on the main tree (the launcher's write and read controls), clocked about 100 ps after the gates at SS, so
+the enable path has about
+
+    1000 ps - 100 ps - 30 ps (uncertainty) - 60 ps (ICG setup at SS) = 810 ps
+
+for a register's clock to output and the enable's logic. The routed partition (gate-port-12) gives the worst enable
++322 ps at SS, with 690 ps of arrival behind its fanout to twelve gates and macros, and +134 ps of hold at FF. The
+gate itself adds about 42 ps at FF and 70 ps at SS to the register files' clock, which they now see at about 114 ps
+at FF and 177 ps at SS, level with the registers, so E is spent. The register-file data pins then need hold cells
+(25 in gate-port-12), and the routed ECO gives their clock pins 6 ps more hold uncertainty than the SDC, since the
+sign-off's extraction reads them up to 6 ps worse than the flow's (runs/runs.rst, gate-port-1 to gate-port-12).
 
 Scan chains
 ~~~~~~~~~~~
