@@ -3,15 +3,16 @@ source [file join [file dirname [info script]] repair_common.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# REGISTER-FILE CLOCK PINS
-# Behind their clock gates the register files are clocked level with the
-# registers at FF, and the sign-off read hold at their data pins 5 ps worse
-# than this extraction does (+7.7 against +13.0 ps). Their clock pins get the
-# larger hold uncertainty, so the repair pads those ends by that much more.
-if {[info exists ::env(MACRO_HOLD_UNCERTAINTY)]} {
-  set macro_clock_pins [get_pins -hierarchical *u_macro/?clk]
+# MACRO CLOCK PINS
+# The sign-off read hold at the register files' data pins in the partition 5
+# ps worse than this extraction does (+7.7 against +13.0 ps), and at the
+# partitions' input pins in the top 6 ps worse (+6.7 against +12.8 ps). The
+# clock pins that MACRO_HOLD_PINS names get the larger hold uncertainty, so
+# the repair pads the ends that they capture by that much more.
+if {[info exists ::env(MACRO_HOLD_PINS)]} {
+  set macro_clock_pins [get_pins -hierarchical $::env(MACRO_HOLD_PINS)]
   set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) $macro_clock_pins
-  puts "hold uncertainty $::env(MACRO_HOLD_UNCERTAINTY) ps on [llength $macro_clock_pins] register-file clock pins"
+  puts "hold uncertainty $::env(MACRO_HOLD_UNCERTAINTY) ps on [llength $macro_clock_pins] macro clock pins"
 }
 
 # ROUTED TIMING

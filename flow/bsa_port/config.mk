@@ -86,6 +86,7 @@ export HOLD_SLACK_MARGIN = 10
 # +8.6 after 12), and it gives the register files' clock pins the SDC's 8 ps
 # of hold uncertainty and 6 ps more (flow/eco.tcl).
 export ECO_HOLD_MARGIN   = 14
+export MACRO_HOLD_PINS   = *u_macro/?clk
 export MACRO_HOLD_UNCERTAINTY = 14
 # Setup repair works to 35 ps, which the sign-off read about 7 ps better
 # than the routed ECO in the partition's first layout with gated register

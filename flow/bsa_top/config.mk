@@ -75,6 +75,10 @@ export TNS_END_PERCENT   = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(FLOW_SCRIPTS)/post_cts_top.tcl
 export FLOW_SDC          = $(SDC_FILE)
+# Setup repair works to 60 ps: without a margin the sign-off read +58.2 ps on
+# u_grant's arm paths with the gated partition (top-gate-4), against +66.6 ps
+# in release 1.1.
+export SETUP_SLACK_MARGIN = 60
 # Hold is padded to 5 ps behind the tree, on a first global route, and the
 # project's own repair at global route mends what still misses.
 export HOLD_SLACK_MARGIN = 0
@@ -82,8 +86,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 # Routed, hold read up to 24 ps worse than at global route, and sign-off read
 # one end 6.6 ps worse than the ECO's own extraction (clock-top-9). The ECO on
-# the routed database pads the ends under 10 ps.
-export ECO_HOLD_MARGIN = 10
+# the routed database pads the ends under 12 ps, and those that the
+# partitions' inputs capture under 20 ps: at 10 and at 13 ps the sign-off
+# read +6.7 ps at FF at u_port4's rx_data pins (top-gate-1, top-gate-2), with
+# 16 ps there +7.8 ps at the top's own registers (top-gate-3), and with 18 ps
+# +7.5 ps at SS at u_port6's rx_data pins (top-gate-5).
+export ECO_HOLD_MARGIN = 12
+export MACRO_HOLD_PINS = u_port*/clk_smp
+export MACRO_HOLD_UNCERTAINTY = 16
 # A hook of the router's own, if the make include names one
 export ROUTER_HOOK ?=
 
