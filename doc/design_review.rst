@@ -92,3 +92,19 @@ DR-19  The partition's macro-grid vias onto the        serious   The routed part
        partition's GDS, judges them alone: 2,428
        markers, and the top was not signed off
 =====  ==============================================  ========  ====================================================  ==========================================
+
+Review of release 1.1
+---------------------
+
+Release 1.1's power report showed where the partition's power went. The table's "covered by" column names the runs
+of release 1.2.
+
+=====  ==============================================  ========  ====================================================  ==========================================
+no.    failing case                                    severity  fix                                                   covered by
+=====  ==============================================  ========  ====================================================  ==========================================
+DR-20  Every register file's write and read clock      serious   Each register file's write clock is gated by its      power-port-1 and signoff-port-9 (power
+       pins toggle on every cycle, and the Liberty               write enable and its read clock by its read enable,   98.76 to 75.45 mW), make rf-clocks-bsa_port
+       charges about 1.35 pJ on each edge: 81.6 of               two bsa_clock_gate instances in bsa_sram_64x64 at     (edges equal the enabled ones in all 12
+       the partition's 98.8 mW (power-port-1), most              the tap of the register files' early tree (plan,      cases, seen to fail with an enable tied
+       of it on edges that write or read nothing                 Clocking, Register files)                             high), signoff-port-9 and signoff-top-9
+=====  ==============================================  ========  ====================================================  ==========================================

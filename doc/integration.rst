@@ -3,6 +3,20 @@ Integration notes
 
 These notes are for the chip that places bsa_top. The ports, protocols and registers are in the interface note.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 gates the register files' clocks inside each partition, which cuts the block's power at TT on its
+workload from 812.3 mW to 626.0 mW. The chip sees this in the views only:
+
+* The outline, pins, pin order, layers and supply straps of bsa_top and of bsa_port are those of release 1.1, so
+  the LEFs and the floorplan do not change.
+* The Liberty views carry the new power and timing. Each partition now counts 75.45 mW at TT (98.76 mW before), and
+  the arcs at the top's ports moved by the new layouts (release 1.2's timing in the README's results table).
+* The routed netlists have 24 more ICG cells in each partition (two a register file), more hold cells, and the
+  register files' clock tree takes its taps from those gates. The scan chains and the test pins are unchanged, and
+  the gates open in shift mode through scan_en.
+
 Clocks and resets
 -----------------
 
@@ -95,7 +109,7 @@ Estimates
 
 The fakeregfile_64x64 register file has typical views only. The sign-off derates it by 10% at every corner, but every
 figure that passes through it is an estimate: the partition's paths into and out of the register files, their
-share of the power (81.6 mW of the partition's 99 mW in signoff-port-4) and so the static drop. The top's timing
+share of the power (58.3 mW of the partition's 75.4 mW in signoff-port-9) and so the static drop. The top's timing
 models inherit this through the partition's views.
 
 Test
@@ -126,8 +140,8 @@ micro-bumps with 16 um pads:
   diagonal (90 VDD and 90 VSS bumps, VDD at the south-west corner),
 * each bump joined to every strap of its rail that lies whole under its pad, two or three straps.
 
-The die draws about 0.82 W at the typical corner (eight partitions at 99.45 mW each and the top's own logic), 1.17 A
-on each rail or about 13 mA a bump. The static drop is judged with the straps fed at three points under each pad,
+The die draws about 0.63 W at the typical corner (eight partitions at 75.45 mW each and the top's own logic), 0.89 A
+on each rail or about 10 mA a bump. The static drop is judged with the straps fed at three points under each pad,
 6 um apart (scripts/bump_sources.py writes them into the sign-off configuration from the routed DEF).
 
 Open items
