@@ -23,15 +23,16 @@ Clocks and resets
 * clk_smp runs at 1.0 GHz and clk_cfg at 200 MHz, asynchronous to each other. Both enter on the north edge at
   the spine (x = 187.2 and 188.4 um).
 * Inside the block the clocks reach the registers after an insertion delay that the chip's tree must allow for
-  (flat timing on signoff-top-5 with the eight copies of signoff-port-5, mean over the register clock pins):
+  (flat timing on signoff-top-10 with the eight copies of signoff-port-10, release 1.2, mean over the register clock
+  pins):
 
   =======  ===================  ===============  ===============
   clock    clock pins           SS (ps)          FF (ps)
   =======  ===================  ===============  ===============
-  clk_smp  the top's registers  433 (384-490)    268 (237-304)
-  clk_smp  the partitions'      451 (389-506)    284 (242-327)
-  clk_smp  the register files   381 (320-434)    243 (200-286)
-  clk_cfg  the top's registers  194 (179-210)    120 (108-131)
+  clk_smp  the top's registers  454 (406-509)    286 (240-329)
+  clk_smp  the partitions'      484 (428-548)    305 (265-351)
+  clk_smp  the register files   434 (381-493)    274 (234-318)
+  clk_cfg  the top's registers  179 (165-196)    111 (100-127)
   =======  ===================  ===============  ===============
 
   The ranges run from the earliest arrival with the early derates to the latest with the late ones. The timing

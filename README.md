@@ -5,14 +5,95 @@ The burst-mode sample aligner terminates eight coherent PON upstream ports of an
 delay-and-correlate metric, measures its integer and fractional offset, and deals the aligned payload in 128-sample
 blocks to four equalizer lanes. The top adds a register port, the MAC's grant windows, burst statistics and a 512-bit
 two-stage feedthrough. It is built on ASAP7 as eight hardened port partitions (bsa_port, twelve fakeregfile_64x64
-macros each) in a top (bsa_top). Both levels, bsa_port and bsa_top, are signed off in release 1.1.
+macros each) in a top (bsa_top). Both levels, bsa_port and bsa_top, are signed off in release 1.2.
 
 <img src="runs/images/bsa_top_routed.png" width="320" alt="bsa_top routed, eight partitions in two columns of four">
 
 **Both levels are signed off.** bsa_port and bsa_top each give SIGNOFF PASS in `signoff run --release`, from a
-clean clone of commit dd1f46d where the lock check runs: release 1.1 (runs/runs.rst, release-port-2 and
-release-top-2). Release 1.0 signed off bsa_port alone. RTL freeze is declared at commit 8dcbacc (runs/runs.rst,
-RTL freeze).
+clean clone of commit 67b870d where the lock check runs: release 1.2 (runs/runs.rst, release-port-3 and
+release-top-3). It draws 75.45 mW a partition and 626.4 mW in all at TT on the workload, against 98.76 mW and 812.3 mW
+in release 1.1. Release 1.1 signed off both levels, release 1.0 bsa_port alone. RTL freeze is declared at commit
+8dcbacc, and release 1.2 changes rtl/ under it for the power report (runs/runs.rst, RTL freeze).
+
+## Release 1.2
+
+Release 1.2 is declared at commit 67b870d. It cuts the partition's power on the same function, outline, pins and
+timing. Every register file's write and read clock pins toggled on every cycle, and the register file's Liberty
+charges about 1.35 pJ on each edge, so they took 81.6 of the partition's 98.8 mW. Each register file now gates its
+write clock by its write enable and its read clock by its read enable, with two bsa_clock_gate instances beside its
+clock pins at the tap of the register files' early tree (plan, Clocking, Register files).
+
+Power at TT on the workload, by group (the sign-off's power check):
+
+| group | release 1.1 (power-port-1) | release 1.2 (signoff-port-10) |
+|---|---|---|
+| register files | 81.58 mW | 58.33 mW |
+| sequential | 8.49 mW | 8.46 mW |
+| combinational | 5.61 mW | 5.81 mW |
+| clock tree | 3.08 mW | 2.84 mW |
+| **bsa_port** | **98.76 mW** | **75.45 mW (-23.6%, target at most 84)** |
+| **bsa_top** (8 partitions and its own logic) | **812.26 mW** | **626.37 mW (-22.9%, target about 695)** |
+
+What it costs, against release 1.1 (signoff-port-8 and signoff-top-8):
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| partition cells placed (the sign-off's count) | 42,121 | 42,633 (+1.2%), 24 of them clock gates |
+| partition cell area | 6,926 um2 | 6,996 um2 (+1.0%) |
+| partition utilization | 52% at start | 52.2% floorplan (release 1.1's outline), 59.5% routed | signoff-port-10 |
+| hold cells, bsa_port / bsa_top | 622 / 2,140 | 957 / 2,318 |
+| bsa_port setup (SS) / hold (FF) | +39.8 / +9.6 ps | +57.9 / +12.7 ps |
+| bsa_top setup (SS) / hold (FF) | +66.6 / +8.2 ps | +104.4 / +9.9 ps |
+| flat setup (SS) / hold (FF) | +34.6 / +4.4 ps | +57.7 / +7.0 ps |
+| static drop, bsa_port VDD / VSS | 0.27% / 0.26% | 0.19% / 0.18% |
+| static drop, bsa_top VDD / VSS | 1.73% / 1.76% | 1.33% / 1.34% |
+
+Three attempts were made (runs/runs.rst, gate-port-1 to gate-port-12, top-gate-1 to top-gate-6 and kept-port-1):
+
+* A write and a read gate a bank, at the bank's centre, gave 75.03 mW. Each gate drove six leaves across its bank
+  and added about 70 ps at FF to the register files' clock, which then came no earlier than the registers', and up
+  to 213 register-file data pins took a hold cell.
+* The gates moved into each register file's wrapper, one beside each clock pin and driving only that pin, gave
+  75.45 mW with the margins above. The gate still adds 42 ps at FF, so the plan's early clock for the register files
+  is spent and 25 of their data pins take a hold cell. The sign-off's extraction reads hold at those pins, and at the
+  partitions' inputs at the top, up to 6 ps worse than the flow's, so the routed ECO pads those ends by that much
+  more. Setup repair now works to 35 ps in the partition and 60 ps at the top.
+* Reading one bank a cycle (each lane keeps word a + 1 of its read) gave 65.04 mW on the bank-gate RTL, for 1,536
+  more flops and 7% more cell area. It is not in this release: its control changes only the power, so neither the
+  bench nor the clock-edge check can see it go wrong, and its rewind after a stall is tested thinly.
+
+Also in this release:
+
+* The supply vias onto the register files' bars are drawn right after the power grid (flow/rf_supply_vias.tcl as
+  the grid stage's last step), where release 1.1 swapped them on the routed partition, since the partition is laid
+  out anew. make probe-macro-regions finds no marker on the twelve footprints of its GDS.
+* The partition's outline is fixed at release 1.1's, which the gates would have grown by 0.2 um, so the top's
+  floorplan, channels and the hand-off footprint stay as released.
+* make check runs make rf-clocks-bsa_port: the partition's bench with a checker bound into every register file,
+  which fails on any clock edge with the enable low, or on edges that differ from the enabled ones (seen to fail with
+  either gate's enable tied high). The sign-off's bench takes no file that reaches inside the design, so it runs in
+  the simulator on its own.
+* rst_n gets a buffer beside its pin. Release 1.1 had one only because a slew repair happened to put it there.
+
+From a clean clone of 67b870d placed beside the lock, `make check`, `make signoff` and `make handoff` ran, and then
+`signoff run --release` at each level, each with its own --out (runs/runs.rst, release-port-3 and release-top-3).
+`make check` ran in the same clone one commit earlier (e36efcf), which differs from 67b870d only in the recorded
+figures of runs/signoff.csv, which it does not read.
+
+| level | release run | signed off |
+|---|---|---|
+| bsa_port | SIGNOFF PASS, 29 checks passed, lock 3 of 3 (runs/signoff/bsa_port.release-1.2.txt) | yes |
+| bsa_top | SIGNOFF PASS, 30 checks passed, lock 3 of 3, levels among them (runs/signoff/bsa_top.release-1.2.txt) | yes |
+
+On 15 cores, with the sign-off runs on -j 8 and the router on 8 threads: `make check` took 19 minutes 36 s, `make
+signoff` 48 minutes 57 s (bsa_port's whole run 7 minutes 33 s, bsa_top's 37 minutes 45 s), and the release runs
+9 minutes 19 s and 38 minutes 0 s (at most 10.8 GB), beside the top's drc seed runs. The hand-off MANIFESTs name commit 67b870d and the
+two release runs (runs/handoff).
+
+<img src="runs/images/bsa_port_routed.png" width="420" alt="bsa_port routed, release 1.2">
+<img src="runs/images/bsa_top_routed.png" width="320" alt="bsa_top routed, release 1.2">
+
+The routed partition and top of release 1.2, drawn by make pictures.
 
 ## Release 1.1
 
@@ -76,62 +157,71 @@ in signoff-port-6 and signoff-top-6):
 
 ## Targets and results
 
-The figures come from `make signoff` on the clean clone of release 1.1, commit dd1f46d (signoff-port-8 and
-signoff-top-8 in [runs/runs.rst](runs/runs.rst)). Its layouts keep every cell and signal wire of release 1.0's
-(signoff-port-6 and signoff-top-6), so the timing, cell and clock figures are those of release 1.0.
+The figures come from `make signoff` on the clean clone of release 1.2, commit 67b870d (signoff-port-10 and
+signoff-top-10 in [runs/runs.rst](runs/runs.rst)), whose layouts are those of signoff-port-9 and signoff-top-9.
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port: setup +39.8 ps (SS), hold +9.6 ps (FF); bsa_top: setup +66.6 ps (SS), hold +8.2 ps (FF); flat across both levels: setup +34.6 ps, hold +4.4 ps | signoff-port-8, signoff-top-8, flat-timing |
+| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port: setup +57.9 ps (SS), hold +12.7 ps (FF); bsa_top: setup +104.4 ps (SS), hold +9.9 ps (FF); flat across both levels: setup +57.7 ps, hold +7.0 ps | signoff-port-10, signoff-top-10, flat-timing |
+| power at TT on the workload | bsa_port at most 84 mW, bsa_top about 695 mW (release 1.2) | bsa_port 75.45 mW, bsa_top 626.37 mW | signoff-port-10, signoff-top-10 |
 | throughput with every lane ready | 16 samples a cycle | 16.0 | top bench, top_workload |
 | last preamble sample to offsets | at most 24 cycles | 16 | top bench, every run |
 | first payload sample to its lane | at most 34 cycles | 24 | top bench, every run |
 | feedthrough | exactly 2 cycles | 2 | top bench, every run |
 | buffer capacity | 2,048 samples | 2,048 | top_capacity_o0, top_capacity_o15 |
-| placed cells | about 214,000 | 368,647 (8 x 42,121 + 31,679, routed) | signoff-port-8, signoff-top-8 |
-| hold cells | (cut at their causes) | 622 in the partition, 2,140 at the top (4,684 and 11,103 before) | make hold-buffers, runs/runs.rst |
-| clock insertion delay at SS | (for the chip) | mean 433 ps at the top's registers, 451 ps at the partitions', 381 ps at the register files; skew 186 ps over all 81,194 clock pins | flat-timing |
-| partition utilization | 52% at start | 52% floorplan, 59.1% routed | signoff-port-8 |
+| placed cells | about 214,000 | 372,797 (8 x 42,633 + 31,733, routed) | signoff-port-10, signoff-top-10 |
+| hold cells | (cut at their causes) | 957 in the partition, 2,318 at the top (622 and 2,140 in release 1.1) | make hold-buffers, runs/runs.rst |
+| clock insertion delay at SS | (for the chip) | mean 454 ps at the top's registers, 484 ps at the partitions', 434 ps at the register files; skew 168 ps over all 81,194 clock pins | flat-timing |
+| partition utilization | 52% at start | 52.2% floorplan (release 1.1's outline), 59.5% routed | signoff-port-10 |
 | channels between partitions | at most 12 um | 10.64 um | check-routed-bsa_top |
 | top outline | 1:1.2 | 376.7 x 452.0 um | check-routed-bsa_top |
-| SLVT share | at most 35% | 8.5% bsa_port, 12.0% bsa_top (routed) | check-routed-bsa_port, check-routed-bsa_top |
-| static drop, per rail | at most 2.5% (the specification); the project's budget is 0.5% in bsa_port and 2.0% in bsa_top, since the drops add | bsa_port 0.27% VDD, 0.26% VSS (fed at its pins, worst at a register file); bsa_top 1.73% VDD, 1.76% VSS (fed at the bumps of doc/integration.rst) | signoff-port-8, signoff-top-8 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 29 and 20 | signoff-port-8, signoff-top-8 |
+| SLVT share | at most 35% | 11.3% bsa_port, 18.3% bsa_top (routed) | check-routed-bsa_port, check-routed-bsa_top |
+| static drop, per rail | at most 2.5% (the specification); the project's budget is 0.5% in bsa_port and 2.0% in bsa_top, since the drops add | bsa_port 0.19% VDD, 0.18% VSS (fed at its pins, worst at a register file); bsa_top 1.33% VDD, 1.34% VSS (fed at the bumps of doc/integration.rst) | signoff-port-10, signoff-top-10 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 29 and 20 | signoff-port-10, signoff-top-10 |
 | coverage | 90% of lines and branches | bsa_port 100%, bsa_top 100% of lines, 264 of 266 branches | signoff, both levels |
 | scan | every chain shifts | bsa_port 8 chains, bsa_top 10 chains (81,063 flops), 0 wrong, 0 unknown | scan-shift-bsa_port, scan-shift-bsa_top |
 | control outputs after reset | never X | 138 known and idle from four edges after the resets rise | four-state-bsa_top |
-| sign-off | SIGNOFF PASS at both levels | bsa_port SIGNOFF PASS, 28 passed (runs/signoff/bsa_port.txt); bsa_top SIGNOFF PASS, 29 passed (runs/signoff/bsa_top.txt); both again with the release bars | signoff-port-8, signoff-top-8, release-port-2, release-top-2 |
+| sign-off | SIGNOFF PASS at both levels | bsa_port SIGNOFF PASS, 29 passed (runs/signoff/bsa_port.txt); bsa_top SIGNOFF PASS, 30 passed (runs/signoff/bsa_top.txt); both again with the release bars | signoff-port-10, signoff-top-10, release-port-3, release-top-3 |
 
 ## Closed in this pass
 
-- **The top is signed off.** The 2,428 M4.W.3 markers of release 1.0's top were the partition's own supply vias
-  onto the register files' bars, whose M4 pad was the bar itself. The routed partition's ECO now redraws them legal
-  alone, as a metal-only change (make compare-def-bsa_port against release 1.0). The top's drc finds no M4.W.3
-  marker on its default windows or on seeds 1 and 2, and make probe-macro-regions finds no marker of any rule on
-  the register-file footprints of the partition's GDS (runs/runs.rst, rf-vias-1 and rf-vias-2).
-- The 'tool:' row is gone from signoff/pending, which is now empty and removed, and `make check-markers-bsa_top`,
-  which stood in for it, is retired with it.
-- Both release runs ran from a clone beside the lock, where the lock check runs (2 of 2 at each level).
-- The static drop row gives the specification's 2.5% per rail as the requirement, and the 0.5% and 2.0% as the
-  project's split of it. The clock arrival table in runs/runs.rst leads with the released layouts. The clean run's
-  and the release runs' times are recorded with their core counts (Release 1.1 above).
+- **The partition's power is 23.6% lower** (98.76 to 75.45 mW at TT on the workload, target at most 84 mW), and the
+  top's 22.9% (812.3 to 626.4 mW, target about 695 mW), by gating every register file's clocks (Release 1.2 above).
+  A stuck-open gate changes no output, so make check now counts each register file's clock edges against its
+  enabled writes and reads (make rf-clocks-bsa_port).
+- Timing margins are kept: setup and hold at each level are at or above release 1.1's, and the static drop fell at
+  both levels.
+- The register files' supply vias are drawn in the grid stage, and the routed partition's via swap is retired. make
+  probe-macro-regions finds no marker on the register-file footprints, and drc finds none on the default windows and
+  seed 1 at either level, or on the partition's seed 2. The top's seed 2 was still running when this was written.
+- The partition's outline is now fixed in its configuration, and rst_n has a buffer at its pin by rule, where release
+  1.1 had one by chance.
 
 ## Open
 
 - The placed total is 1.7 times the 214,000-cell estimate; we build with P = 32. The causes are in the plan (Size).
-  The sign-off counts 314,461 cells over both levels (all_levels_cells), since it counts the partition's cells in
+  The sign-off counts 316,893 cells over both levels (all_levels_cells, signoff-top-9), since it counts the partition's cells in
   its own way.
 - The top's trunk is the tree builder's, not a hand-built trunk on M6 and M7 with a non-default rule, which was not
   built. It reaches the partitions' clock pins at about 220 to 250 ps at SS (each copy's mean register arrival less
   the partition's own 211 ps), no earlier than before the clock pins moved; the top's registers' mean arrival fell by
   55 ps, about 35 ps of it from the partition's shorter tree. The plan puts the 480 um to the farthest pin at 200 to
-  260 ps with repeaters. The top's remaining 1,998 port hold cells follow from that depth.
+  260 ps with repeaters. The top's 2,103 port hold cells (release 1.2) follow from that depth.
 - Mutant 21 (bit 18 of the peak's value) survives at the top; no input reaches it (plan, Peak search).
 - The routed netlist leaves the lane frac outputs X after reset where the RTL has them known. In bsa_launch the
   word's frac is picked from entry_frac by fifo_entry, and neither is reset: the RTL's if takes an X select as
   false and gives 0, the gates pass the X. frac is read only with valid, and no control output depends on it.
 - Every figure through the register file is an estimate, since it has typical views only.
-- The flat timing's hold at the top (+4.4 ps) is 3.8 ps under the sign-off's for the top alone (+8.2 ps).
+- The flat timing's hold (+7.0 ps at FF, u_stats.frac[10] to det1_frac[4]) is 2.9 ps under the sign-off's for the
+  top alone (+9.9 ps).
+- Reading one bank a cycle would save about 10 mW more a partition (65.04 mW on the bank-gate RTL, kept-port-1).
+  It is not taken: its enables change only the power, and neither the bench nor the clock-edge check would see them
+  go wrong. It waits for a check of each case's read count against the reference model's.
+- The gates spend the register files' early clock (42 ps at FF in each gate), so 25 register-file data pins take a
+  hold cell, and the flow's extraction reads hold at those pins, and at the partitions' inputs at the top, up to 6 ps
+  better than the sign-off's. The routed ECO pads those ends by that much more, which holds the margins but is a
+  correction for an extraction that differs, not a cure.
+- The partition's hold cells rose from 622 to 957, most on scan paths, since its ECO pads every end to 14 ps.
 
 ## Using it
 
@@ -144,18 +234,18 @@ hook scripts in flow/.
     make handoff      # the views of both routed levels for the chip, in build/handoff
 
 `make check` runs the model's unit tests, the pin-order and DEF comparison scripts' tests, both benches with coverage
-and mutants, synthesis and the partition through global placement with its floorplan and scan check, equivalence of
-the placed netlist with the RTL, and the early sign-off of both levels. `make signoff` took 44 minutes 32 s in release
-1.1's clean run (-j 8 and 8 router threads); its own checks (`make own-checks`) are the floorplan, pin, layer and SLVT
-check on both routed layouts, the scan shift through every chain of both levels, the four-state reset run, flat timing
-and clock arrivals across both levels in both modes at SS and FF. Each fails on any miss, missing input or unread log
-line; the check that placed the top's DRC markers on the register files' supply bars (make check-markers-bsa_top) was
-retired in release 1.1, with the 'tool:' row that it stood in for. `make signoff` also writes the hand-off views,
-which the integration notes (Views) list. Other targets: `make cases` regenerates tests/cases from the model, `make
-place-bsa_top` places the top, `make hold-buffers` counts each routed level's hold cells by path class, `make
-pictures` draws the committed pictures, `make compare-def-LEVEL REF_DEF=...` shows whether a routed layout differs
-from an earlier one in its metal only, and `make probe-macro-regions` runs the kit's deck on the partition's wiring
-over its register files alone.
+and mutants, the register files' clock-edge check in the simulator, synthesis and the partition through global placement
+with its floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of both
+levels. `make signoff` took 48 minutes 57 s in release 1.2's clean run (-j 8 and 8 router threads); its own checks
+(`make own-checks`) are the floorplan, pin, layer and SLVT check on both routed layouts, the scan shift through every
+chain of both levels, the four-state reset run, flat timing and clock arrivals across both levels in both modes at SS
+and FF. Each fails on any miss, missing input or unread log line; the check that placed the top's DRC markers on the
+register files' supply bars (make check-markers-bsa_top) was retired in release 1.1, with the 'tool:' row that it stood
+in for. `make signoff` also writes the hand-off views, which the integration notes (Views) list. Other targets: `make
+cases` regenerates tests/cases from the model, `make place-bsa_top` places the top, `make hold-buffers` counts each
+routed level's hold cells by path class, `make pictures` draws the committed pictures, `make compare-def-LEVEL
+REF_DEF=...` shows whether a routed layout differs from an earlier one in its metal only, and `make probe-macro-regions`
+runs the kit's deck on the partition's wiring over its register files alone.
 
 | folder | contents |
 |---|---|
