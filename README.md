@@ -192,8 +192,8 @@ signoff-top-10 in [runs/runs.rst](runs/runs.rst)), whose layouts are those of si
 - Timing margins are kept: setup and hold at each level are at or above release 1.1's, and the static drop fell at
   both levels.
 - The register files' supply vias are drawn in the grid stage, and the routed partition's via swap is retired. make
-  probe-macro-regions finds no marker on the register-file footprints, and drc finds none on the default windows and
-  seed 1 at either level, or on the partition's seed 2. The top's seed 2 was still running when this was written.
+  probe-macro-regions finds no marker on the register-file footprints, and drc finds none on the default windows or
+  seeds 1 and 2 at either level.
 - The partition's outline is now fixed in its configuration, and rst_n has a buffer at its pin by rule, where release
   1.1 had one by chance.
 
