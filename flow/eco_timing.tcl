@@ -12,10 +12,20 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # ASAP7 has one set of extraction rules, so every corner reads the same file.
-proc extract_corners {spef args} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$args
-  write_spef $spef
+# The routed layout is extracted as the sign-off does it, by OpenROAD on a DEF
+# of the layout (flow/rcx.tcl). The router's own extraction gave M2 about 20%
+# more capacitance and spread long wires' capacitance along them, and so read
+# hold at the register files' data pins up to 6.6 ps better than the sign-off,
+# and setup in the partition up to 11.5 ps worse.
+set ::rcx_script [file join [file dirname [info script]] rcx.tcl]
+proc extract_corners {spef} {
+  set stem [file rootname $spef]
+  write_def $stem.def
+  set ::env(RCX_DEF) $stem.def
+  set ::env(RCX_SPEF) $spef
+  set ::env(RCX_LEFS) [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
+  exec $::env(RCX_EXE) -no_splash -no_init -exit $::rcx_script > $stem.rcx.log 2>@1
+  file delete $stem.def
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }
