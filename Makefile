@@ -50,14 +50,17 @@ check: test-model test-pin-order test-def-compare bench-bsa_port bench-bsa_top r
 	check-bsa_port equiv-placed-bsa_port early-bsa_port early-bsa_top
 
 # HOLD BUFFERS
-# The routed netlists' hold repair cells by the class of path they sit on.
+# The routed netlists' hold repair cells by the class of path they sit on, and all their cells and cell area by class.
 HOLD_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+HOLD_NETLIST_bsa_port ?= build/bsa_port/final/bsa_port.v
+HOLD_NETLIST_bsa_top  ?= build/bsa_top/final/bsa_top.v
+HOLD_PORT_LEF         ?= build/bsa_port/final/views/bsa_port.lef
 .PHONY: hold-buffers
 hold-buffers:
-	$(PYTHON) scripts/hold_buffers.py --netlist build/bsa_port/final/bsa_port.v --lef $(HOLD_LEFS) --label bsa_port
-	$(PYTHON) scripts/hold_buffers.py --netlist build/bsa_top/final/bsa_top.v \
-	  --lef $(HOLD_LEFS) build/bsa_port/final/views/bsa_port.lef --label bsa_top
+	$(PYTHON) scripts/hold_buffers.py --netlist $(HOLD_NETLIST_bsa_port) --lef $(HOLD_LEFS) --label bsa_port --prefixes
+	$(PYTHON) scripts/hold_buffers.py --netlist $(HOLD_NETLIST_bsa_top) --lef $(HOLD_LEFS) $(HOLD_PORT_LEF) \
+	  --label bsa_top --prefixes
 
 # PICTURES
 # The committed pictures in runs/images are drawn at their final width: each level's routed layout, and its placed
