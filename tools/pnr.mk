@@ -144,10 +144,10 @@ abstract-bsa_port: $(PORT_PLACED_VIEWS)/bsa_port.lef
 PORT_RESULTS := $(call pnr_results,bsa_port)
 PORT_STAMPS  := build/bsa_port/pnr/stamps
 PORT_FINAL   := build/bsa_port/final
-pnr_cts_inputs   = $(addprefix $(PNR_FLOW)/,cts_pre_port.tcl post_cts_port.tcl post_cts.tcl scan_reorder.tcl \
+pnr_cts_inputs   = $(addprefix $(PNR_FLOW)/,cts_pre_port.tcl post_cts_port.tcl rf_ties.tcl post_cts.tcl scan_reorder.tcl \
 	scan_common.tcl repair_common.tcl port_buffers.tcl) $(abspath tools/router_hooks.tcl)
 pnr_eco_inputs   = $(PNR_FLOW)/eco.tcl $(PNR_FLOW)/eco_timing.tcl $(PNR_FLOW)/repair_common.tcl \
-	$(abspath tools/router_hooks.tcl)
+	$(PNR_FLOW)/rcx.tcl $(abspath tools/router_hooks.tcl)
 
 $(PORT_STAMPS)/cts.sha: $(PORT_RESULTS)/3_place.odb FORCE
 	$(call pnr_stamp,$< flow/bsa_port/config.mk $(PNR_SDC_bsa_port) $(pnr_cts_inputs))
@@ -172,7 +172,7 @@ define pnr_eco
 	cp $(call pnr_results,$(1))/5_1_grt.sdc $(call pnr_results,$(1))/5_route.sdc
 	. $(call pnr_vars,$(1)) && DB=$(call pnr_results,$(1))/5_3_fillcell.odb SDC=$(call pnr_results,$(1))/5_route.sdc \
 	  DRC_REPORT=$$REPORTS_DIR/5_route_drc.rpt OUT_DB=$(call pnr_results,$(1))/5_route.odb \
-	  OUT=$(abspath build/$(1)/eco) ROUTER_HOOK=$(abspath tools/router_hooks.tcl) \
+	  OUT=$(abspath build/$(1)/eco) ROUTER_HOOK=$(abspath tools/router_hooks.tcl) RCX_EXE=$(OPENROAD) \
 	  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) $(PNR_FLOW)/eco.tcl > build/$(1)/eco/eco.log 2>&1
 	grep -E '^(before|after|changed|detailed route call)' build/$(1)/eco/eco.log
 endef
@@ -189,6 +189,17 @@ $(PORT_FINAL)/bsa_port.def $(PORT_FINAL)/bsa_port.gds $(PORT_FINAL)/bsa_port.v &
 	cp $(PORT_RESULTS)/6_final.gds $(PORT_FINAL)/bsa_port.gds
 	cp $(PORT_RESULTS)/6_final.v $(PORT_FINAL)/bsa_port.v
 
+# FINAL EXTRACTION
+# Each level's final DEF is extracted as the sign-off extracts it, by OpenROAD,
+# and the views read that.
+define pnr_final_spef
+build/$(1)/final/$(1).spef: build/$(1)/final/$(1).def $(PNR_FLOW)/rcx.tcl
+	. $(call pnr_vars,$(1)) && RCX_DEF=$$(abspath $$<) RCX_SPEF=$$(abspath $$@) \
+	  RCX_LEFS="$$$$TECH_LEF $$$$SC_LEF $$$$ADDITIONAL_LEFS" \
+	  $(OPENROAD) -no_splash -no_init -exit $(PNR_FLOW)/rcx.tcl > build/$(1)/final/rcx.log 2>&1
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_final_spef,$(level))))
+
 .PHONY: cts-bsa_port route-bsa_port eco-bsa_port gds-bsa_port final-bsa_port
 cts-bsa_port: $(PORT_RESULTS)/4_cts.odb
 route-bsa_port: $(PORT_RESULTS)/5_3_fillcell.odb
@@ -198,16 +209,16 @@ final-bsa_port: $(PORT_FINAL)/bsa_port.def
 
 # VIEWS OF THE ROUTED PARTITION
 # As the placed views, one session a corner, from the partition's SDC without
-# set_driving_cell and with the final extraction. The flow's own SDC names
+# set_driving_cell and with the sign-off's extraction of the final DEF. The flow's own SDC names
 # each corner's macro library, which a session of one corner lacks.
 PORT_ROUTED_VIEWS := $(PORT_FINAL)/views
 $(PORT_ROUTED_VIEWS)/bsa_port.lef $(PORT_ROUTED_VIEWS)/bsa_port_slow.lib $(PORT_ROUTED_VIEWS)/bsa_port_typ.lib \
-		$(PORT_ROUTED_VIEWS)/bsa_port_fast.lib &: $(PORT_RESULTS)/6_final.gds $(PNR_FLOW)/abstract_port.tcl \
-		$(PNR_SDC_bsa_port)
+		$(PORT_ROUTED_VIEWS)/bsa_port_fast.lib &: $(PORT_RESULTS)/6_final.gds $(PORT_FINAL)/bsa_port.spef \
+		$(PNR_FLOW)/abstract_port.tcl $(PNR_SDC_bsa_port)
 	@mkdir -p $(PORT_ROUTED_VIEWS)
 	grep -v '^set_driving_cell' $(PNR_SDC_bsa_port) > $(PORT_ROUTED_VIEWS)/bsa_port.sdc
 	. $(call pnr_vars,bsa_port) && for corner in slow typ fast; do \
-	  CORNER_NAME=$$corner DB=$(PORT_RESULTS)/6_final.odb SPEF=$(PORT_RESULTS)/6_final.spef \
+	  CORNER_NAME=$$corner DB=$(PORT_RESULTS)/6_final.odb SPEF=$(abspath $(PORT_FINAL))/bsa_port.spef \
 	  SDC=$(abspath $(PORT_ROUTED_VIEWS))/bsa_port.sdc OUT=$(abspath $(PORT_ROUTED_VIEWS)) \
 	  $(LAYPNR) -exit -no_init $(PNR_FLOW)/abstract_port.tcl > $(PORT_ROUTED_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done

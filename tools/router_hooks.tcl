@@ -10,9 +10,3 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only -verbose
   set_dont_use $::env(DONT_USE_CELLS)
 }
-
-# laypnr's extraction keeps no parasitics where the router left a short
-# (RCX-0577) unless it is told to take the layout as it is.
-proc extract_as_routed {spef} {
-  extract_corners $spef -allow_connection_faults
-}

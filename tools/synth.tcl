@@ -79,7 +79,7 @@ if {[llength $gates]} {
 }
 
 # SYNTHESIS
-synthesize -effort [dict get $options effort] -stages $out/stages
+synthesize -goal area -effort [dict get $options effort] -stages $out/stages
 
 write_netlist $out/$top.v
 write_register_record $out/registers.tsv
