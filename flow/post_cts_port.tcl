@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] rf_ties.tcl]
+
 # MACRO CLOCKS
 # The register files are clocked ahead of the registers, from a tree of their
 # own on the clock pin's net: a root beside the first tree buffer, one buffer

@@ -73,6 +73,9 @@ export TNS_END_PERCENT   = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL       = $(FLOW_SCRIPTS)/cts_pre_port.tcl
 export POST_CTS_TCL      = $(FLOW_SCRIPTS)/post_cts_port.tcl
+# Once the tree is built, neighbouring write-mask pins of a register file
+# share a tie cell, 32 bits (3 um of its pin edge) to one (flow/rf_ties.tcl).
+export RF_TIE_GROUP      = 32
 # The register files' own tree: a root and a buffer a bank, then each macro's
 # two clock gates beside its clock pins, each gate driving one pin (about
 # 25 fF).
@@ -81,17 +84,18 @@ export MACRO_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export MACRO_CLOCK_GATE   = ICGx4_ASAP7_75t_L
 export FLOW_SDC          = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
-# The routed ECO pads hold to 14 ps, since the sign-off's own extraction read
-# up to 4 ps less at ports and registers (+8.4 ps at FF after padding to 10,
-# +8.6 after 12), and it gives the register files' clock pins the SDC's 8 ps
-# of hold uncertainty and 6 ps more (flow/eco.tcl).
-export ECO_HOLD_MARGIN   = 14
+# The routed ECO pads hold to 9 ps and gives the register files' clock pins
+# 1 ps of hold uncertainty over the SDC's 8 ps (flow/eco.tcl). Its extraction
+# is the sign-off's, which read hold at most 0.2 ps worse at registers and
+# 0.6 ps worse at register-file data pins (doc/plan.rst, Margins).
+export ECO_HOLD_MARGIN   = 9
 export MACRO_HOLD_PINS   = *u_macro/?clk
-export MACRO_HOLD_UNCERTAINTY = 14
-# Setup repair works to 35 ps, which the sign-off read about 7 ps better
-# than the routed ECO in the partition's first layout with gated register
-# files.
-export SETUP_SLACK_MARGIN = 35
+export MACRO_HOLD_UNCERTAINTY = 9
+# Setup repair on the estimates works to 30 ps, and the routed ECO repairs
+# what is left under 41 ps: release 1.1's 39.8 ps and a little. The sign-off
+# read +57.9 ps at 35 (release 1.2) and +57.6 ps at 30 (trim-port-1).
+export SETUP_SLACK_MARGIN = 30
+export ECO_SETUP_MARGIN   = 41
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 # A hook of the router's own, if the make include names one
