@@ -277,8 +277,12 @@ for a register's clock to output and the enable's logic. The routed partition (g
 +322 ps at SS, with 690 ps of arrival behind its fanout to twelve gates and macros, and +134 ps of hold at FF. The
 gate itself adds about 42 ps at FF and 70 ps at SS to the register files' clock, which they now see at about 114 ps
 at FF and 177 ps at SS, level with the registers, so E is spent. The register-file data pins then need hold cells
-(25 in gate-port-12), and the routed ECO gives their clock pins 6 ps more hold uncertainty than the SDC, since the
-sign-off's extraction reads them up to 6 ps worse than the flow's (runs/runs.rst, gate-port-1 to gate-port-12).
+(25 in gate-port-12). The routed ECO gives their clock pins 1 ps more hold uncertainty than the SDC (Margins below).
+
+Each register file's 64 write-mask pins are tied high. The tie repair gives every pin a tie cell of its own, 768 in
+the partition, so once the tree is built each group of 32 neighbouring pins (3 um of the pin edge) is tied to one
+cell, and the nets are kept whole under dont_touch. The tree builder read such nets badly: with them under
+dont_touch before the tree it built 629 clock buffers in place of 378, so the merge comes after it.
 
 Scan chains
 ~~~~~~~~~~~
@@ -287,6 +291,12 @@ The chains are stitched by place after the first placement, before the tree exis
 sat on another leaf buffer, and the derates below their common buffer cost a hold buffer at FF. Once the tree is
 built, each clock's chains are stitched again leaf group by leaf group, in nearest-neighbour order from the first
 chain's scan_in, and cut at the old lengths. A synchronizer's first stage stays off the chains.
+
+In release 1.2 the partition still had 471 hold cells on scan paths. Only 181 of them sat at the 338 joins between
+leaf groups. The other 289 were on hops inside one leaf group (0.8 um, 27.6 ps from clock to SI at FF), which keep
+about 12.5 ps of hold and met the sign-off by 7.6 to 13.7 ps without their cell, but sat under the routed ECO's
+14 ps. With the ECO at 9 ps (Margins) the partition has 127 scan hold cells. Ordering the leaf groups by clock
+arrival along the chain would take about 50 more a level, by a model of release 1.2's paths; it was not built.
 
 Partition tree
 ~~~~~~~~~~~~~~
@@ -312,6 +322,61 @@ That padding is what remains at the top: the feedthrough's ft_in and ft_out, and
 partitions with little more delay than their own clock-to-output. Hold repair reads a first global route, keeps
 5 ps in hand there, and pads only the ends that miss.
 
+A shorter trunk would not take out these cells. The budgets count from the mean arrival, which moves with the trunk,
+so only the derates shrink, by 0.1 of the change at SS and 0.063 at FF, where hold binds. By a model of release 1.2's
+2,103 port hold cells, a trunk 100 ps shorter takes out 75 and 200 ps shorter 534 (a quarter); a third needs about
+270 ps, more than the 220 to 250 ps at which the trunk reaches the partitions' pins. Of those cells about 970 come
+from the derates, 553 from the flow's margin, 288 from the 8 ps of hold uncertainty and 262 from where each end sits
+against the mean arrival. No trunk is built.
+
+Margins
+~~~~~~~
+
+The routed ECO extracts the layout as the sign-off does: OpenRCX on a DEF of the layout, with the kit's cut
+resistances, and one SPEF for every corner, since ASAP7 has one set of rules. On release 1.2's databases that SPEF
+is the sign-off's, and the flow's slack came this close to the sign-off's at each level's twenty worst hold and twenty
+worst setup ends, twenty register-file data pins and twenty partition inputs (rcx-1, in ps, positive where the flow
+reads better):
+
+===================================  ========================  ========================
+ends                                 router's extraction       sign-off's extraction
+===================================  ========================  ========================
+partition, hold                      +0.4 to +2.5              -0.9 to +0.1
+register-file data pins, hold        +4.4 to +6.6              -0.1 to +0.6
+partition, setup                     -11.5 to -5.1             -5.8 to 0.0
+top, hold                            +0.1 to +4.9              0.0 to +2.0
+partitions' inputs at the top, hold  +7.2 to +8.4              +1.9 to +2.0
+top, setup                           -9.5 to +31.7             -2.3 to -0.1
+===================================  ========================  ========================
+
+The 2 ps that remain at the partitions' inputs come from the SDC's reference register for the port budgets, which the
+flow picks when the tree is built and the sign-off after extraction; the two lie 2.0 ps apart at FF. The router's
+timer also reads two of the partition's setup ends 5.8 ps worse than the sign-off, on one OA332 cell.
+
+The sign-off must read at least +4 ps of hold at every end, at each level and across both levels, and setup no lower
+than release 1.1's: +39.8 ps in the partition, +66.6 ps at the top and +34.6 ps across both. The routed ECO pads hold
+to ECO_HOLD_MARGIN, which is those 4 ps, what the flow reads better than the sign-off, and what flat timing may lose
+against a level alone. In release 1.2 flat timing read hold 2.9 ps under the top's own run (+7.0 against +9.9 ps), so
+we hold back 3 ps at the top and 4 ps in the partition, whose ends were not listed apart there.
+
+====================================  ==============================  =====
+setting                               sum                             value
+====================================  ==============================  =====
+partition, ECO_HOLD_MARGIN            4 + 0.2 + 4, rounded up         9 ps
+partition, MACRO_HOLD_UNCERTAINTY     the SDC's 8 + 0.6, rounded up    9 ps
+top, ECO_HOLD_MARGIN                  4 + 0.2 + 3, rounded up         8 ps
+top, MACRO_HOLD_UNCERTAINTY           the SDC's 8 + 2.0               10 ps
+partition, ECO_SETUP_MARGIN           39.8 + 0.04, rounded up         41 ps
+top, ECO_SETUP_MARGIN                 66.6 + 0.1, rounded up          68 ps
+====================================  ==============================  =====
+
+MACRO_HOLD_UNCERTAINTY replaces the SDC's hold uncertainty at the clock pins that MACRO_HOLD_PINS names (the register
+files' in the partition, the partitions' at the top), so the ends that they capture are padded by that much more.
+Setup repair on the estimates after the tree and at global route (SETUP_SLACK_MARGIN) works to 30 ps at both levels,
+and the ECO repairs, on the sign-off's extraction, the ends still under ECO_SETUP_MARGIN. Across both levels the
+partition's setup floor holds if flat timing loses no more than 6.4 ps against the partition alone (it lost 0.2 ps in
+release 1.2 and 5.2 ps in release 1.1).
+
 Size
 ----
 
@@ -332,10 +397,17 @@ P           detector cells                 partition cells
 ==========  =============================  ==========================
 
 Every period puts the placed total far above 214,000, so we build with P = 32, which is nearest. The partition is
-about 1.6 times its estimate. Most of the excess is the 11,000 flops (the estimate's 10,000 of 0.36 um2 hold), the
-inverter that every ASAP7 flop needs on its only output (QN) when registers keep their polarity (about 10,000 cells),
-and the sixteen 11 x 11 products of the metric (about 10,000 cells). The top's own logic is 13,300 cells, within its
-estimate. The runs table records the synthesized and placed counts of each level.
+about 1.6 times its estimate. Most of the excess is the 9,531 flops (the estimate's 10,000 of 0.36 um2 hold), the
+inverters on the flops' only output (QN) where a reader needs the true value, and the sixteen 11 x 11 products of the
+metric (about 10,000 cells). make hold-buffers counts each level's cells by class. In release 1.2's partition 4,721
+of the 37,953 synthesized cells were inverters on register outputs and 1,839 on the full adders' inverted outputs
+(4,753 and 1,847 routed), where this section had given about 10,000 polarity inverters. The register-output
+inverters stay, since the sign-off's rtl check pairs each register with its source at the same polarity (tools/,
+Synthesis). The adders' inverters have a cause of the same kind that no register setting touches: the kit's full
+adder gives only the inverted sum and carry (SN, CON). Synthesis with the adder cells barred gave 44,456 cells, so
+they stay. The top's own logic is 13,353 synthesized cells, within its estimate, and 31,733 placed in release 1.2,
+most of them buffers on its 7,855 ports and their long wires. The runs table records the synthesized and placed
+counts of each level.
 
 Floorplan
 ---------

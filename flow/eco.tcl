@@ -65,7 +65,11 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
-if {$setup >= 0 && $hold >= $hold_margin && $slews == 0 && $caps == 0 && [dict size $marked] == 0} {
+set setup_margin 0
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {$setup >= $setup_margin && $hold >= $hold_margin && $slews == 0 && $caps == 0 && [dict size $marked] == 0} {
   puts "changed nothing: no setup, hold, limit or router misses"
   write_db $::env(OUT_DB)
   return
@@ -83,8 +87,8 @@ global_route -start_incremental
 if {$slews > 0 || $caps > 0} {
   repair_design
 }
-if {$setup < 0} {
-  repair_timing -setup -setup_margin 0
+if {$setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold < $hold_margin} {
   repair_hold $hold_margin

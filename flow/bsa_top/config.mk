@@ -75,25 +75,26 @@ export TNS_END_PERCENT   = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(FLOW_SCRIPTS)/post_cts_top.tcl
 export FLOW_SDC          = $(SDC_FILE)
-# Setup repair works to 60 ps: without a margin the sign-off read +58.2 ps on
-# u_grant's arm paths with the gated partition (top-gate-4), against +66.6 ps
-# in release 1.1.
-export SETUP_SLACK_MARGIN = 60
+# Setup repair on the estimates works to 30 ps, and the routed ECO, whose
+# extraction is the sign-off's, repairs what is left under 68 ps: release
+# 1.1's 66.6 ps and a little. At 30 ps the ECO read u_grant's arm paths at
+# +66.1 ps, and at 40 at +53.4 ps (trim-top-1, trim-top-2).
+export SETUP_SLACK_MARGIN = 30
+export ECO_SETUP_MARGIN   = 68
 # Hold is padded to 5 ps behind the tree, on a first global route, and the
 # project's own repair at global route mends what still misses.
 export HOLD_SLACK_MARGIN = 0
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
-# Routed, hold read up to 24 ps worse than at global route, and sign-off read
-# one end 6.6 ps worse than the ECO's own extraction (clock-top-9). The ECO on
-# the routed database pads the ends under 12 ps, and those that the
-# partitions' inputs capture under 20 ps: at 10 and at 13 ps the sign-off
-# read +6.7 ps at FF at u_port4's rx_data pins (top-gate-1, top-gate-2), with
-# 16 ps there +7.8 ps at the top's own registers (top-gate-3), and with 18 ps
-# +7.5 ps at SS at u_port6's rx_data pins (top-gate-5).
-export ECO_HOLD_MARGIN = 12
+# The ECO on the routed database pads the ends under 8 ps, and those that the
+# partitions' inputs capture under 10 ps. Its extraction is the sign-off's,
+# which read hold at most 0.2 ps worse at the top's own ends and 2.0 ps worse
+# at the partitions' inputs, where the SDC's reference register for the port
+# budgets is chosen after extraction there and at the tree here
+# (doc/plan.rst, Margins).
+export ECO_HOLD_MARGIN = 8
 export MACRO_HOLD_PINS = u_port*/clk_smp
-export MACRO_HOLD_UNCERTAINTY = 16
+export MACRO_HOLD_UNCERTAINTY = 10
 # A hook of the router's own, if the make include names one
 export ROUTER_HOOK ?=
 
