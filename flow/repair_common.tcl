@@ -1,8 +1,8 @@
 # HOLD REPAIR
-# Delay cells are barred with the platform's weak cells, and freed for hold
-# repair alone.
+# Delay cells are barred with the platform's weak cells, and those that
+# HOLD_DELAY_CELLS names are freed for hold repair alone.
 proc repair_hold {margin} {
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell _ASAP7_75t_*}]]
   repair_timing -hold -hold_margin $margin -verbose
   set_dont_use $::env(DONT_USE_CELLS)
 }

@@ -71,6 +71,11 @@ export TNS_END_PERCENT   = 100
 # CTS
 # Timing repair waits for the tree, behind the constraints read afresh.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder's leaves stop at BUFx16f: with BUFx24 free it made 54 BUFx24
+# leaves, and the clock tree drew 3.08 mW at TT against 2.56 without them
+# (trim-port-1, trim-port-2).
+export CTS_BUF_LIST      = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+	BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL       = $(FLOW_SCRIPTS)/cts_pre_port.tcl
 export POST_CTS_TCL      = $(FLOW_SCRIPTS)/post_cts_port.tcl
 # Once the tree is built, neighbouring write-mask pins of a register file
@@ -89,6 +94,7 @@ export HOLD_SLACK_MARGIN = 10
 # is the sign-off's, which read hold at most 0.2 ps worse at registers and
 # 0.6 ps worse at register-file data pins (doc/plan.rst, Margins).
 export ECO_HOLD_MARGIN   = 9
+export HOLD_DELAY_CELLS  = HB1xp67 HB2xp67 HB3xp67 HB4xp67
 export MACRO_HOLD_PINS   = *u_macro/?clk
 export MACRO_HOLD_UNCERTAINTY = 9
 # Setup repair on the estimates works to 30 ps, and the routed ECO repairs

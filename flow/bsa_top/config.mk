@@ -93,6 +93,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 # budgets is chosen after extraction there and at the tree here
 # (doc/plan.rst, Margins).
 export ECO_HOLD_MARGIN = 8
+# Hold repair takes the two largest delay cells alone. Most of the top's hold
+# cells sit on ports with a zero minimum delay, about 40 ps short each, where
+# the smaller cells went two or three to an end: 2,715 hold cells with all
+# four, 2,168 with these (trim-top-4, trim-top-5).
+export HOLD_DELAY_CELLS = HB3xp67 HB4xp67
 export MACRO_HOLD_PINS = u_port*/clk_smp
 export MACRO_HOLD_UNCERTAINTY = 10
 # A hook of the router's own, if the make include names one
