@@ -6,7 +6,7 @@
 # that missed (route-top-9), and 4,299 delay cells for 12 (clock-top-3).
 # -hold_missed_only pads only the ends under the margin.
 proc repair_hold {margin} {
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) {string cat */ $cell _ASAP7_75t_*}]]
   repair_timing -hold -hold_margin $margin -hold_missed_only -verbose
   set_dont_use $::env(DONT_USE_CELLS)
 }
