@@ -3,6 +3,23 @@ Integration notes
 
 These notes are for the chip that places bsa_top. The ports, protocols and registers are in the interface note.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 takes cells and hold cells out of both levels on the same RTL. The chip sees it in the views and the
+netlists only:
+
+* The outline, pins, pin order, layers and supply straps of bsa_top and of bsa_port are those of release 1.1, so
+  the LEFs and the floorplan do not change.
+* The views are written on the sign-off's own extraction of each routed level (OpenRCX), where release 1.2's came
+  from the router's. Each partition counts 75.00 mW at TT (75.45 mW before), and the arcs at the top's ports moved
+  with the new layouts (release 1.3's timing in the README's results table).
+* The routed netlists have fewer cells: 41,239 a partition (42,633) and 31,328 at the top's own level (31,733), with
+  24 tie cells on the register files' write masks where there were 768, and fewer hold cells. The scan chains keep
+  their order of partitions and their lengths, and the test pins are unchanged.
+* The clock reaches the top's registers 34 ps later on the mean at SS (488 against 454 ps), and the partitions'
+  registers 12 ps later (below).
+
 Changes in release 1.2
 ----------------------
 
@@ -23,16 +40,16 @@ Clocks and resets
 * clk_smp runs at 1.0 GHz and clk_cfg at 200 MHz, asynchronous to each other. Both enter on the north edge at
   the spine (x = 187.2 and 188.4 um).
 * Inside the block the clocks reach the registers after an insertion delay that the chip's tree must allow for
-  (flat timing on signoff-top-10 with the eight copies of signoff-port-10, release 1.2, mean over the register clock
+  (flat timing on signoff-top-11 with the eight copies of signoff-port-11, release 1.3, mean over the register clock
   pins):
 
   =======  ===================  ===============  ===============
   clock    clock pins           SS (ps)          FF (ps)
   =======  ===================  ===============  ===============
-  clk_smp  the top's registers  454 (406-509)    286 (240-329)
-  clk_smp  the partitions'      484 (428-548)    305 (265-351)
-  clk_smp  the register files   434 (381-493)    274 (234-318)
-  clk_cfg  the top's registers  179 (165-196)    111 (100-127)
+  clk_smp  the top's registers  488 (438-541)    303 (271-343)
+  clk_smp  the partitions'      496 (404-572)    314 (260-363)
+  clk_smp  the register files   443 (354-513)    281 (229-327)
+  clk_cfg  the top's registers  191 (176-206)    118 (107-130)
   =======  ===================  ===============  ===============
 
   The ranges run from the earliest arrival with the early derates to the latest with the late ones. The timing
@@ -49,10 +66,10 @@ Clocks and resets
 Port timing
 -----------
 
-Budgets count from the mean arrival of the clock at the top's own registers (the sign-off's convention, 433 ps at
-SS and 268 ps at FF above), not from the clock pin, with a BUFx4_ASAP7_75t_L driving every input and 5 fF on every
-output. The chip's launching and capturing registers are taken to see the clock at that mean arrival. Every
-minimum delay is 0:
+Budgets count from the mean arrival of the clock at the top's own registers (the sign-off's convention, 488 ps at
+SS and 303 ps at FF in the table above), not from the clock pin, with a BUFx4_ASAP7_75t_L driving every input and
+5 fF on every output. The chip's launching and capturing registers are taken to see the clock at that mean arrival.
+Every minimum delay is 0:
 
 =====================================  ==========  ===========
 ports                                  input (ps)  output (ps)
