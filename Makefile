@@ -182,12 +182,12 @@ handoff_results = $(patsubst $(CURDIR)/%,%,$(call pnr_results,$(1)))
 define handoff_level
 handoff-$(1): $(handoff_after_$(1)) handoff-views-$(1)
 	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).def $(HANDOFF_DIR)/$(1)/
-	cp $(handoff_results)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(HANDOFF_DIR)/$(1)/logs/$(1).spef $(HANDOFF_DIR)/$(1)/$(1).spef
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
 	$(PYTHON) scripts/pin_order.py --def $(HANDOFF_DIR)/$(1)/$(1).def --out $(HANDOFF_DIR)/$(1)/$(1).pins.tsv
 	$(PYTHON) scripts/handoff_manifest.py --level $(1) --dir $(HANDOFF_DIR)/$(1) --run $(HANDOFF_RUN_$(1)) \
 	  --rules $(HANDOFF_RULES) --spef $(1).spef --out $(HANDOFF_DIR)/$(1)/MANIFEST.txt \
-	  --made-from "router database=$(handoff_results)/6_final.odb" "final extraction=$(handoff_results)/6_final.spef" \
+	  --made-from "router database=$(handoff_results)/6_final.odb" "final DEF=build/$(1)/final/$(1).def" \
 	  --recorded $(call handoff_recorded,$(1)) $(handoff_recorded_$(1))
 endef
 $(foreach level,bsa_port bsa_top,$(eval $(call handoff_level,$(level))))
