@@ -295,8 +295,9 @@ chain's scan_in, and cut at the old lengths. A synchronizer's first stage stays 
 In release 1.2 the partition still had 471 hold cells on scan paths. Only 181 of them sat at the 338 joins between
 leaf groups. The other 289 were on hops inside one leaf group (0.8 um, 27.6 ps from clock to SI at FF), which keep
 about 12.5 ps of hold and met the sign-off by 7.6 to 13.7 ps without their cell, but sat under the routed ECO's
-14 ps. With the ECO at 9 ps (Margins) the partition has 127 scan hold cells. Ordering the leaf groups by clock
-arrival along the chain would take about 50 more a level, by a model of release 1.2's paths; it was not built.
+14 ps. With the ECO at 9 ps (Margins) the partition has 124 scan hold cells (signoff-port-11). Ordering the leaf
+groups by clock arrival along the chain would take about 50 more a level, by a model of release 1.2's paths; it was
+not built.
 
 Partition tree
 ~~~~~~~~~~~~~~

@@ -5,15 +5,113 @@ The burst-mode sample aligner terminates eight coherent PON upstream ports of an
 delay-and-correlate metric, measures its integer and fractional offset, and deals the aligned payload in 128-sample
 blocks to four equalizer lanes. The top adds a register port, the MAC's grant windows, burst statistics and a 512-bit
 two-stage feedthrough. It is built on ASAP7 as eight hardened port partitions (bsa_port, twelve fakeregfile_64x64
-macros each) in a top (bsa_top). Both levels, bsa_port and bsa_top, are signed off in release 1.2.
+macros each) in a top (bsa_top). Both levels, bsa_port and bsa_top, are signed off in release 1.3.
 
 <img src="runs/images/bsa_top_routed.png" width="320" alt="bsa_top routed, eight partitions in two columns of four">
 
 **Both levels are signed off.** bsa_port and bsa_top each give SIGNOFF PASS in `signoff run --release`, from a
-clean clone of commit 67b870d where the lock check runs: release 1.2 (runs/runs.rst, release-port-3 and
-release-top-3). It draws 75.45 mW a partition and 626.4 mW in all at TT on the workload, against 98.76 mW and 812.3 mW
-in release 1.1. Release 1.1 signed off both levels, release 1.0 bsa_port alone. RTL freeze is declared at commit
-8dcbacc, and release 1.2 changes rtl/ under it for the power report (runs/runs.rst, RTL freeze).
+clean clone of commit a7dedd3 where the lock check runs: release 1.3 (runs/runs.rst, release-port-4 and
+release-top-4). It places 41,239 cells a partition and 31,328 at the top's own level, 361,240 in all against
+372,797 in release 1.2, and draws 75.00 mW a partition and 622.43 mW in all at TT on the workload. Releases 1.2
+and 1.1 signed off both levels, release 1.0 bsa_port alone. RTL freeze is declared at commit 8dcbacc, and release
+1.2 changed rtl/ under it for the power report (runs/runs.rst, RTL freeze); release 1.3 changes no RTL.
+
+## Release 1.3
+
+Release 1.3 is declared at commit a7dedd3. It takes cells and hold cells out of both levels at their causes, on the
+same RTL, outline, pins and pin order, so the top's floorplan and the hand-off footprint stay as released. make
+hold-buffers now counts each level's cells and cell area by class (runs/runs.rst, classes-1).
+
+| class | bsa_port 1.2 | bsa_port 1.3 | bsa_top 1.2 | bsa_top 1.3 |
+|---|---|---|---|---|
+| flops | 9,531 | 9,531 | 4,837 | 4,837 |
+| clock gates | 5 | 5 | 73 | 73 |
+| inverters on register outputs | 4,753 | 4,758 | 1,838 | 1,865 |
+| inverters on adder outputs | 1,847 | 1,776 | 43 | 44 |
+| other inverters | 2,340 | 2,022 | 1,317 | 1,288 |
+| ties | 771 | 27 | 4 | 5 |
+| hold cells: port / macro / scan / other | 422 / 25 / 471 / 39 | 446 / 6 / 124 / 56 | 2,103 / 0 / 114 / 101 | 2,064 / 0 / 76 / 28 |
+| other repair buffers | 2,547 | 2,704 | 15,665 | 15,385 |
+| clock tree | 402 | 393 | 390 | 415 |
+| logic | 19,480 | 19,391 | 5,248 | 5,248 |
+| **cells** | **42,633** | **41,239 (-3.3%)** | **31,733** | **31,328 (-1.3%)** |
+| **cell area** | **6,996.2 um2** | **6,894.6 um2 (-1.5%)** | **4,612.2 um2** | **4,528.9 um2 (-1.8%)** |
+| hold cells | 957 | 632 | 2,318 | 2,168 |
+
+The 1.2 columns count kept copies of release 1.2's routed netlists, the 1.3 columns signoff-port-11 and
+signoff-top-11. What changed, each at its cause:
+
+* **Extraction.** The routed ECO padded every end to 14 ps of hold, and the register files' and partitions' clock
+  pins by 6 and 8 ps more, because the sign-off read hold up to 6 ps worse there than the flow. The flow's own
+  extraction gave M2 about 20% more capacitance and spread long wires' capacitance along them (rcx-1). The routed
+  layout is now extracted as the sign-off does, with OpenRCX on a DEF of the layout (flow/rcx.tcl), and the flow's
+  slack at each level's worst ends came within 1 ps of the sign-off's (2 ps at the top's partition inputs, from the
+  port budgets' reference register). The margins are derived from what remains (plan, Margins): the ECO pads hold to
+  9 ps in the partition and 8 ps at the top, and repairs setup under 41 and 68 ps.
+* **Scan hold cells.** 289 of the partition's 471 sat on hops inside one leaf group, which kept about 12.5 ps of
+  hold but sat under the 14 ps margin. With the margin at 9 ps the partition has 124.
+* **Ties.** Each register file's write-mask pins are tied 32 to a tie cell once the tree is built (771 to 27 ties).
+* **Synthesis** builds for area (37,408 cells against 37,953, and a better estimated slack).
+* **Tree and hold cells.** The partition's tree builder stops at BUFx16f, which took its clock tree from 3.08 to
+  2.56 mW (trim-port-1, trim-port-2). The top's hold repair takes the two largest delay cells, since its port ends
+  are about 40 ps short each (2,715 to 2,168 hold cells, trim-top-4, trim-top-5).
+
+The inverters on register outputs stay. The kit's flops have only QN, and the register settings of synthesis keep
+each register at its source's polarity. Only the register policy free lets a register store its complement: the
+routed partition then had 41,460 cells, but the sign-off's rtl check failed ("fail registers: 6412 of 8559
+registers' next states differ from the RTL"), since it pairs each register with its source at the same polarity
+(free-port-1, tools/README.rst). The adders' inverters come from the kit's full adder, whose sum and carry are
+inverted; barring it gave 44,456 cells. A designed trunk would cut the top's port hold cells by a quarter at most
+(plan, Top tree), so none is built.
+
+What it did to timing, power and the drop (signoff-port-11, signoff-top-11, flat-timing):
+
+| figure | release 1.1 | release 1.2 | release 1.3 |
+|---|---|---|---|
+| bsa_port setup (SS) / hold (FF) | +39.8 / +9.6 ps | +57.9 / +12.7 ps | +52.5 / +9.2 ps |
+| bsa_top setup (SS) / hold (FF) | +66.6 / +8.2 ps | +104.4 / +9.9 ps | +83.7 / +8.1 ps |
+| flat setup (SS) / hold (FF) | +34.6 / +4.4 ps | +57.7 / +7.0 ps | +51.8 / +8.1 ps |
+| bsa_port power at TT (register files / sequential / combinational / clock tree) | 98.76 mW | 75.45 mW (58.33 / 8.46 / 5.81 / 2.84) | 75.00 mW (58.35 / 8.46 / 5.65 / 2.56) |
+| bsa_top power at TT | 812.26 mW | 626.37 mW | 622.43 mW |
+| static drop, bsa_port VDD / VSS | 0.27% / 0.26% | 0.19% / 0.18% | 0.19% / 0.18% |
+| static drop, bsa_top VDD / VSS | 1.73% / 1.76% | 1.33% / 1.34% | 1.32% / 1.33% |
+| partition utilization at the floorplan (52% at start) | 52% | 52.2% | 52.0% (release 1.1's outline) |
+
+Setup stays above release 1.1's at each level and across both, and hold above 4 ps everywhere. The rtl check leaves
+778 of the partition's 30,984 compare points to random runs, as in release 1.2.
+
+**The target is missed.** It asked for at most 37,500 placed cells a partition and 30,000 at the top's own level;
+release 1.3 has 41,239 and 31,328. What limits it:
+
+* In the partition, 9,531 flops and 4,758 inverters on their outputs, which stay while the sign-off pairs registers
+  at their source's polarity, 1,776 on adder outputs, and 19,391 cells of logic, which the RTL sets.
+* At the top, 7,396 port buffers, which the sign-off asks for at every port that switches, 6,576 buffers on the long
+  wires from the ports across the partitions (load_slew and max_length), and 2,064 hold cells on ports with a zero
+  minimum delay, most of which the 5% derates on the tree's depth make.
+
+Three attempts were made: synthesis that lets registers store their complement (free-port-1: 41,460 cells, and
+the rtl check fails); synthesis settings for fewer cells (synth-1: goal area taken, the weak cells and the adders'
+removal not); and the layouts of release 1.3 (trim-port-1 to trim-top-5), with the top's port buffers as BUFx12f
+tried too (8,491 repair buffers at placement against 7,897, not taken).
+
+From a clean clone of a7dedd3 placed beside the lock, `make check`, `make signoff` and `make handoff` ran, and then
+`signoff run --release` at each level, each with its own --out (runs/runs.rst, release-port-4 and release-top-4).
+
+| level | release run | signed off |
+|---|---|---|
+| bsa_port | SIGNOFF PASS, 29 checks passed, lock 3 of 3 (runs/signoff/bsa_port.release-1.3.txt) | yes |
+| bsa_top | SIGNOFF PASS, 30 checks passed, lock 3 of 3, levels among them (runs/signoff/bsa_top.release-1.3.txt) | yes |
+
+On 15 cores, with the sign-off runs on -j 8 and the router on 8 threads: `make check` took 14 minutes 57 s, `make
+signoff` 48 minutes 41 s (bsa_port's whole run about 9 minutes, bsa_top's about 35), and the release runs 11 minutes
+47 s and 34 minutes 57 s (at most 11.9 GB), beside the drc seed runs. drc found no judged marker on the default
+windows or seeds 1 and 2 at either level. The hand-off MANIFESTs name commit a7dedd3 and the two release runs
+(runs/handoff).
+
+<img src="runs/images/bsa_port_routed.png" width="420" alt="bsa_port routed, release 1.3">
+<img src="runs/images/bsa_top_routed.png" width="320" alt="bsa_top routed, release 1.3">
+
+The routed partition and top of release 1.3, drawn by make pictures.
 
 ## Release 1.2
 
@@ -40,7 +138,7 @@ What it costs, against release 1.1 (signoff-port-8 and signoff-top-8):
 |---|---|---|
 | partition cells placed (the sign-off's count) | 42,121 | 42,633 (+1.2%), 24 of them clock gates |
 | partition cell area | 6,926 um2 | 6,996 um2 (+1.0%) |
-| partition utilization | 52% at start | 52.2% floorplan (release 1.1's outline), 59.5% routed | signoff-port-10 |
+| partition utilization | 52% at start | 52.2% floorplan (release 1.1's outline), 59.5% routed (signoff-port-10) |
 | hold cells, bsa_port / bsa_top | 622 / 2,140 | 957 / 2,318 |
 | bsa_port setup (SS) / hold (FF) | +39.8 / +9.6 ps | +57.9 / +12.7 ps |
 | bsa_top setup (SS) / hold (FF) | +66.6 / +8.2 ps | +104.4 / +9.9 ps |
@@ -90,10 +188,10 @@ signoff` 48 minutes 57 s (bsa_port's whole run 7 minutes 33 s, bsa_top's 37 minu
 9 minutes 19 s and 38 minutes 0 s (at most 10.8 GB), beside the top's drc seed runs. The hand-off MANIFESTs name commit 67b870d and the
 two release runs (runs/handoff).
 
-<img src="runs/images/bsa_port_routed.png" width="420" alt="bsa_port routed, release 1.2">
-<img src="runs/images/bsa_top_routed.png" width="320" alt="bsa_top routed, release 1.2">
+<img src="runs/images/bsa_port_routed_release_1.2.png" width="420" alt="bsa_port routed, release 1.2">
+<img src="runs/images/bsa_top_routed_release_1.2.png" width="320" alt="bsa_top routed, release 1.2">
 
-The routed partition and top of release 1.2, drawn by make pictures.
+The routed partition and top of release 1.2, drawn by make pictures at commit 67b870d and kept under these names.
 
 ## Release 1.1
 
@@ -147,8 +245,8 @@ Release 1.1 (above) closes that item: the markers were the partition's own vias,
 ## Rebank results
 
 The rebank doubles the register files to twelve per port. The bench runs each case against the reference model,
-and the sign-off's bench check reads the figures from every run at both levels (signoff-port-8 and signoff-top-8, as
-in signoff-port-6 and signoff-top-6):
+and the sign-off's bench check reads the figures from every run at both levels (signoff-port-12 and signoff-top-12,
+release 1.3's clean run, as in signoff-port-6 and signoff-top-6):
 
 | figure | required | measured | testbench runs |
 |---|---|---|---|
@@ -157,71 +255,70 @@ in signoff-port-6 and signoff-top-6):
 
 ## Targets and results
 
-The figures come from `make signoff` on the clean clone of release 1.2, commit 67b870d (signoff-port-10 and
-signoff-top-10 in [runs/runs.rst](runs/runs.rst)), whose layouts are those of signoff-port-9 and signoff-top-9.
+The figures come from `make signoff` on the clean clone of release 1.3, commit a7dedd3 (signoff-port-12 and
+signoff-top-12 in [runs/runs.rst](runs/runs.rst)), whose layouts are those of signoff-port-11 and signoff-top-11.
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port: setup +57.9 ps (SS), hold +12.7 ps (FF); bsa_top: setup +104.4 ps (SS), hold +9.9 ps (FF); flat across both levels: setup +57.7 ps, hold +7.0 ps | signoff-port-10, signoff-top-10, flat-timing |
-| power at TT on the workload | bsa_port at most 84 mW, bsa_top about 695 mW (release 1.2) | bsa_port 75.45 mW, bsa_top 626.37 mW | signoff-port-10, signoff-top-10 |
+| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port: setup +52.5 ps (SS), hold +9.2 ps (FF); bsa_top: setup +83.7 ps (SS), hold +8.1 ps (FF); flat across both levels: setup +51.8 ps, hold +8.1 ps | signoff-port-12, signoff-top-12, flat-timing |
+| power at TT on the workload | bsa_port at most 84 mW, bsa_top about 695 mW (release 1.2); at most release 1.2's (release 1.3) | bsa_port 75.00 mW, bsa_top 622.43 mW | signoff-port-12, signoff-top-12 |
 | throughput with every lane ready | 16 samples a cycle | 16.0 | top bench, top_workload |
 | last preamble sample to offsets | at most 24 cycles | 16 | top bench, every run |
 | first payload sample to its lane | at most 34 cycles | 24 | top bench, every run |
 | feedthrough | exactly 2 cycles | 2 | top bench, every run |
 | buffer capacity | 2,048 samples | 2,048 | top_capacity_o0, top_capacity_o15 |
-| placed cells | about 214,000 | 372,797 (8 x 42,633 + 31,733, routed) | signoff-port-10, signoff-top-10 |
-| hold cells | (cut at their causes) | 957 in the partition, 2,318 at the top (622 and 2,140 in release 1.1) | make hold-buffers, runs/runs.rst |
-| clock insertion delay at SS | (for the chip) | mean 454 ps at the top's registers, 484 ps at the partitions', 434 ps at the register files; skew 168 ps over all 81,194 clock pins | flat-timing |
-| partition utilization | 52% at start | 52.2% floorplan (release 1.1's outline), 59.5% routed | signoff-port-10 |
+| placed cells | about 214,000; release 1.3 at most 37,500 a partition and 30,000 at the top's own level | 361,240 (8 x 41,239 + 31,328, routed): **missed** (Release 1.3 above) | signoff-port-12, signoff-top-12 |
+| cell area | lower than release 1.2's at both levels | 6,894.6 um2 a partition (6,996.2), 4,528.9 um2 at the top (4,612.2) | make hold-buffers |
+| hold cells | (cut at their causes) | 632 in the partition, 2,168 at the top (957 and 2,318 in release 1.2) | make hold-buffers, runs/runs.rst |
+| clock insertion delay at SS | (for the chip) | mean 488 ps at the top's registers, 496 ps at the partitions', 443 ps at the register files; skew 218 ps over all 81,194 clock pins | flat-timing |
+| partition utilization | 52% at start | 52.0% floorplan (release 1.1's outline), 58.9% after placement | signoff-port-12, check-routed-bsa_port |
 | channels between partitions | at most 12 um | 10.64 um | check-routed-bsa_top |
 | top outline | 1:1.2 | 376.7 x 452.0 um | check-routed-bsa_top |
-| SLVT share | at most 35% | 11.3% bsa_port, 18.3% bsa_top (routed) | check-routed-bsa_port, check-routed-bsa_top |
-| static drop, per rail | at most 2.5% (the specification); the project's budget is 0.5% in bsa_port and 2.0% in bsa_top, since the drops add | bsa_port 0.19% VDD, 0.18% VSS (fed at its pins, worst at a register file); bsa_top 1.33% VDD, 1.34% VSS (fed at the bumps of doc/integration.rst) | signoff-port-10, signoff-top-10 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 29 and 20 | signoff-port-10, signoff-top-10 |
+| SLVT share | at most 35% | 10.9% bsa_port, 14.0% bsa_top (routed) | check-routed-bsa_port, check-routed-bsa_top |
+| static drop, per rail | at most 2.5% (the specification); the project's budget is 0.5% in bsa_port and 2.0% in bsa_top, since the drops add | bsa_port 0.19% VDD, 0.18% VSS (fed at its pins, worst at a register file); bsa_top 1.32% VDD, 1.33% VSS (fed at the bumps of doc/integration.rst) | signoff-port-12, signoff-top-12 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 29 and 20 | signoff-port-12, signoff-top-12 |
 | coverage | 90% of lines and branches | bsa_port 100%, bsa_top 100% of lines, 264 of 266 branches | signoff, both levels |
 | scan | every chain shifts | bsa_port 8 chains, bsa_top 10 chains (81,063 flops), 0 wrong, 0 unknown | scan-shift-bsa_port, scan-shift-bsa_top |
 | control outputs after reset | never X | 138 known and idle from four edges after the resets rise | four-state-bsa_top |
-| sign-off | SIGNOFF PASS at both levels | bsa_port SIGNOFF PASS, 29 passed (runs/signoff/bsa_port.txt); bsa_top SIGNOFF PASS, 30 passed (runs/signoff/bsa_top.txt); both again with the release bars | signoff-port-10, signoff-top-10, release-port-3, release-top-3 |
+| sign-off | SIGNOFF PASS at both levels | bsa_port SIGNOFF PASS, 29 passed (runs/signoff/bsa_port.txt); bsa_top SIGNOFF PASS, 30 passed (runs/signoff/bsa_top.txt); both again with the release bars | signoff-port-12, signoff-top-12, release-port-4, release-top-4 |
 
 ## Closed in this pass
 
-- **The partition's power is 23.6% lower** (98.76 to 75.45 mW at TT on the workload, target at most 84 mW), and the
-  top's 22.9% (812.3 to 626.4 mW, target about 695 mW), by gating every register file's clocks (Release 1.2 above).
-  A stuck-open gate changes no output, so make check now counts each register file's clock edges against its
-  enabled writes and reads (make rf-clocks-bsa_port).
-- Timing margins are kept: setup and hold at each level are at or above release 1.1's, and the static drop fell at
-  both levels.
-- The register files' supply vias are drawn in the grid stage, and the routed partition's via swap is retired. make
-  probe-macro-regions finds no marker on the register-file footprints, and drc finds none on the default windows or
-  seeds 1 and 2 at either level.
-- The partition's outline is now fixed in its configuration, and rst_n has a buffer at its pin by rule, where release
-  1.1 had one by chance.
+- **Hold padding now follows a measured difference.** The flow extracts the routed layout as the sign-off does, and
+  its slack came within 1 ps of the sign-off's (2 ps at the top's partition inputs). The margins are derived from
+  that (plan, Margins), and the hold cells fell from 957 to 632 in the partition and from 2,318 to 2,168 at the top.
+  The partition's scan hold cells fell from 471 to 124.
+- **Cells and cell area are lower at both levels**: 41,239 cells a partition (42,633) and 31,328 at the top (31,733),
+  with the write-mask ties merged (771 to 27), synthesis for area, and fewer delay cells at the top.
+- The partition's power is 75.00 mW (75.45 in release 1.2), with its clock tree at 2.56 mW (2.84).
+- make hold-buffers counts each level's cells and cell area by class, and the plan's Size section gives the counts
+  of inverters on register and adder outputs, where it gave about 10,000.
 
 ## Open
 
+- **The release 1.3 cell target is missed**: 41,239 a partition against at most 37,500, and 31,328 at the top's own
+  level against at most 30,000. The limits are in Release 1.3 above: the register-output inverters (4,758 a
+  partition, 1,865 at the top), which stay while the sign-off's rtl check pairs registers at their source's
+  polarity, the top's port buffers and long-wire buffers (13,972), and its port hold cells (2,064).
 - The placed total is 1.7 times the 214,000-cell estimate; we build with P = 32. The causes are in the plan (Size).
-  The sign-off counts 316,893 cells over both levels (all_levels_cells, signoff-top-9), since it counts the partition's cells in
-  its own way.
-- The top's trunk is the tree builder's, not a hand-built trunk on M6 and M7 with a non-default rule, which was not
-  built. It reaches the partitions' clock pins at about 220 to 250 ps at SS (each copy's mean register arrival less
-  the partition's own 211 ps), no earlier than before the clock pins moved; the top's registers' mean arrival fell by
-  55 ps, about 35 ps of it from the partition's shorter tree. The plan puts the 480 um to the farthest pin at 200 to
-  260 ps with repeaters. The top's 2,103 port hold cells (release 1.2) follow from that depth.
+- The top's trunk is the tree builder's. A designed trunk would take out a quarter of the top's port hold cells at
+  best (plan, Top tree), so none was built.
+- Ordering each scan chain's leaf groups by clock arrival would take out about 50 more hold cells a level, by a model
+  of release 1.2's paths; it was not built.
+- 31 of the top's hold cells in release 1.2 met hold by 13.5 ps without them (put in on the tree's estimates), and
+  nothing removes a spare hold cell.
+- The router's timer reads the top's output ports 10 to 57 ps worse at setup than the sign-off, whatever the
+  parasitics, and two of the partition's setup ends 5.8 ps worse; these were left as they are.
 - Mutant 21 (bit 18 of the peak's value) survives at the top; no input reaches it (plan, Peak search).
 - The routed netlist leaves the lane frac outputs X after reset where the RTL has them known. In bsa_launch the
   word's frac is picked from entry_frac by fifo_entry, and neither is reset: the RTL's if takes an X select as
   false and gives 0, the gates pass the X. frac is read only with valid, and no control output depends on it.
 - Every figure through the register file is an estimate, since it has typical views only.
-- The flat timing's hold (+7.0 ps at FF, u_stats.frac[10] to det1_frac[4]) is 2.9 ps under the sign-off's for the
-  top alone (+9.9 ps).
 - Reading one bank a cycle would save about 10 mW more a partition (65.04 mW on the bank-gate RTL, kept-port-1).
   It is not taken: its enables change only the power, and neither the bench nor the clock-edge check would see them
   go wrong. It waits for a check of each case's read count against the reference model's.
-- The gates spend the register files' early clock (42 ps at FF in each gate), so 25 register-file data pins take a
-  hold cell, and the flow's extraction reads hold at those pins, and at the partitions' inputs at the top, up to 6 ps
-  better than the sign-off's. The routed ECO pads those ends by that much more, which holds the margins but is a
-  correction for an extraction that differs, not a cure.
-- The partition's hold cells rose from 622 to 957, most on scan paths, since its ECO pads every end to 14 ps.
+- make rf-clocks-bsa_port runs the partition's bench only; the top's bench and the routed netlists were not run with
+  the register-file clock checker.
 
 ## Using it
 
@@ -236,16 +333,16 @@ hook scripts in flow/.
 `make check` runs the model's unit tests, the pin-order and DEF comparison scripts' tests, both benches with coverage
 and mutants, the register files' clock-edge check in the simulator, synthesis and the partition through global placement
 with its floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of both
-levels. `make signoff` took 48 minutes 57 s in release 1.2's clean run (-j 8 and 8 router threads); its own checks
+levels. `make signoff` took 48 minutes 41 s in release 1.3's clean run (-j 8 and 8 router threads); its own checks
 (`make own-checks`) are the floorplan, pin, layer and SLVT check on both routed layouts, the scan shift through every
 chain of both levels, the four-state reset run, flat timing and clock arrivals across both levels in both modes at SS
 and FF. Each fails on any miss, missing input or unread log line; the check that placed the top's DRC markers on the
 register files' supply bars (make check-markers-bsa_top) was retired in release 1.1, with the 'tool:' row that it stood
 in for. `make signoff` also writes the hand-off views, which the integration notes (Views) list. Other targets: `make
 cases` regenerates tests/cases from the model, `make place-bsa_top` places the top, `make hold-buffers` counts each
-routed level's hold cells by path class, `make pictures` draws the committed pictures, `make compare-def-LEVEL
-REF_DEF=...` shows whether a routed layout differs from an earlier one in its metal only, and `make probe-macro-regions`
-runs the kit's deck on the partition's wiring over its register files alone.
+routed level's hold cells by path class and all its cells and cell area by class, `make pictures` draws the committed
+pictures, `make compare-def-LEVEL REF_DEF=...` shows whether a routed layout differs from an earlier one in its metal
+only, and `make probe-macro-regions` runs the kit's deck on the partition's wiring over its register files alone.
 
 | folder | contents |
 |---|---|
