@@ -122,12 +122,12 @@ DR-21  The routed ECO padded every end to 14 ps of     moderate  The flow extrac
        hold and the register files' clock pins by 6              does, with OpenRCX on a DEF of the layout             the sign-off's at each level's worst
        ps more, and the top's partition inputs by 8,             (flow/rcx.tcl), and the margins are derived from      ends, 2 ps at the top's partition
        to cover an extraction that read hold up to 6             what still differs (plan, Margins). The partition's   inputs), trim-port-1 and trim-top-3,
-       ps better than the sign-off's. Its cause was              hold cells fell from 957 to 658 and its scan hold     signoff-port-11 and signoff-top-11
-       not found, and 289 scan hops inside one leaf              cells from 471 to 127                                 (setup and hold above their floors)
+       ps better than the sign-off's. Its cause was              hold cells fell from 957 to 632 and its scan hold     signoff-port-11 and signoff-top-11
+       not found, and 289 scan hops inside one leaf              cells from 471 to 124                                 (setup and hold above their floors)
        group took a cell they did not need
 DR-22  About 4,700 of the partition's cells were       minor     None in the design. A register may store its          free-port-1 (the rtl check fails on
-       inverters on register outputs, put there by               complement only under the register policy free, and   6,412 of 8,559 registers), make
-       synthesis. The plan gave about 10,000, and no             the sign-off's rtl check then fails, since it pairs   hold-buffers (4,738 register-output
-       setting that made them was named                          each register with its source at the same polarity.   inverters in trim-port-1), plan (Size)
+       inverters on register outputs, put there by               complement only where synthesis may join registers,   6,412 of 8,559 registers), make
+       synthesis. The plan gave about 10,000, and no             the sign-off's rtl check then fails, since it pairs   hold-buffers (4,758 register-output
+       setting that made them was named                          each register with its source at the same polarity.   inverters in signoff-port-11), plan (Size)
                                                                  The plan's Size section gives the counts
 =====  ==============================================  ========  ====================================================  ==========================================

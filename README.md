@@ -57,8 +57,8 @@ signoff-top-11. What changed, each at its cause:
   are about 40 ps short each (2,715 to 2,168 hold cells, trim-top-4, trim-top-5).
 
 The inverters on register outputs stay. The kit's flops have only QN, and the register settings of synthesis keep
-each register at its source's polarity. Only the register policy free lets a register store its complement: the
-routed partition then had 41,460 cells, but the sign-off's rtl check failed ("fail registers: 6412 of 8559
+each register at its source's polarity. Only letting synthesis join registers lets a register store its complement:
+the routed partition then had 41,460 cells, but the sign-off's rtl check failed ("fail registers: 6412 of 8559
 registers' next states differ from the RTL"), since it pairs each register with its source at the same polarity
 (free-port-1, tools/README.rst). The adders' inverters come from the kit's full adder, whose sum and carry are
 inverted; barring it gave 44,456 cells. A designed trunk would cut the top's port hold cells by a quarter at most
@@ -90,9 +90,9 @@ release 1.3 has 41,239 and 31,328. What limits it:
   minimum delay, most of which the 5% derates on the tree's depth make.
 
 Three attempts were made: synthesis that lets registers store their complement (free-port-1: 41,460 cells, and
-the rtl check fails); synthesis settings for fewer cells (synth-1: goal area taken, the weak cells and the adders'
-removal not); and the layouts of release 1.3 (trim-port-1 to trim-top-5), with the top's port buffers as BUFx12f
-tried too (8,491 repair buffers at placement against 7,897, not taken).
+the rtl check fails); synthesis settings for fewer cells (synth-1: building for area taken, the weak cells and the
+adders' removal not); and the layouts of release 1.3 (trim-port-1 to trim-top-5), with the top's port buffers as
+BUFx12f tried too (8,491 repair buffers at placement against 7,897, not taken).
 
 From a clean clone of a7dedd3 placed beside the lock, `make check`, `make signoff` and `make handoff` ran, and then
 `signoff run --release` at each level, each with its own --out (runs/runs.rst, release-port-4 and release-top-4).
