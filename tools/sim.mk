@@ -25,13 +25,16 @@ scan-shift-bsa_top:
 FOUR_STATE_SEED ?= 1
 FOUR_STATE_THREADS ?= 4
 FOUR_STATE_DIR ?= build/four_state
-FOUR_STATE_TB ?= tb/four_state_tb.sv
+# From release 1.4 the bench is the frac ECO's patched copy, which also holds the 32 lane frac outputs to 0.
+FOUR_STATE_TB ?= $(FRAC_DIR)/tb/four_state_tb.sv
+FOUR_STATE_FRAC_LANES ?= 32
 FOUR_STATE_PLUSARGS ?=
 
 .PHONY: four-state-bsa_top
-four-state-bsa_top:
+four-state-bsa_top: $(FOUR_STATE_TB)
 	/usr/bin/time -f "four-state run of bsa_top: %e s, %M kB" python3 scripts/four_state.py \
 	  --netlist $(FINAL_NETLIST_bsa_top) --blocks $(FINAL_NETLIST_bsa_port) --testbench $(FOUR_STATE_TB) \
+	  --frac-lanes $(FOUR_STATE_FRAC_LANES) \
 	  --cells $(ASAP7_CELL_MODELS) --models $(MACRO_MODELS) --out $(FOUR_STATE_DIR) --timeout $(SIM_TIMEOUT_S) \
 	  --simulate "$(POPPY) sim -f {files} --top four_state_tb --seed $(FOUR_STATE_SEED) -nospecify \
 	  --threads $(FOUR_STATE_THREADS) $(FOUR_STATE_PLUSARGS)"

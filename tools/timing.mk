@@ -5,8 +5,8 @@ KIT_DIR ?= build/kit/asap7
 # FLAT TIMING
 # The top with every routed partition copy flattened in, from the two levels' sign-off runs, one laypnr session per
 # mode and corner. {corner} stands for SS or FF.
-FLAT_TOP_RUN      ?= build/signoff/bsa_top.full
-FLAT_PORT_RUN     ?= build/signoff/bsa_port.full
+FLAT_TOP_RUN      ?= $(RELEASE_RUN_bsa_top)
+FLAT_PORT_RUN     ?= $(RELEASE_RUN_bsa_port)
 FLAT_TOP_NETLIST  ?= $(FLAT_TOP_RUN)/layout/final.v
 FLAT_PORT_NETLIST ?= $(FLAT_PORT_RUN)/layout/final.v
 FLAT_TOP_SPEF     ?= $(FLAT_TOP_RUN)/parasitics/{corner}.spef

@@ -144,11 +144,12 @@ POPPY ?= poppy
 SCAN_SHIFT_SEED ?= 1
 SCAN_SHIFT_THREADS ?= 4
 SCAN_SHIFT_DIR ?= build/bsa_port/scan_shift
-SCAN_SHIFT_NETLIST ?= build/bsa_port/final/bsa_port.v
+SCAN_SHIFT_NETLIST ?= $(FINAL_NETLIST_bsa_port)
+SCAN_SHIFT_DEF ?= $(FINAL_DEF_bsa_port)
 ASAP7_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: scan-shift-bsa_port
 scan-shift-bsa_port:
-	python3 scripts/scan_shift.py --def build/bsa_port/final/bsa_port.def --netlist $(SCAN_SHIFT_NETLIST) \
+	python3 scripts/scan_shift.py --def $(SCAN_SHIFT_DEF) --netlist $(SCAN_SHIFT_NETLIST) \
 	  --cells $(ASAP7_CELL_MODELS) --models tb/models/fakeregfile_64x64.v --out $(SCAN_SHIFT_DIR) \
 	  --simulate "$(POPPY) sim -f {files} --top scan_shift_tb --seed $(SCAN_SHIFT_SEED) -nospecify --threads $(SCAN_SHIFT_THREADS)"
