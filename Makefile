@@ -1,8 +1,33 @@
+# RELEASES
+# Release 1.3 builds from rtl/, tb/ and the flow as they were released. Release 1.4 is release 1.3's routed layout
+# with the frac ECO: eco/ holds its RTL and four-state bench changes as patches, which apply to a copy of rtl/ and
+# tb/ in FRAC_DIR, and flow/frac_eco.tcl draws it on release 1.3's routed partition (tools/eco.mk runs it).
+# make signoff, the hand-off and the own checks take the release that RELEASE_DIR names: frac, release 1.4, by
+# default, or final, release 1.3 (make signoff-1.3).
+FRAC_DIR         := build/frac
+FRAC_PATCHES     := $(sort $(wildcard eco/*.patch))
+FRAC_SOURCES     := $(FRAC_DIR)/sources.done
+frac_rtl_of       = $(patsubst rtl/%,$(FRAC_DIR)/rtl/%,$(call rtl_of,$(1)))
+RELEASE_DIR      ?= frac
+RELEASE_CONFIG_bsa_port ?= signoff/bsa_port.$(RELEASE_DIR).toml
+RELEASE_CONFIG_bsa_top  ?= signoff/bsa_top.$(RELEASE_DIR).toml
+RELEASE_RUN_bsa_port    ?= build/signoff/bsa_port.$(RELEASE_DIR)
+RELEASE_RUN_bsa_top     ?= build/signoff/bsa_top.$(RELEASE_DIR)
+RELEASE_PORT_VIEWS      ?= build/bsa_port/$(RELEASE_DIR)/views
+FINAL_DEF_bsa_port      ?= build/bsa_port/$(RELEASE_DIR)/bsa_port.def
+FINAL_DEF_bsa_top       ?= build/bsa_top/$(RELEASE_DIR)/bsa_top.def
+FINAL_NETLIST_bsa_port  ?= build/bsa_port/$(RELEASE_DIR)/bsa_port.v
+FINAL_NETLIST_bsa_top   ?= build/bsa_top/$(RELEASE_DIR)/bsa_top.v
+RELEASE_VARIANT         ?= $(if $(filter final,$(RELEASE_DIR)),base,$(RELEASE_DIR))
+release_results          = $(abspath build/$(1)/pnr)/results/asap7/$(1)/$(RELEASE_VARIANT)
+release_vars             = $(abspath build/$(1)/pnr)/objects/asap7/$(1)/$(RELEASE_VARIANT)/vars.sh
+
 include tools/tools.mk
 include tools/pnr.mk
 include tools/sim.mk
 include tools/timing.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff
@@ -11,7 +36,7 @@ JOBS    ?= 8
 .DEFAULT_GOAL := check
 
 # MODEL AND CASES
-.PHONY: cases test-model test-pin-order test-def-compare
+.PHONY: cases test-model test-pin-order
 cases:
 	$(PYTHON) model/gen_cases.py
 
@@ -20,9 +45,6 @@ test-model:
 
 test-pin-order:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_pin_order.py
-
-test-def-compare:
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_def_compare.py
 
 # SIGN-OFF GROUPS
 # Each run has its own folder, since a run empties the one it writes to.
@@ -35,6 +57,14 @@ bench-bsa_top:
 	$(SIGNOFF) run signoff/bsa_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/bsa_top.bench
 
+# The frac ECO's configurations, on the patched RTL: lock, design and bench.
+.PHONY: bench-frac-bsa_port bench-frac-bsa_top
+bench-frac-bsa_port: $(FRAC_SOURCES)
+	$(SIGNOFF) run signoff/bsa_port.frac.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bsa_port.frac.bench
+
+bench-frac-bsa_top: $(FRAC_SOURCES)
+	$(SIGNOFF) run signoff/bsa_top.frac.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bsa_top.frac.bench
+
 early-bsa_port: build/bsa_port/placed.def
 	$(SIGNOFF) run signoff/bsa_port.toml -j $(JOBS) --early $<
 
@@ -42,20 +72,20 @@ early-bsa_top: build/bsa_top/synth/bsa_top.v views-bsa_port
 	$(SIGNOFF) run signoff/bsa_top.toml -j $(JOBS) --early $<
 
 # CHECK
-# What CI runs on every landing: the model, the pin-order and DEF comparison scripts, both benches with coverage and mutants, the
+# What CI runs on every landing: the model and the pin-order script, both benches with coverage and mutants, the
 # register-file clock check, the partition through global placement with its floorplan check, equivalence of the
-# placed netlist, and the early sign-off of both levels.
+# placed netlist, the early sign-off of both levels, and the frac ECO's lock, design and bench at both levels.
 .PHONY: check
-check: test-model test-pin-order test-def-compare bench-bsa_port bench-bsa_top rf-clocks-bsa_port place-bsa_port \
-	check-bsa_port equiv-placed-bsa_port early-bsa_port early-bsa_top
+check: test-model test-pin-order bench-bsa_port bench-bsa_top rf-clocks-bsa_port place-bsa_port \
+	check-bsa_port equiv-placed-bsa_port early-bsa_port early-bsa_top bench-frac-bsa_port bench-frac-bsa_top
 
 # HOLD BUFFERS
 # The routed netlists' hold repair cells by the class of path they sit on, and all their cells and cell area by class.
 HOLD_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
-HOLD_NETLIST_bsa_port ?= build/bsa_port/final/bsa_port.v
-HOLD_NETLIST_bsa_top  ?= build/bsa_top/final/bsa_top.v
-HOLD_PORT_LEF         ?= build/bsa_port/final/views/bsa_port.lef
+HOLD_NETLIST_bsa_port ?= $(FINAL_NETLIST_bsa_port)
+HOLD_NETLIST_bsa_top  ?= $(FINAL_NETLIST_bsa_top)
+HOLD_PORT_LEF         ?= $(RELEASE_PORT_VIEWS)/bsa_port.lef
 .PHONY: hold-buffers
 hold-buffers:
 	$(PYTHON) scripts/hold_buffers.py --netlist $(HOLD_NETLIST_bsa_port) --lef $(HOLD_LEFS) --label bsa_port --prefixes
@@ -73,9 +103,9 @@ draw = mkdir -p $(3) && . $(call pnr_vars,$(1)) && QT_QPA_PLATFORM=offscreen IMA
 
 define pictures_level
 .PHONY: pictures-$(1)
-pictures-$(1): build/$(1)/placed.def build/$(1)/final/$(1).def
+pictures-$(1): build/$(1)/placed.def $$(FINAL_DEF_$(1))
 	mkdir -p runs/images
-	$$(call draw,$(1),build/$(1)/final/$(1).def,build/$(1)/pictures/routed,$$(PICTURE_WIDTH_$(1)))
+	$$(call draw,$(1),$$(FINAL_DEF_$(1)),build/$(1)/pictures/routed,$$(PICTURE_WIDTH_$(1)))
 	$$(call draw,$(1),build/$(1)/placed.def,build/$(1)/pictures/placed,$$(PLACED_PICTURE_WIDTH))
 	cp build/$(1)/pictures/routed/$(1)_layout.png runs/images/$(1)_routed.png
 	cp build/$(1)/pictures/placed/$(1)_layout.png build/$(1)/pictures/placed/$(1)_congestion.png runs/images/
@@ -87,32 +117,66 @@ $(foreach level,bsa_port bsa_top,$(eval $(call pictures_level,$(level))))
 # GDS (commit 27f0d9c), drawn with RF_VIA=via4_5_216_96_2_1_250_58 and that build's DEF and GDS.
 RF_VIA ?= bsa_rf_v45_216x72
 .PHONY: pictures-rf-via
-pictures-rf-via: build/bsa_port/final/bsa_port.def
+pictures-rf-via: $(FINAL_DEF_bsa_port)
 	mkdir -p runs/images
-	$(PYTHON) scripts/draw_rf_via.py --def $< --gds build/bsa_port/final/bsa_port.gds --via $(RF_VIA) \
+	$(PYTHON) scripts/draw_rf_via.py --def $< --gds $(FINAL_DEF_bsa_port:.def=.gds) --via $(RF_VIA) \
 	  --width 0.6 --height 0.4 --out runs/images/bsa_port_rf_via.png
 
 .PHONY: pictures
 pictures: pictures-bsa_port pictures-bsa_top pictures-rf-via
 
+# THE FRAC ECO'S SOURCES
+# rtl/ and tb/ copied to FRAC_DIR with the patches in eco/ applied, and each level's design description with the
+# patched RTL in place of rtl/. The bench files stay as they are.
+$(FRAC_SOURCES): $(wildcard rtl/*.sv tb/*.sv) $(FRAC_PATCHES) designs/bsa_port.json design.json
+	rm -rf $(FRAC_DIR)/rtl $(FRAC_DIR)/tb
+	mkdir -p $(FRAC_DIR)
+	cp -r rtl tb $(FRAC_DIR)/
+	for patch in $(FRAC_PATCHES); do patch -p1 -s -d $(FRAC_DIR) < $$patch || exit 1; done
+	for design in designs/bsa_port.json:bsa_port design.json:bsa_top; do \
+	  $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["files"] = [sys.argv[3] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	    $${design%%:*} $(FRAC_DIR)/$${design##*:}.json $(FRAC_DIR) || exit 1; \
+	done
+	touch $@
+
+$(FRAC_DIR)/tb/four_state_tb.sv: $(FRAC_SOURCES) ;
+
+.PHONY: frac-sources
+frac-sources: $(FRAC_SOURCES)
+
 # SIGN-OFF OF EVERY LEVEL
-# From the RTL to GDS at both levels, then one whole sign-off run a level, the partition first because the top's
-# levels check reads its run, the hand-off views of both levels, and then the project's own checks on the routed
-# layouts. Every step runs even after a failure, and the target fails if any did.
-.PHONY: layouts signoff own-checks bump-sources
+# From the RTL to GDS at both levels and, for release 1.4, the frac ECO on the routed partition and the top's
+# stream with it. Then one whole sign-off run a level, the partition first because the top's levels check reads its
+# run, the hand-off views of both levels, and then the project's own checks on the routed layouts. Every step runs
+# even after a failure, and the target fails if any did.
+.PHONY: layouts layouts-final layouts-frac signoff signoff-1.3 own-checks bump-sources
 layouts:
 	$(MAKE) final-bsa_port views-bsa_port
 	$(MAKE) final-bsa_top
 
-signoff: layouts
+layouts-final: layouts
+
+layouts-frac: layouts
+	$(MAKE) synth-frac-bsa_port synth-frac-bsa_top views-frac-bsa_port
+	$(MAKE) final-frac-bsa_top
+
+signoff: layouts-$(RELEASE_DIR)
 	status=0; \
-	$(SIGNOFF) run signoff/bsa_port.toml -j $(JOBS) --out build/signoff/bsa_port.full || status=1; \
-	$(PYTHON) scripts/bump_sources.py --def build/bsa_top/final/bsa_top.def --toml signoff/bsa_top.toml --check \
+	$(SIGNOFF) run $(RELEASE_CONFIG_bsa_port) -j $(JOBS) --out $(RELEASE_RUN_bsa_port) || status=1; \
+	$(PYTHON) scripts/bump_sources.py --def $(FINAL_DEF_bsa_top) --toml signoff/bsa_top.common.toml --check \
 	  || status=1; \
-	$(SIGNOFF) run signoff/bsa_top.toml -j $(JOBS) --out build/signoff/bsa_top.full || status=1; \
+	$(SIGNOFF) run $(RELEASE_CONFIG_bsa_top) -j $(JOBS) --out $(RELEASE_RUN_bsa_top) || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# Release 1.3 as it was signed off: its layouts, configurations, runs and four-state bench.
+signoff-1.3:
+	$(MAKE) signoff RELEASE_DIR=final RELEASE_CONFIG_bsa_port=signoff/bsa_port.toml \
+	  RELEASE_CONFIG_bsa_top=signoff/bsa_top.toml RELEASE_RUN_bsa_port=build/signoff/bsa_port.full \
+	  RELEASE_RUN_bsa_top=build/signoff/bsa_top.full FOUR_STATE_TB=tb/four_state_tb.sv FOUR_STATE_FRAC_LANES=0
 
 own-checks: check-routed-bsa_port check-routed-bsa_top scan-shift-bsa_port scan-shift-bsa_top four-state-bsa_top \
 	flat-timing
@@ -120,15 +184,15 @@ own-checks: check-routed-bsa_port check-routed-bsa_top scan-shift-bsa_port scan-
 # The floorplan, pin, layer and SLVT targets on the routed layouts.
 define check_routed
 .PHONY: check-routed-$(1)
-check-routed-$(1): build/$(1)/final/$(1).def
+check-routed-$(1): $$(FINAL_DEF_$(1))
 	. $$(call pnr_vars,$(1)) && $$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< \
 	  --config flow/$(1)/config.mk --lef $$$$SC_LEF $$$$ADDITIONAL_LEFS
 endef
 $(foreach level,bsa_port bsa_top,$(eval $(call check_routed,$(level))))
 
-# The feed points under the bumps, written into the top's sign-off configuration.
+# The feed points under the bumps, written into the top's sign-off settings. Both releases share the top's layout.
 bump-sources: build/bsa_top/final/bsa_top.def
-	$(PYTHON) scripts/bump_sources.py --def $< --toml signoff/bsa_top.toml
+	$(PYTHON) scripts/bump_sources.py --def $< --toml signoff/bsa_top.common.toml
 
 # PROBE OF THE PARTITION'S WIRING OVER ITS REGISTER FILES
 # The partition's own sign-off judges the wiring over a register file against the register file's LEF pins, which
@@ -136,39 +200,28 @@ bump-sources: build/bsa_top/final/bsa_top.def
 # partition's GDS down to the twelve footprints (0.5 um around each), runs the kit's deck on that alone, and fails
 # on any marker that touches a footprint; markers wholly in the margin come from the cut.
 PROBE_DIR  = build/probe/macro_regions
-PROBE_ARGS = --def build/bsa_port/final/bsa_port.def --macro fakeregfile_64x64 --lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+PROBE_ARGS = --def $(FINAL_DEF_bsa_port) --macro fakeregfile_64x64 --lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
 .PHONY: probe-macro-regions
-probe-macro-regions: build/bsa_port/final/bsa_port.def
+probe-macro-regions: $(FINAL_DEF_bsa_port)
 	@mkdir -p $(PROBE_DIR)
-	$(PYTHON) scripts/clip_macro_regions.py $(PROBE_ARGS) --gds build/bsa_port/final/bsa_port.gds \
+	$(PYTHON) scripts/clip_macro_regions.py $(PROBE_ARGS) --gds $(FINAL_DEF_bsa_port:.def=.gds) \
 	  --out $(PROBE_DIR)/bsa_port_macro_regions.gds > $(PROBE_DIR)/clip.log
 	klayout -b -r $(KIT_DIR)/drc/asap7.lydrc -rd in_gds=$(abspath $(PROBE_DIR))/bsa_port_macro_regions.gds \
 	  -rd report_file=$(abspath $(PROBE_DIR))/markers.lyrdb > $(PROBE_DIR)/deck.log 2>&1
 	$(PYTHON) scripts/clip_macro_regions.py $(PROBE_ARGS) --markers $(PROBE_DIR)/markers.lyrdb
 
-# METAL-ONLY CHANGES
-# A level's routed DEF against an earlier one (REF_DEF=path): fails unless the cells, pins and connections are the
-# same, and lists what changed in the wiring by net class and layer.
-.PHONY: compare-def-bsa_port compare-def-bsa_top
-define compare_def
-compare-def-$(1): build/$(1)/final/$(1).def
-	@test -n "$$(REF_DEF)" || { echo "compare-def: give REF_DEF=path of the earlier routed DEF"; exit 1; }
-	$$(PYTHON) scripts/def_compare.py $$(REF_DEF) $$< --metal-only
-endef
-$(foreach level,bsa_port bsa_top,$(eval $(call compare_def,$(level))))
-
 # HAND-OFF
 # What the chip takes of each level, in build/handoff/LEVEL with its manifest. The router's sessions are in
 # tools/handoff.mk.
-HANDOFF_RUN_bsa_port ?= build/signoff/bsa_port.full
-HANDOFF_RUN_bsa_top  ?= build/signoff/bsa_top.full
+HANDOFF_RUN_bsa_port ?= $(RELEASE_RUN_bsa_port)
+HANDOFF_RUN_bsa_top  ?= $(RELEASE_RUN_bsa_top)
 HANDOFF_RULES        ?= $(KIT_DIR)/rcx_patterns.rules
 
-handoff_recorded = $(1).def=build/$(1)/final/$(1).def $(1).gds=build/$(1)/final/$(1).gds \
+handoff_recorded = $(1).def=$(FINAL_DEF_$(1)) $(1).gds=$(FINAL_DEF_$(1):.def=.gds) \
 	$(foreach mode,func shift,$(1).$(mode).sdc=constraints/$(1).$(mode).sdc)
 # The top's run also recorded the partition's GDS and the views that the top was built and timed with.
-handoff_recorded_bsa_top = ../bsa_port/bsa_port.gds=build/bsa_port/final/bsa_port.gds \
-	$(foreach view,bsa_port.lef bsa_port_slow.lib bsa_port_typ.lib bsa_port_fast.lib,../bsa_port/$(view)=$(PNR_PORT_VIEWS)/$(view))
+handoff_recorded_bsa_top = ../bsa_port/bsa_port.gds=$(FINAL_DEF_bsa_port:.def=.gds) \
+	$(foreach view,bsa_port.lef bsa_port_slow.lib bsa_port_typ.lib bsa_port_fast.lib,../bsa_port/$(view)=$(RELEASE_PORT_VIEWS)/$(view))
 
 # The top's manifest compares the partition's hand-off with the top's run, so the partition goes first. The levels
 # never run side by side, which keeps the router to HANDOFF_THREADS.
@@ -177,17 +230,17 @@ handoff_after_bsa_top := handoff-bsa_port .WAIT
 .PHONY: handoff handoff-bsa_port handoff-bsa_top
 handoff: handoff-bsa_port handoff-bsa_top
 
-handoff_results = $(patsubst $(CURDIR)/%,%,$(call pnr_results,$(1)))
+handoff_results = $(patsubst $(CURDIR)/%,%,$(call release_results,$(1)))
 
 define handoff_level
 handoff-$(1): $(handoff_after_$(1)) handoff-views-$(1)
-	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).def $(HANDOFF_DIR)/$(1)/
+	cp $(FINAL_DEF_$(1):.def=.gds) $(FINAL_DEF_$(1)) $(HANDOFF_DIR)/$(1)/
 	cp $(HANDOFF_DIR)/$(1)/logs/$(1).spef $(HANDOFF_DIR)/$(1)/$(1).spef
 	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
 	$(PYTHON) scripts/pin_order.py --def $(HANDOFF_DIR)/$(1)/$(1).def --out $(HANDOFF_DIR)/$(1)/$(1).pins.tsv
 	$(PYTHON) scripts/handoff_manifest.py --level $(1) --dir $(HANDOFF_DIR)/$(1) --run $(HANDOFF_RUN_$(1)) \
 	  --rules $(HANDOFF_RULES) --spef $(1).spef --out $(HANDOFF_DIR)/$(1)/MANIFEST.txt \
-	  --made-from "router database=$(handoff_results)/6_final.odb" "final DEF=build/$(1)/final/$(1).def" \
+	  --made-from "router database=$(handoff_results)/6_final.odb" "final DEF=$(FINAL_DEF_$(1))" \
 	  --recorded $(call handoff_recorded,$(1)) $(handoff_recorded_$(1))
 endef
 $(foreach level,bsa_port bsa_top,$(eval $(call handoff_level,$(level))))

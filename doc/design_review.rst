@@ -93,6 +93,9 @@ DR-19  The partition's macro-grid vias onto the        serious   The routed part
        markers, and the top was not signed off
 =====  ==============================================  ========  ====================================================  ==========================================
 
+make compare-def-bsa_port was retired in release 1.4: the sign-off's frozen check judges what it compared, and the
+project writes no copy of a sign-off check. rf-vias-2 keeps its result as it was.
+
 Review of release 1.1
 ---------------------
 
@@ -130,4 +133,21 @@ DR-22  About 4,700 of the partition's cells were       minor     None in the des
        synthesis. The plan gave about 10,000, and no             the sign-off's rtl check then fails, since it pairs   hold-buffers (4,758 register-output
        setting that made them was named                          each register with its source at the same polarity.   inverters in signoff-port-11), plan (Size)
                                                                  The plan's Size section gives the counts
+=====  ==============================================  ========  ====================================================  ==========================================
+
+Review of release 1.3
+---------------------
+
+Release 1.3's own four-state run reported the lane frac outputs with the data outputs, which may be unknown. The
+"covered by" column names the runs of release 1.4.
+
+=====  ==============================================  ========  ====================================================  ==========================================
+no.    failing case                                    severity  fix                                                   covered by
+=====  ==============================================  ========  ====================================================  ==========================================
+DR-23  The routed netlist leaves every lane frac       minor     held_frac is reset in bsa_lane, as a functional ECO   four-state-frac-1 (the ECO's bench fails
+       output unknown after reset, where the RTL                 on release 1.3's routed layout: eco/ holds the        on release 1.3's netlists, 32 of 32 lane
+       gives 0: held_frac takes the pick of entry_frac           patch, and flow/frac_eco.tcl adds one AND2 with the   frac outputs unknown), four-state-frac-2
+       by fifo_entry through a clock gate that the               synchronized reset in front of each of the 24         (it passes on the ECO's), signoff-port-
+       reset holds open, and neither is reset. frac is           registers, moving no placed cell (plan, A functional  frac-3 and signoff-top-frac-2 (frozen:
+       read only with valid                                      ECO after release 1.3)                                no cell moved, 24 added)
 =====  ==============================================  ========  ====================================================  ==========================================

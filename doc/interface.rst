@@ -71,7 +71,9 @@ _ready      the equalizer lane takes the beat
 ==========  ==================================================================================================
 
 _sob, _first and _last are low in every cycle in which _valid is low, a reset included. _data and _frac carry no
-meaning while _valid is low.
+meaning while _valid is low. From release 1.4 on, _frac is 0 from the fourth clk_smp edge after rst_smp_n rises
+until the first word of a burst reaches the lane, in the routed netlists as in the RTL; release 1.3's routed
+netlists leave it unknown there (plan, A functional ECO after release 1.3).
 
 Block b of a port's block stream goes to lane (b mod 4). The block count runs on across bursts and is cleared only by
 a reset of clk_smp. A lane sends its blocks in order; lanes run independently, so one lane may be several blocks ahead
@@ -226,7 +228,7 @@ A reset of clk_smp alone:
 * clears every register, statistic, grant queue and the timebase to its reset value,
 * drops the burst in progress and the queued bursts in every port, and clears the block count,
 * holds every laneP_L_valid, detP_valid and mac_grant_ready low from the first clk_smp edge after rst_smp_n falls
-  until it ends,
+  until it ends, and from release 1.4 on brings every laneP_L_frac to 0 while it lasts,
 * holds the clk_smp side of the register port idle, so cfg_ack stays low. A request that is high when the reset ends
   is then served once, against the reset register values.
 

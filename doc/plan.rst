@@ -506,3 +506,65 @@ Each partition has M1 rails, M3 and M5 straps and its supply pins on M5. The top
 partitions' M5 straps through stacked vias, and its own rows in the spine, bands and channels. The static drop limit
 of 2.5% per rail is shared between the levels: 0.5% in bsa_port and 2.0% in bsa_top, because the drops add. Each
 macro counts 1.2 mW in the analysis.
+
+A functional ECO after release 1.3
+----------------------------------
+
+Release 1.3's routed netlist leaves the lane frac outputs unknown after reset, where the RTL gives 0. bsa_lane's
+held_frac takes word_frac on each edge of its gated clock, and the gate is open during reset (DR-2). word_frac is
+picked from entry_frac by fifo_entry, and neither is reset: the RTL's if takes an unknown select as false and gives 0,
+while the gates pass the unknown into held_frac, and from there through the skid register to lane_frac. frac is read
+only with valid, so the function is right; a gate-level simulation that samples frac without valid, or compares the
+outputs with the RTL's after reset, sees the difference.
+
+Release 1.4 fixes it as an ECO on release 1.3's routed layout. rtl/, tb/ and release 1.3's scripts stay as they are,
+so make still rebuilds release 1.3. The RTL change is eco/frac_reset.rtl.patch and the four-state bench's change is
+eco/frac_reset.tb.patch; make applies both to copies of rtl/ and tb/ in build/frac.
+
+The change resets held_frac in bsa_lane (if (rst) held_frac <= '0). The unknown enters a lane's state only there,
+through the gate that the reset holds open; after the reset held_frac loads only with a landing word, whose pick is
+known by then, since the word was read from a slot that the dealer had written. Three changes were weighed:
+
+=============================================  =================================  ==============================
+change                                         cells in the routed partition      load on the reset
+=============================================  =================================  ==============================
+a reset on fifo_entry (4 lanes, 4 slots, 3     48 AND2                            48 pins
+entries)
+the pick qualified by the landing slot's live  24 AND2, and the live bit of the   none
+bit                                            landing slot, which no net of the
+                                               routed netlist carries: two
+                                               pointer differences and a compare
+                                               a lane, about 16 cells (estimate)
+a reset on held_frac (taken)                   24 AND2                            24 pins
+=============================================  =================================  ==============================
+
+In the gates the reset is one AND2x2 in front of each held_frac register's D pin, whose other input is the
+synchronized reset, active low. flow/frac_eco.tcl draws it on release 1.3's routed and filled partition:
+
+* It finds the 24 registers and the nets that carry the synchronized reset active low, by walking the reset
+  synchronizer's buffer tree, and takes for each register the one with a pin nearest it. All 24 came out on one
+  net, a BUFx12f's that already ran along the lanes' registers on the east edge (35 loads before, 59 after).
+* Each AND2 takes the place of one DECAPx2 filler, the same width, 0.2 to 1.7 um from its register's D pin. No
+  placed cell moves, and no gap is left to fill.
+* The register's old D net, the new net and the reset net lose their wires and are routed again, incrementally.
+* The layout is extracted by OpenRCX before and after (flow/rcx.tcl), and the script fails if the change leaves a
+  setup, hold, slew or capacitance miss that was not there before. No repair was needed: the paths through the new
+  cells have at least 312 ps of setup slack and 40 ps of hold slack, and the level's worst stayed +51.8 and +9.2 ps
+  by the flow's timer.
+
+The flow's finish then reports and streams the database as release 1.3's (tools/eco.mk), and the views are written
+one corner a session on the ECO's extraction. The top's layout does not change: the flow streams release 1.3's top
+with the ECO's partition GDS, and the top is timed with the ECO's views.
+
+Each level has a sign-off configuration of its own for the ECO (signoff/bsa_port.frac.toml and
+signoff/bsa_top.frac.toml), with the same locked limits and the settings it shares with release 1.3's
+(signoff/bsa_port.common.toml, signoff/bsa_top.common.toml). Its [frozen] table starts from release 1.3's routed DEF
+as make rebuilds it. The partition keeps ports, pins, pin order, outline, clock tree and placement, with goals of no
+moved, removed or resized cell and at most the 24 added cells that the patch needs; the number of nets routed again
+is recorded. The top keeps its netlist, placement, clock tree, pins, pin order, outline and every layer, with no cell
+added, moved, removed or resized and no net routed again. files.synth is the patched RTL, resynthesized, so the
+equivalence check proves the ECO's netlist against it.
+
+The four-state run at the top holds the 32 lane frac outputs (8 ports, 4 lanes, 6 bits) to 0, the RTL's value, in
+every clk_smp cycle of its window, from four edges after the resets rise. It fails on release 1.3's routed netlists
+and passes on the ECO's.

@@ -11,12 +11,14 @@ CONTROLS = 138
 DATA_OUTPUTS = ["laneP_L_data", "laneP_L_frac", "detP_index", "detP_frac", "ft_out", "cfg_rdata"]
 
 
-def read_log(lines):
-    """Misses, and the rows of the data outputs, from the testbench's log. Every line must be one that it prints."""
+def read_log(lines, frac_lanes=0):
+    """Misses, and the rows of the data outputs, from the testbench's log. Every line must be one that it prints.
+    With frac_lanes, the log must also say that so many lane frac outputs were known and 0."""
     misses = []
     unexpected = []
     data = {}
     passed = False
+    frac_passed = False
     for line in lines:
         words = line.split()
         if re.match(r"width\s+outputs\s+with X", line):
@@ -25,12 +27,16 @@ def read_log(lines):
             data[words[5]] = [int(word) for word in words[:5]]
         elif re.match(r"four-state check passed: %d control outputs known and idle" % CONTROLS, line):
             passed = True
+        elif frac_lanes and re.match(r"frac check passed: %d lane frac outputs known and 0" % frac_lanes, line):
+            frac_passed = True
         else:
             unexpected.append(line)
     if sorted(data) != sorted(DATA_OUTPUTS):
         misses.append("data outputs missing from the log: %s" % " ".join(sorted(set(DATA_OUTPUTS) - set(data))))
     if not passed:
         misses.append("no pass line")
+    if frac_lanes and not frac_passed:
+        misses.append("no frac pass line")
     if unexpected:
         misses.append("%d unexpected lines in the log, the first: %s" % (len(unexpected), unexpected[0]))
     return misses, data
@@ -47,6 +53,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulate", required=True, help="simulator command, {files} standing for the file list")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
+    parser.add_argument("--frac-lanes", type=int, default=0,
+                        help="lane frac outputs that the testbench must report known and 0 (from release 1.4)")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -68,7 +76,7 @@ def main():
     # RUN
     command = [word.replace("{files}", str(out / "files.f")) for word in shlex.split(args.simulate)]
     status, lines = run(command, out, args.timeout)
-    misses, data = read_log(lines)
+    misses, data = read_log(lines, args.frac_lanes)
     for miss in misses:
         print(miss)
     if status or misses:

@@ -200,7 +200,8 @@ straps onto the register files' M4 supply bars are redrawn with an M4 pad that i
 three minimum widths, one cut), where release 1.0's pad was the bar itself (0.216 x 0.096 um, which breaks M4.W.3
 wherever the register file is read as the empty cell of its GDS, as at the top). Against release 1.0 the routed
 partition keeps every cell, pin, connection and signal wire, and its netlist and views are the same files
-(make compare-def-bsa_port, runs/runs.rst rf-vias-2). The top is rebuilt on it unchanged but for the partition's GDS.
+(the project's DEF comparison, retired in release 1.4 for the sign-off's frozen check; runs/runs.rst rf-vias-2). The
+top is rebuilt on it unchanged but for the partition's GDS.
 
 <img src="runs/images/bsa_port_rf_via_release_1.0.png" width="300" alt="release 1.0: two cuts in an M4 pad the size of the 0.096 um bar">
 <img src="runs/images/bsa_port_rf_via.png" width="300" alt="release 1.1: one cut in a 0.072 um M4 pad inside the bar">
@@ -330,7 +331,7 @@ hook scripts in flow/.
     make signoff      # both levels from RTL to GDS, the sign-off command at each level, and the own checks
     make handoff      # the views of both routed levels for the chip, in build/handoff
 
-`make check` runs the model's unit tests, the pin-order and DEF comparison scripts' tests, both benches with coverage
+`make check` runs the model's unit tests, the pin-order script's tests, both benches with coverage
 and mutants, the register files' clock-edge check in the simulator, synthesis and the partition through global placement
 with its floorplan and scan check, equivalence of the placed netlist with the RTL, and the early sign-off of both
 levels. `make signoff` took 48 minutes 41 s in release 1.3's clean run (-j 8 and 8 router threads); its own checks
@@ -341,8 +342,7 @@ register files' supply bars (make check-markers-bsa_top) was retired in release 
 in for. `make signoff` also writes the hand-off views, which the integration notes (Views) list. Other targets: `make
 cases` regenerates tests/cases from the model, `make place-bsa_top` places the top, `make hold-buffers` counts each
 routed level's hold cells by path class and all its cells and cell area by class, `make pictures` draws the committed
-pictures, `make compare-def-LEVEL REF_DEF=...` shows whether a routed layout differs from an earlier one in its metal
-only, and `make probe-macro-regions` runs the kit's deck on the partition's wiring over its register files alone.
+pictures, and `make probe-macro-regions` runs the kit's deck on the partition's wiring over its register files alone.
 
 | folder | contents |
 |---|---|
