@@ -44,3 +44,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 0
+
+# The locked benches read frac only with valid, so a wrong reset value of held_frac survived their mutant runs
+# (survivor 29 of signoff-top-frac-2). This bench holds every lane frac output to 0 after two resets.
+[[extra_bench]]
+top = "bsa_frac_reset_tb"
+files = ["bench/bsa_frac_reset_tb.sv"]
