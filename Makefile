@@ -19,6 +19,9 @@ FINAL_DEF_bsa_top       ?= build/bsa_top/$(RELEASE_DIR)/bsa_top.def
 FINAL_NETLIST_bsa_port  ?= build/bsa_port/$(RELEASE_DIR)/bsa_port.v
 FINAL_NETLIST_bsa_top   ?= build/bsa_top/$(RELEASE_DIR)/bsa_top.v
 RELEASE_VARIANT         ?= $(if $(filter final,$(RELEASE_DIR)),base,$(RELEASE_DIR))
+# The ECO's start, which the frozen check of the release's sign-off reads: release 1.3's routed DEF
+RELEASE_START_bsa_port  ?= $(if $(filter final,$(RELEASE_DIR)),,build/bsa_port/final/bsa_port.def)
+RELEASE_START_bsa_top   ?= $(if $(filter final,$(RELEASE_DIR)),,build/bsa_top/final/bsa_top.def)
 release_results          = $(abspath build/$(1)/pnr)/results/asap7/$(1)/$(RELEASE_VARIANT)
 release_vars             = $(abspath build/$(1)/pnr)/objects/asap7/$(1)/$(RELEASE_VARIANT)/vars.sh
 
@@ -241,6 +244,6 @@ handoff-$(1): $(handoff_after_$(1)) handoff-views-$(1)
 	$(PYTHON) scripts/handoff_manifest.py --level $(1) --dir $(HANDOFF_DIR)/$(1) --run $(HANDOFF_RUN_$(1)) \
 	  --rules $(HANDOFF_RULES) --spef $(1).spef --out $(HANDOFF_DIR)/$(1)/MANIFEST.txt \
 	  --made-from "router database=$(handoff_results)/6_final.odb" "final DEF=$(FINAL_DEF_$(1))" \
-	  --recorded $(call handoff_recorded,$(1)) $(handoff_recorded_$(1))
+	  --recorded $(call handoff_recorded,$(1)) $(handoff_recorded_$(1)) --start $(RELEASE_START_$(1))
 endef
 $(foreach level,bsa_port bsa_top,$(eval $(call handoff_level,$(level))))

@@ -3,6 +3,25 @@ Integration notes
 
 These notes are for the chip that places bsa_top. The ports, protocols and registers are in the interface note.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 is release 1.3's routed layout with one functional ECO in the partition: each lane's frac register is
+reset, so every laneP_L_frac output is 0 after reset (interface, Lane ports). The chip sees:
+
+* GDS: the partition's stream has 24 more cells (AND2x2_ASAP7_75t_L, one in front of each lane frac register, each in
+  place of a DECAPx2 filler of the same width) and new wiring on 50 nets. The top's stream merges that partition;
+  the top's own cells and wires are release 1.3's.
+* Netlists: the partition's routed netlist has the 24 cells (41,263 placed cells against 41,239). The top's netlist
+  is release 1.3's.
+* SPEF: the partition's parasitics on those 50 nets, and on the wires beside them, differ. The top's SPEF is release
+  1.3's.
+* Liberty: the partition's timing models are written again on the new extraction, and their values move by small
+  amounts; the top's models are written with them.
+
+The LEFs, the pin order, the footprint, the outline, the supply straps and the test pins do not change, and the
+scan chains keep their flops and order.
+
 Changes in release 1.3
 ----------------------
 

@@ -96,6 +96,8 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--made-from", nargs="*", default=[])
     parser.add_argument("--recorded", nargs="*", default=[])
+    parser.add_argument("--start", nargs="*", default=[],
+                        help="layouts that the run read as an ECO's start ([frozen] start), which are not handed off")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -125,6 +127,20 @@ def main():
     compared = {path for _, path in recorded}
     rows = []
     misses = []
+    # An ECO's start is compared with the file that now lies at its path.
+    for path in args.start:
+        if not Path(path).is_file():
+            fail("the ECO's start %s is missing" % path)
+        actual = sha256(path)
+        compared.add(path)
+        if path not in inputs:
+            rows.append(("-", actual, "-", "NOT RECORDED as the ECO's start " + path))
+            misses.append("the ECO's start %s was not recorded by the run" % path)
+        elif inputs[path] == actual:
+            rows.append((inputs[path], actual, "-", "match, the ECO's start, recorded as " + path))
+        else:
+            rows.append((inputs[path], actual, "-", "MISMATCH, the ECO's start, recorded as " + path))
+            misses.append("the run's ECO start %s differs from the file at that path" % path)
     for name, path in recorded:
         handed = folder / name
         if not handed.is_file():
