@@ -146,8 +146,9 @@ no.    failing case                                    severity  fix            
 =====  ==============================================  ========  ====================================================  ==========================================
 DR-23  The routed netlist leaves every lane frac       minor     held_frac is reset in bsa_lane, as a functional ECO   four-state-frac-1 (the ECO's bench fails
        output unknown after reset, where the RTL                 on release 1.3's routed layout: eco/ holds the        on release 1.3's netlists, 32 of 32 lane
-       gives 0: held_frac takes the pick of entry_frac           patch, and flow/frac_eco.tcl adds one AND2 with the   frac outputs unknown), four-state-frac-2
-       by fifo_entry through a clock gate that the               synchronized reset in front of each of the 24         (it passes on the ECO's), signoff-port-
-       reset holds open, and neither is reset. frac is           registers, moving no placed cell (plan, A functional  frac-3 and signoff-top-frac-2 (frozen:
-       read only with valid                                      ECO after release 1.3)                                no cell moved, 24 added)
+       gives 0: held_frac takes the pick of                      patch, and flow/frac_eco.tcl adds one AND2 with the   frac outputs unknown), four-state-frac-2
+       entry_frac by fifo_entry through a clock gate             synchronized reset in front of each of the 24         (it passes on the ECO's), signoff-port-
+       that the reset holds open, and neither is                 registers, moving no placed cell (plan, A functional  frac-4, signoff-top-frac-3, release-port-5
+       reset. frac is read only with valid                       ECO after release 1.3)                                and release-top-5 (frozen: no cell moved,
+                                                                                                                       24 added)
 =====  ==============================================  ========  ====================================================  ==========================================

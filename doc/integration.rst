@@ -11,16 +11,21 @@ reset, so every laneP_L_frac output is 0 after reset (interface, Lane ports). Th
 
 * GDS: the partition's stream has 24 more cells (AND2x2_ASAP7_75t_L, one in front of each lane frac register, each in
   place of a DECAPx2 filler of the same width) and new wiring on 50 nets. The top's stream merges that partition;
-  the top's own cells and wires are release 1.3's.
-* Netlists: the partition's routed netlist has the 24 cells (41,263 placed cells against 41,239). The top's netlist
-  is release 1.3's.
-* SPEF: the partition's parasitics on those 50 nets, and on the wires beside them, differ. The top's SPEF is release
-  1.3's.
-* Liberty: the partition's timing models are written again on the new extraction, and their values move by small
-  amounts; the top's models are written with them.
+  the top's own cells and wires are release 1.3's, and its DEF differs from release 1.3's in its first line, the
+  tool's comment, alone.
+* Netlists: the partition's routed netlists have the 24 cells (41,263 placed cells against 41,239). The top's are
+  release 1.3's files.
+* SPEF: the partition's parasitics differ on those 50 nets and on the wires beside them. The top's SPEF differs from
+  release 1.3's in its date line alone.
+* Liberty: the partition's timing models are written again on the new extraction and their values move by small
+  amounts, and the top's models, written with them, differ too; the slack at every level is release 1.3's to 0.1 ps
+  (README, Release 1.4).
 
-The LEFs, the pin order, the footprint, the outline, the supply straps and the test pins do not change, and the
-scan chains keep their flops and order.
+The LEFs and pin-order files of both levels are release 1.3's files, so the footprint, the outline, the pins and
+the supply straps do not change. The test pins are the same, and the scan chains keep their flops and order. Which
+files match comes from the checksums in the hand-off manifests of release 1.4 (runs/handoff) and of release 1.3 (the
+same files at the commit that declares release 1.3), and the top's SPEF was compared line by line with OpenRCX's
+extraction of release 1.3's top DEF.
 
 Changes in release 1.3
 ----------------------
