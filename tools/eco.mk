@@ -2,7 +2,7 @@
 # Synthesis of the patched RTL, the ECO on release 1.3's routed partition with its finish, extraction and views,
 # and the top's stream with the new partition. The patched copies and their design descriptions come from the
 # Makefile (FRAC_SOURCES). The sign-off's equivalence check proves the ECO's netlist against the patched RTL,
-# resynthesized: eqcheck on the routed netlist had not decided after 30 minutes (runs/runs.rst, frac-eqcheck-1).
+# resynthesized: eqcheck on the routed netlist gave no answer in three jobs (runs/runs.rst, frac-equiv-1 to -3).
 FRAC_VARIANT      := frac
 frac_results       = $(abspath build/$(1)/pnr)/results/asap7/$(1)/$(FRAC_VARIANT)
 PORT_FRAC_RESULTS := $(call frac_results,bsa_port)
