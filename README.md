@@ -408,9 +408,9 @@ signoff-top-frac-2. Cell area, hold cells and utilization are release 1.3's rows
   list): its third item holds a configuration to the locked limits file of its own name, and none is named
   bsa_port_frac or bsa_top_frac. Both configurations include the partition's and the top's locked limits files.
 - The project's equivalence checker (tools/README.rst) gave no answer on the ECO's routed netlist against the
-  patched RTL: stopped after 30 minutes, and out of budget after 75 minutes with 24 compare points undecided
-  (runs/runs.rst, frac-equiv-1 and frac-equiv-2). The sign-off's equivalence check proves that netlist against the
-  patched RTL, resynthesized, in every run.
+  patched RTL: stopped after 30 minutes, then out of budget after 75 minutes with 24 compare points undecided and
+  after 38 minutes with other hints (runs/runs.rst, frac-equiv-1 to frac-equiv-3). The sign-off's equivalence
+  check proves that netlist against the patched RTL, resynthesized, in every run.
 - `make -n signoff` runs the sign-off: make runs a recipe line that calls $(MAKE) even under -n, and the signoff
   recipe is one shell line. Read the recipe instead of printing it with -n.
 - Every figure through the register file is an estimate, since it has typical views only.
