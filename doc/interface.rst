@@ -147,18 +147,54 @@ The register port is a four-phase request/acknowledge port on clk_cfg:
 3. The requester lowers cfg_req, and may change the other inputs only after cfg_ack has risen.
 4. The block lowers cfg_ack. The requester may raise cfg_req again once it has seen cfg_ack low.
 
-Each access is applied exactly once in the clk_smp domain, where the registers live. With both clocks at their
-nominal periods the access time is exact, counted in rising edges of clk_cfg:
+Each access is applied exactly once in the clk_smp domain, where the registers live. The access time is counted in
+rising edges of clk_cfg, and it depends on the two clock periods only through their ratio r = Tsmp / Tcfg:
 
-* The block takes a request on the first edge on which it samples cfg_req high, but not before the third edge after
-  the one on which it lowered cfg_ack, because the previous access must first close in the clk_smp domain.
-* cfg_ack rises on the third edge after the request is taken, and falls on the first edge on which the block samples
+* The block takes a request on the first edge on which it samples cfg_req high, but not before edge k2 + 2 after the
+  one on which it lowered cfg_ack, because the previous access must first close in the clk_smp domain.
+* cfg_ack rises on edge k1 + 2 after the request is taken, and falls on the first edge on which the block samples
   cfg_req low.
 
-A requester that drives cfg_req on the edges therefore sees cfg_ack 5 cycles after it raises cfg_req from idle, and 6
-cycles after it raises cfg_req on the edge on which it saw cfg_ack low. The requester must hold cfg_req low while
-rst_cfg_n is low. A high cfg_req after the end of a reset is a new access, and is served even when it is raised in the
-first cycle after rst_cfg_n rises.
+k1 and k2 count the synchronizer round trips:
+
+* Request. The request register rises on the take edge. A two-flop synchronizer on clk_smp passes it on the second
+  clk_smp edge after it, the access strobe is taken on the next edge and the done flag rises on the edge after that.
+  The first clk_smp edge follows the take edge by d, with 0 < d <= Tsmp, so done rises d + 3 Tsmp after the take
+  edge. A two-flop synchronizer on clk_cfg first samples it on edge k1 after the take edge, passes it on edge k1 + 1,
+  and cfg_ack is registered on edge k1 + 2. So k1 = floor((d + 3 Tsmp) / Tcfg) + 1, which lies in
+  [floor(3r) + 1, ceil(4r)].
+* Release. The request register falls on the edge on which the block samples cfg_req low. The clk_smp synchronizer
+  passes it on its second clk_smp edge and done falls on the third, d + 2 Tsmp after that clk_cfg edge. The clk_cfg
+  synchronizer first samples it on edge k2 = floor((d + 2 Tsmp) / Tcfg) + 1, in [floor(2r) + 1, ceil(3r)], passes
+  it on edge k2 + 1, and a new request can be taken on edge k2 + 2.
+
+These windows hold for any phase between the clocks, with no edges of the two clocks at the same instant; they are
+exact, since d takes every value in (0, Tsmp] as the phase drifts. In silicon a synchronizer flop that samples its
+input as it changes may take it one edge later, which this count does not include.
+
+A requester that drives cfg_req on the edges (raises it just after one edge, and samples cfg_ack on each edge) sees
+cfg_ack on edge k1 + 4 after it raises cfg_req from idle, in [floor(3r) + 5, ceil(4r) + 4]. Raised again on the edge
+on which it saw cfg_ack low, its request is taken on edge k2 + 1 after that edge, and it sees cfg_ack on edge
+k2 + k1 + 4 after it.
+
+Over the clk_smp periods that the benches run, 0.85 to 1.10 ns with clk_cfg at 5.0 ns, r lies in [0.17, 0.22]:
+floor(3r) + 1 = ceil(4r) = 1 and floor(2r) + 1 = ceil(3r) = 1, so both windows are one edge wide and k1 = k2 = 1.
+The first window widens to two edges only above Tsmp = 1.25 ns (4r > 1), and the second above 1.67 ns (3r > 1).
+
+=====================================================  ===============================  ===============================
+access time, in clk_cfg cycles of 5.0 ns               clk_smp at 1.0 ns (r = 0.20)     clk_smp at 0.90 ns (r = 0.18)
+=====================================================  ===============================  ===============================
+cfg_req raised from idle to cfg_ack seen               5 (25.0 ns)                      5 (25.0 ns)
+cfg_req raised on the edge cfg_ack was seen low        6 (30.0 ns)                      6 (30.0 ns)
+back to back, one take to the next                     8 (40.0 ns)                      8 (40.0 ns)
+=====================================================  ===============================  ===============================
+
+Back to back, cfg_ack rises on edge 3 after the take, the requester sees it on edge 4 and lowers cfg_req, the block
+samples cfg_req low on edge 5 and lowers cfg_ack, and the next request is taken on edge 8. The faster clk_smp of the
+0.90 ns grade moves the clk_smp edges within the same clk_cfg cycles and changes no count.
+
+The requester must hold cfg_req low while rst_cfg_n is low. A high cfg_req after the end of a reset is a new access,
+and is served even when it is raised in the first cycle after rst_cfg_n rises.
 
 Addresses are word addresses. A read of an unmapped address returns 0, and a write to it does nothing. A write to a
 read-only status register does nothing. A write of any value to a counter clears it.

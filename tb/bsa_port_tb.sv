@@ -18,7 +18,7 @@ module bsa_port_tb;
   localparam int SYNC_HOLD = 2;          // cycles the reset synchronizer holds after rst_n rises
   localparam int DRAIN_LIMIT = 4000;
   localparam int DRAIN_QUIET = 64;
-  localparam int LANE_BOUND = 24;        // the payload path as built, inside the plan's bound of 34
+  localparam int LANE_BOUND = 34;        // the specification's bound
   localparam int LEVEL_SETTLE = 16;      // cycles after a reset in which no burst can be held
   localparam int OFFSET_BOUND = 23;
   localparam int RATE_WINDOW = 1000;
@@ -651,7 +651,7 @@ module bsa_port_tb;
   // WATCHDOG
   initial begin
     wait (loaded);
-    #((SETUP + case_length + DRAIN_LIMIT + 100) * period_ns);
+    repeat (SETUP + case_length + DRAIN_LIMIT + 100) @(posedge clk_smp);
     fail($sformatf("watchdog: no end after %0d cycles", cycle));
     $display("BENCH FAIL");
     $finish;

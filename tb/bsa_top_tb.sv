@@ -1,6 +1,6 @@
 module bsa_top_tb;
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 100fs;
 
   localparam int PORTS = 8;
   localparam int LANES = 4;
@@ -15,17 +15,16 @@ module bsa_top_tb;
   localparam int BLOCK_BEATS = 32;
   localparam int BLOCK_WORDS = 8;
   localparam int RING_WORDS = 128;
-  localparam int LANE_LATENCY_BOUND = 24;       // the payload path as built, inside the plan's bound of 34
+  localparam int LANE_LATENCY_BOUND = 34;       // the specification's bound
   localparam int OFFSET_LATENCY_BOUND = 24;
   localparam int LONG_BURST_BLOCKS = 125;       // 1,000 cycles of payload
   localparam int DRAIN_LIMIT = 6000;
   localparam int QUIET_CYCLES = 64;
   localparam int ACK_LIMIT = 64;                // clk_cfg cycles outside a clk_smp reset
   localparam real CFG_PERIOD_NS = 5.0;
-  localparam real CFG_OFFSET_NS = 1.37;
-  localparam real NOMINAL_PERIOD_NS = 1.0;      // clk_smp period at which the register port is timed
-  localparam int TAKE_AFTER_LOWER = 3;          // clk_cfg edges from cfg_ack low to the next request taken
-  localparam int ACK_AFTER_TAKE = 3;
+  localparam real CFG_OFFSET_NS = 1.3701;
+  localparam int SMP_SYNC_STAGES = 2;           // request synchronizer into clk_smp
+  localparam int CFG_SYNC_STAGES = 2;           // acknowledge synchronizer into clk_cfg
   localparam int SMP_SETTLE_CYCLES = 8;         // clk_smp cycles after a reset before an access is timed
   localparam int WATCHDOG_CYCLES = 150000;      // beyond the case and its drain
   localparam int MESSAGE_LIMIT = 120;
@@ -67,7 +66,8 @@ module bsa_top_tb;
     forever #(period_ns / 2.0) clk_smp = ~clk_smp;
   end
 
-  // clk_cfg is placed off the clk_smp grid so that no edges coincide.
+  // Every clk_smp edge lies on the half-picosecond grid for a period in whole picoseconds. clk_cfg is placed
+  // 0.1 ps off that grid so that no edges of the two clocks coincide at any such period.
   initial begin
     #CFG_OFFSET_NS;
     forever #(CFG_PERIOD_NS / 2.0) clk_cfg = ~clk_cfg;
@@ -235,8 +235,14 @@ module bsa_top_tb;
   bit cfg_lowered_known = 0;
   int cfg_resets = 0;
   int smp_low_cycles = 0;
-  int cfg_timed = 0;
-  int cfg_timing_errors = 0;
+  int ack_first = 0;              // clk_cfg edges from the take to cfg_ack seen
+  int ack_last = 0;
+  int take_first = 0;             // clk_cfg edges from cfg_ack lowered to the next take
+  int take_last = 0;
+  int acks_timed = 0;
+  int takes_timed = 0;
+  int ack_timing_errors = 0;
+  int take_timing_errors = 0;
   int taken_at_request = 0;
   int taken_at_ack = 0;
   int register_checks = 0;
@@ -791,12 +797,58 @@ module bsa_top_tb;
     cfg_lowered_known = 0;
   end
 
+  // REGISTER PORT TIMING
+  function automatic string edge_span(input int first, input int last);
+    if (first == last) return $sformatf("%0d", first);
+    return $sformatf("%0d to %0d", first, last);
+  endfunction
+
+  // Windows in clk_cfg edges, from the clock ratio r = Tsmp / Tcfg. Done rises d + (SMP_SYNC_STAGES + 1) Tsmp
+  // after the take edge and falls d + SMP_SYNC_STAGES Tsmp after the edge that lowers cfg_ack, where d is the time
+  // to the next clk_smp edge, 0 < d < Tsmp. The clk_cfg synchronizer first samples done on edge k after that, so
+  // cfg_ack rises on edge k + CFG_SYNC_STAGES and is seen one edge later, and the next take can follow on edge
+  // k + CFG_SYNC_STAGES.
+  task automatic set_access_windows();
+    real ratio = period_ns / CFG_PERIOD_NS;
+    ack_first = int'($floor((SMP_SYNC_STAGES + 1) * ratio)) + 1 + CFG_SYNC_STAGES + 1;
+    ack_last = int'($ceil((SMP_SYNC_STAGES + 2) * ratio)) + CFG_SYNC_STAGES + 1;
+    take_first = int'($floor(SMP_SYNC_STAGES * ratio)) + 1 + CFG_SYNC_STAGES;
+    take_last = int'($ceil((SMP_SYNC_STAGES + 1) * ratio)) + CFG_SYNC_STAGES;
+    $display("register port at r = %.4f: cfg_ack seen on edge %s after the take, next take on edge %s after it fell",
+             ratio, edge_span(ack_first, ack_last), edge_span(take_first, take_last));
+  endtask
+
+  // Only cfg_ack is seen. When the request alone sets the take, cfg_ack is timed from it. When the close of the
+  // previous access holds the request back, the take is found from cfg_ack through the acknowledge window and timed
+  // from the edge on which cfg_ack fell.
+  task automatic time_access(input string what, input int request_edge, input int ack_edge);
+    int earliest, latest;
+    if (request_edge + 1 >= cfg_lowered_edge + take_last) begin
+      acks_timed++;
+      if (ack_edge - request_edge - 1 < ack_first || ack_edge - request_edge - 1 > ack_last)
+        fail_repeated(ack_timing_errors,
+                      $sformatf("%s: cfg_ack seen on clk_cfg edge %0d after the take, window %s", what,
+                                ack_edge - request_edge - 1, edge_span(ack_first, ack_last)));
+    end else begin
+      takes_timed++;
+      earliest = request_edge + 1 > cfg_lowered_edge + take_first ? request_edge + 1 : cfg_lowered_edge + take_first;
+      latest = cfg_lowered_edge + take_last;
+      if (ack_edge - ack_first < earliest || ack_edge - ack_last > latest)
+        fail_repeated(take_timing_errors,
+                      $sformatf("%s: cfg_ack seen on clk_cfg edge %0d after it fell, so taken on edge %s, window %s",
+                                what, ack_edge - cfg_lowered_edge,
+                                edge_span(ack_edge - ack_last - cfg_lowered_edge,
+                                          ack_edge - ack_first - cfg_lowered_edge),
+                                edge_span(earliest - cfg_lowered_edge, latest - cfg_lowered_edge)));
+    end
+  endtask
+
   // REGISTER PORT REQUESTER
   task automatic cfg_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                             output logic [31:0] data, output bit served);
     int waited = 0;
     int started = sim_cycle;
-    int request_edge, take_edge, ack_edge, resets, smp_low;
+    int request_edge, ack_edge, resets, smp_low;
     bit timed;
     served = 0;
     data = '0;
@@ -813,11 +865,9 @@ module bsa_top_tb;
     cfg_busy = 1;
     taken_at_request = grants_taken;
 
-    // Outside resets every access is timed to the edge. The first access after a reset of clk_cfg is left out,
-    // since it may wait for an access that the reset cut.
+    // Outside resets every access is timed. The first access after a reset of clk_cfg is left out, since it may
+    // wait for an access that the reset cut.
     request_edge = cfg_edge();
-    take_edge = request_edge + 1;
-    if (take_edge < cfg_lowered_edge + TAKE_AFTER_LOWER) take_edge = cfg_lowered_edge + TAKE_AFTER_LOWER;
     timed = cfg_lowered_known && rst_smp_n && smp_since_release > SMP_SETTLE_CYCLES;
     resets = cfg_resets;
     smp_low = smp_low_cycles;
@@ -850,14 +900,7 @@ module bsa_top_tb;
 
     ack_edge = cfg_edge();
     timed = timed && smp_low_cycles == smp_low && cfg_resets == resets;
-    if (timed) begin
-      cfg_timed++;
-      if (ack_edge != take_edge + ACK_AFTER_TAKE + 1)
-        fail_repeated(cfg_timing_errors,
-                      $sformatf("%s %s: cfg_ack seen %0d clk_cfg cycles after cfg_req rose, expected %0d",
-                                write ? "write" : "read", reg_name(address), ack_edge - request_edge,
-                                take_edge + ACK_AFTER_TAKE + 1 - request_edge));
-    end
+    if (timed) time_access({write ? "write " : "read ", reg_name(address)}, request_edge, ack_edge);
 
     waited = 0;
     do begin
@@ -876,7 +919,7 @@ module bsa_top_tb;
     cfg_free_time = $realtime;
     if (cfg_resets == resets) begin
       if (timed && cfg_edge() != ack_edge + 2)
-        fail_repeated(cfg_timing_errors,
+        fail_repeated(ack_timing_errors,
                       $sformatf("%s %s: cfg_ack seen low %0d clk_cfg cycles after cfg_req fell, expected 2",
                                 write ? "write" : "read", reg_name(address), cfg_edge() - ack_edge));
       cfg_lowered_edge = cfg_edge() - 1;
@@ -1256,7 +1299,7 @@ module bsa_top_tb;
       if (events[e][103:96] != EV_RESET_CFG || events[e][15:0] == 0) continue;
       reset_cycle = int'(events[e][127:104]);
       release_cycle = reset_cycle + int'(events[e][15:0]);
-      wait (case_cycle >= reset_cycle - 3 * int'(5.0 / period_ns));
+      wait (case_cycle >= reset_cycle - int'(3 * CFG_PERIOD_NS / period_ns));
       value = 32'hC0DE_0000 | 32'(cut_trials);
       old = scratch_value;
       cfg_access(1, REG_SCRATCH, value, unused, acked);
@@ -1390,7 +1433,8 @@ module bsa_top_tb;
       if (case_cycle >= 0 && det_next[port] < port_dets[port].size())
         fail($sformatf("det%0d gave %0d of %0d reports", port, det_next[port], port_dets[port].size()));
     if (grant_queue.size() > 0) fail($sformatf("%0d grants were never taken", grant_queue.size()));
-    if (cfg_accesses > 0 && cfg_timed == 0) fail("no register access was timed");
+    if (cfg_accesses > 0 && acks_timed == 0) fail("no cfg_ack was timed from its take");
+    if (cfg_accesses > 0 && takes_timed == 0) fail("no take was timed from the close of the access before");
     if (ft_checked > 0 && (ft_max != 2 || ft_min != 2))
       fail($sformatf("feedthrough measured %0d to %0d cycles", ft_min, ft_max));
 
@@ -1400,8 +1444,10 @@ module bsa_top_tb;
     $display("  detection: %0d reports checked, %0d wrong, %0d extra", dets_checked, det_mismatches, dets_extra);
     $display("  grants: %0d offered, %0d taken, %0d dropped by a reset; ready low in %0d cycles, %0d with a full queue",
              grants_offered, grants_taken, grants_flushed, ready_low_cycles, ready_full_checks);
-    $display("  register port: %0d accesses, %0d values checked, ack after %0d to %0d clk_cfg cycles, %0d timed",
-             cfg_accesses, register_checks, cfg_accesses > 0 ? cfg_ack_min : 0, cfg_ack_max, cfg_timed);
+    $display("  register port: %0d accesses, %0d values checked, ack after %0d to %0d clk_cfg cycles", cfg_accesses,
+             register_checks, cfg_accesses > 0 ? cfg_ack_min : 0, cfg_ack_max);
+    $display("  register port timing: %0d acknowledges timed from the take, %0d takes from the access before",
+             acks_timed, takes_timed);
     if (smp_resets > 0)
       $display("  clk_smp resets: %0d, grant after the last one taken %0d cycles after it was offered", smp_resets,
                probe_grant_wait);
@@ -1454,14 +1500,13 @@ module bsa_top_tb;
       finish_run();
     end
     case_dir = {"tests/cases/", case_name};
-    if (period_ns < 0.99 * NOMINAL_PERIOD_NS || period_ns > 1.01 * NOMINAL_PERIOD_NS)
-      fail($sformatf("clk_smp period %.3f ns: the register port is timed at %.1f ns", period_ns, NOMINAL_PERIOD_NS));
     load_case();
     if (errors > 0) finish_run();
 
     // boot reset
     repeat (4) @(posedge clk_cfg);
     #0.73 cfg_boot_reset = 1'b0;
+    set_access_windows();                         // after time 0, once +period_ns has been read
     repeat (8) @(posedge clk_smp);
     smp_boot_reset = 0;
     repeat (8) @(posedge clk_smp);
