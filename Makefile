@@ -60,6 +60,32 @@ bench-bsa_top:
 	$(SIGNOFF) run signoff/bsa_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/bsa_top.bench
 
+# BENCHES AT OTHER PERIODS
+# Release 1.4's RTL, its synthesis and its routed netlists under the benches at another clk_smp period: the 0.90 ns
+# grade's design descriptions (designs/*.g900.json), or any PERIOD in ns (make bench-period-bsa_top PERIOD=0.93).
+# PERIOD_CHECKS adds gatesim or mutants; each run has its own folder.
+G900_DESIGNS  := designs/bsa_port.g900.json designs/bsa_top.g900.json
+PERIOD        ?= 0.93
+PERIOD_CHECKS ?= design,bench
+.PHONY: bench-g900-bsa_port bench-g900-bsa_top bench-period-bsa_port bench-period-bsa_top
+bench-g900-bsa_port bench-g900-bsa_top: bench-g900-%: $(FRAC_SOURCES)
+	$(SIGNOFF) run signoff/$*.frac.period.toml -D variant=g900 -j $(JOBS) --only $(PERIOD_CHECKS) \
+	  --out build/signoff/$*.frac.g900$(if $(filter design$(comma)bench,$(PERIOD_CHECKS)),,.$(subst $(comma),-,$(PERIOD_CHECKS)))
+
+bench-period-bsa_port bench-period-bsa_top: bench-period-%: $(FRAC_DIR)/%.p$(PERIOD).json
+	$(SIGNOFF) run signoff/$*.frac.period.toml -D variant=p$(PERIOD) -j $(JOBS) --only $(PERIOD_CHECKS) \
+	  --out build/signoff/$*.frac.p$(PERIOD)$(if $(filter design$(comma)bench,$(PERIOD_CHECKS)),,.$(subst $(comma),-,$(PERIOD_CHECKS)))
+
+set_period = $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["clocks"][0].update(period_ns=float(sys.argv[3]), target_ns=float(sys.argv[3])); \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2)'
+
+$(FRAC_DIR)/bsa_port.p%.json: $(FRAC_SOURCES)
+	$(set_period) $(FRAC_DIR)/bsa_port.json $@ $*
+
+$(FRAC_DIR)/bsa_top.p%.json: $(FRAC_SOURCES)
+	$(set_period) $(FRAC_DIR)/bsa_top.json $@ $*
+
 # The frac ECO's configurations, on the patched RTL: lock, design and bench.
 .PHONY: bench-frac-bsa_port bench-frac-bsa_top
 bench-frac-bsa_port: $(FRAC_SOURCES)
@@ -77,10 +103,12 @@ early-bsa_top: build/bsa_top/synth/bsa_top.v views-bsa_port
 # CHECK
 # What CI runs on every landing: the model and the pin-order script, both benches with coverage and mutants, the
 # register-file clock check, the partition through global placement with its floorplan check, equivalence of the
-# placed netlist, the early sign-off of both levels, and the frac ECO's lock, design and bench at both levels.
+# placed netlist, the early sign-off of both levels, the frac ECO's lock, design and bench at both levels, and the
+# benches at the 0.90 ns grade's clk_smp period on release 1.4's RTL.
 .PHONY: check
 check: test-model test-pin-order bench-bsa_port bench-bsa_top rf-clocks-bsa_port place-bsa_port \
-	check-bsa_port equiv-placed-bsa_port early-bsa_port early-bsa_top bench-frac-bsa_port bench-frac-bsa_top
+	check-bsa_port equiv-placed-bsa_port early-bsa_port early-bsa_top bench-frac-bsa_port bench-frac-bsa_top \
+	bench-g900-bsa_port bench-g900-bsa_top
 
 # HOLD BUFFERS
 # The routed netlists' hold repair cells by the class of path they sit on, and all their cells and cell area by class.
@@ -131,12 +159,13 @@ pictures: pictures-bsa_port pictures-bsa_top pictures-rf-via
 # THE FRAC ECO'S SOURCES
 # rtl/ and tb/ copied to FRAC_DIR with the patches in eco/ applied, and each level's design description with the
 # patched RTL in place of rtl/. The bench files stay as they are.
-$(FRAC_SOURCES): $(wildcard rtl/*.sv tb/*.sv) $(FRAC_PATCHES) designs/bsa_port.json design.json
+$(FRAC_SOURCES): $(wildcard rtl/*.sv tb/*.sv) $(FRAC_PATCHES) designs/bsa_port.json design.json $(G900_DESIGNS)
 	rm -rf $(FRAC_DIR)/rtl $(FRAC_DIR)/tb
 	mkdir -p $(FRAC_DIR)
 	cp -r rtl tb $(FRAC_DIR)/
 	for patch in $(FRAC_PATCHES); do patch -p1 -s -d $(FRAC_DIR) < $$patch || exit 1; done
-	for design in designs/bsa_port.json:bsa_port design.json:bsa_top; do \
+	for design in designs/bsa_port.json:bsa_port design.json:bsa_top designs/bsa_port.g900.json:bsa_port.g900 \
+	  designs/bsa_top.g900.json:bsa_top.g900; do \
 	  $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	    d["files"] = [sys.argv[3] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
 	    json.dump(d, open(sys.argv[2], "w"), indent=2)' \
