@@ -1,14 +1,4 @@
-# FUNCTIONAL ECO OF RELEASE 1.4: THE LANE FRAC RESET
-# eco/frac_reset.rtl.patch resets each lane's held_frac (6 bits, 4 lanes) in bsa_lane. In the gates that is one
-# AND2 a bit in front of the register's D pin, whose other input is the synchronized reset, active low. This script
-# draws that change on release 1.3's routed and filled partition:
-# - each new cell takes the place of filler cells whose widths add up to its own, as near its register as such a
-#   run lies, and no placed cell moves;
-# - the register's old D net, the new net and the reset net that the cell joins are routed again, incrementally;
-# - the layout is extracted by OpenRCX (flow/rcx.tcl) before and after, and the script fails if the new cells
-#   leave a setup, hold, slew or capacitance miss that was not there before.
-# It writes the database as the flow's 5_route.odb of its own variant, and lists in OUT what it added, removed and
-# routed again.
+# LANE FRAC RESET ECO
 source [file join [file dirname [info script]] eco_timing.tcl]
 source [file join [file dirname [info script]] repair_common.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -130,6 +120,7 @@ dict for {y row} $fillers {
 puts "exact places for $frac_gate: [llength $places]"
 
 # THE CHANGE
+# Each AND2 goes into a place that fillers held beside its register, so no placed cell moves.
 global_route -start_incremental
 set added {}
 set removed {}
@@ -208,6 +199,8 @@ global_connect
 puts "added [llength $added] cells, removed [llength $removed] fillers, [dict size $touched] nets touched"
 
 # ROUTING OF THE TOUCHED NETS
+# Only the old D nets, the new nets and the reset net lose their wires and are routed again, incrementally, so the
+# rest of release 1.3's routing stays as it was.
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
@@ -241,6 +234,8 @@ check_placement
 puts "fillers placed after routing: $new_fillers"
 
 # AFTER
+# OpenRCX (flow/rcx.tcl) extracts the layout again. The script fails if the new cells leave a setup, hold, slew or
+# capacitance miss that was not there before.
 extract_corners $::env(OUT)/after.spef
 lassign [report_stage after] setup hold slews caps
 report_checks -path_delay max -group_path_count 5 -digits 1 > $::env(OUT)/setup_after.rpt
@@ -274,4 +269,5 @@ if {[llength $broken]} {
   error "the ECO broke: [join $broken {, }]"
 }
 puts "broke nothing: setup, hold and limits as before or within the margins"
+# The database stands in for the flow's 5_route.odb of the ECO's own variant.
 write_db $::env(OUT_DB)
