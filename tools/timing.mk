@@ -46,3 +46,28 @@ flat-timing: $(KIT_READY)
 	  --partitions $(FLAT_PARTITIONS) --macro-cell $(FLAT_MACRO) --arrivals $(FLAT_ARRIVALS) \
 	  --paths $(FLAT_PATHS) --timeout $(FLAT_TIMEOUT_S) \
 	  $(addprefix --accept ,$(FLAT_QUIET))
+
+# TIMING SURVEY
+# The release's routed layouts timed with the 0.90 ns grade's constraints against the released ones, by path class,
+# at each level and flat, on the sign-off's extraction, with a what-if of SLVT swaps on the ends under
+# SURVEY_MARGIN_PS. One laypnr session per level, corner and pass.
+SURVEY_DIR       ?= build/g900_survey
+SURVEY_MARGIN_PS ?= 20
+SURVEY_THREADS   ?= 4
+SURVEY_LEFS      ?= $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(KIT_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+
+.PHONY: g900-survey
+g900-survey: $(KIT_READY)
+	/usr/bin/time -f "timing survey: %e s, %M kB" $(PYTHON) scripts/timing_survey.py --out $(SURVEY_DIR) \
+	  --run "$(LAYPNR) -exit -no_init -threads $(SURVEY_THREADS) $(abspath scripts/timing_survey.tcl)" --jobs 2 \
+	  --libs $(FLAT_LIBS) --lefs $(SURVEY_LEFS) --top-lefs $(RELEASE_PORT_VIEWS)/bsa_port.lef \
+	  --views SS=$(RELEASE_PORT_VIEWS)/bsa_port_slow.lib FF=$(RELEASE_PORT_VIEWS)/bsa_port_fast.lib \
+	  TT=$(RELEASE_PORT_VIEWS)/bsa_port_typ.lib \
+	  --port-def $(FLAT_PORT_RUN)/layout/final.def --top-def $(FLAT_TOP_RUN)/layout/final.def \
+	  --port-netlist $(FLAT_PORT_NETLIST) --top-netlist $(FLAT_TOP_NETLIST) \
+	  --port-spef $(FLAT_PORT_SPEF) --top-spef $(FLAT_TOP_SPEF) --partitions $(FLAT_PARTITIONS) \
+	  --constraints g900 constraints/bsa_port.g900.func.sdc constraints/bsa_top.g900.func.sdc \
+	  --constraints release constraints/bsa_port.func.sdc constraints/bsa_top.func.sdc \
+	  --flat-sdc constraints/bsa_top.flat.sdc --whatif $(SURVEY_MARGIN_PS)
