@@ -17,6 +17,7 @@ module bsa_top_tb;
   localparam int RING_WORDS = 128;
   localparam int LANE_LATENCY_BOUND = 34;       // the specification's bound
   localparam int OFFSET_LATENCY_BOUND = 24;
+  localparam int SLOT_WAIT_SPAN = 3;            // wait for the first block's lane slot, 0 to 3 cycles
   localparam int LONG_BURST_BLOCKS = 125;       // 1,000 cycles of payload
   localparam int DRAIN_LIMIT = 6000;
   localparam int QUIET_CYCLES = 64;
@@ -214,6 +215,10 @@ module bsa_top_tb;
   int lane_latency_max = -1;
   int lane_latency_timed = 0;
   int lane_latency_untimed = 0;
+  int idle_latency_min [PORTS] = '{default: 1 << 30};    // o = 0 counted one cycle longer
+  int idle_latency_max [PORTS] = '{default: -1};
+  int idle_bursts [PORTS] = '{default: 0};
+  int lane_latency_spread = -1;
   int det_next [PORTS];
   int dets_checked = 0;
   int det_mismatches = 0;
@@ -559,7 +564,7 @@ module bsa_top_tb;
   task automatic take_beat(input int lane, input logic [111:0] beat);
     int port = lane / LANES;
     int index = beat_next[lane];
-    int row, latency;
+    int row, latency, start, adjusted;
     logic [111:0] expected;
 
     if (index >= beat_total[lane]) begin
@@ -581,13 +586,24 @@ module bsa_top_tb;
     if (beat[103]) begin
       if (first_seen[port] < port_delivering[port].size()) begin
         row = port_delivering[port][first_seen[port]];
-        latency = offer_cycle[lane] - int'(expect_det[row][99:76]);
-        if (last_take[lane] < int'(expect_det[row][99:76])) begin
+        start = int'(expect_det[row][99:76]);
+        latency = offer_cycle[lane] - start;
+        if (last_take[lane] < start) begin
           lane_latency_timed++;
           if (latency > lane_latency_max) lane_latency_max = latency;
           if (latency > LANE_LATENCY_BOUND)
             fail($sformatf("port %0d burst at n0 cycle %0d: lane latency %0d cycles, bound %0d", port,
                            int'(expect_det[row][123:100]), latency, LANE_LATENCY_BOUND));
+
+          // A burst whose port has taken every earlier burst to its last beat before a0 waits only for its
+          // lane slot. o = 0 is counted one cycle longer, since n0 then lies in the word before a0.
+          if (last_seen[port] == first_seen[port] &&
+              (burst_last_take[port].size() == 0 || burst_last_take[port][$] < start)) begin
+            adjusted = latency + int'(start == int'(expect_det[row][123:100]) + 1);
+            if (adjusted < idle_latency_min[port]) idle_latency_min[port] = adjusted;
+            if (adjusted > idle_latency_max[port]) idle_latency_max[port] = adjusted;
+            idle_bursts[port]++;
+          end
         end else begin
           lane_latency_untimed++;
         end
@@ -1420,6 +1436,46 @@ module bsa_top_tb;
     if (buffer_samples < 0) fail("no cut burst to measure the buffer with");
   endtask
 
+  // LANE LATENCY SPREAD
+  // The ports are identical, so bursts found on an idle port differ in lane latency only by the wait for the
+  // lane slot, whatever the phase of each port's slots. The spread needs no absolute bound, and still holds when
+  // every port's payload path grows by the same number of cycles.
+  task automatic check_latency_spread();
+    int low = 1 << 30, high = -1, low_port = -1, high_port = -1, ports = 0;
+    string text = "";
+
+    for (int port = 0; port < PORTS; port++) begin
+      if (idle_bursts[port] == 0) begin
+        text = {text, " -"};
+        continue;
+      end
+      ports++;
+      text = {text, $sformatf(" %0d-%0d/%0d", idle_latency_min[port], idle_latency_max[port], idle_bursts[port])};
+      if (idle_latency_min[port] < low) begin
+        low = idle_latency_min[port];
+        low_port = port;
+      end
+      if (idle_latency_max[port] > high) begin
+        high = idle_latency_max[port];
+        high_port = port;
+      end
+    end
+    if (ports == 0) begin
+      $display("  lane latency spread: no burst found its port idle, not checked");
+      return;
+    end
+
+    lane_latency_spread = high - low;
+    $display("  lane latency on an idle port, o = 0 plus one, lowest-highest/bursts by port:%s", text);
+    $display("  lane latency spread: %0d cycles over %0d ports, at most %0d", lane_latency_spread, ports,
+             SLOT_WAIT_SPAN);
+    if (ports < 2)
+      $display("  lane latency spread: only port %0d had a burst on an idle port, so no ports were compared", low_port);
+    if (lane_latency_spread > SLOT_WAIT_SPAN)
+      fail($sformatf("lane latency on an idle port runs from %0d cycles (port %0d) to %0d (port %0d), %0d apart",
+                     low, low_port, high, high_port, lane_latency_spread));
+  endtask
+
   // END OF RUN
   task automatic finish_run();
     int missing = 0;
@@ -1456,9 +1512,11 @@ module bsa_top_tb;
                cut_applied);
     $display("  lane latency: %0d bursts timed, %0d behind a busy lane; offset latency over %0d reports",
              lane_latency_timed, lane_latency_untimed, dets_checked);
+    check_latency_spread();
     $display("  feedthrough: %0d cycles checked", ft_checked);
     if (high_waters != "") $display("  HIGH_WATER by port:%s", high_waters);
     if (lane_latency_max >= 0) $display("FIGURE lane_latency_cycles %0d", lane_latency_max);
+    if (lane_latency_spread >= 0) $display("FIGURE lane_latency_spread_cycles %0d", lane_latency_spread);
     if (offset_latency_max >= 0) $display("FIGURE offset_latency_cycles %0d", offset_latency_max);
     if (ft_max >= 0) $display("FIGURE feedthrough_cycles %0d", ft_max);
     if (samples_per_cycle >= 0.0) $display("FIGURE samples_per_cycle %.3f", samples_per_cycle);
