@@ -152,3 +152,42 @@ DR-23  The routed netlist leaves every lane frac       minor     held_frac is re
        reset. frac is read only with valid                       ECO after release 1.3)                                and release-top-5 (frozen: no cell moved,
                                                                                                                        24 added)
 =====  ==============================================  ========  ====================================================  ==========================================
+
+Review of the G900 plan
+-----------------------
+
+The plan of the 0.90 ns grade and its draft limits were read against the requirements, the released project and the
+sign-off's rules before the grade was taken up. The findings were first numbered DR-21 to DR-25 and are numbered on
+from DR-23 here. "At the grade" marks a fix that the grade's own runs will cover, since the grade is planned and not
+yet built. The "covered by" column names the runs of the grade's first step (runs table, The 0.90 ns grade, step 1).
+
+=====  ==============================================  ========  ====================================================  ==========================================
+no.    failing case                                    severity  fix                                                   covered by
+=====  ==============================================  ========  ====================================================  ==========================================
+DR-24  clk_smp is the sample rate over 16. At 0.90     serious   The grade serves a 13.9 GBd line sampled at 17.8      plan (A faster grade, Operating point);
+       ns a 16 GS/s front end gives capture a word               GS/s (1.28 samples a symbol, P = 32), with the MAC    the requirements' statement and the
+       in 9 cycles of 10, and rx has no valid. At                and the transmit path on the same clock               grade's limits at the grade
+       17.8 GS/s on a 12.5 GBd line the preamble is
+       22.5 symbols and no longer repeats on the grid
+DR-25  The draft cut the outside port delays with the  serious   The grade keeps the requirements' absolute port       constraints/bsa_port.g900.func.sdc and
+       period (405, 360, 450 ps), which moves time               delays (0.45, 0.40, 0.50 ns, 2.0 ns on clk_cfg), and  bsa_top.g900.func.sdc, plan (Port budgets
+       from the neighbours to the block: both pass               the partition's budgets are derived from them again   at 0.90 ns), g900-survey-1; the grade's
+       and the boundary fails                                                                                          limits at the grade
+DR-26  The benches held the lane latency to 24         moderate  The benches' lane bound is the specification's 34     periods-port-1, periods-top-1 and
+       cycles, the payload path as built, not to the             cycles, with the measured figure printed, since a     periods-top-2 (measured 24 at every
+       specification's 34, so a stage added in the               payload stage may be the grade's cheapest fix. No     period), mutants-top-2 (28 of 30 at 1.0
+       detector, which lengthens the payload path                other bound changed. The top bench holds the ports'   and 0.90 ns, survivors 21 and 29)
+       too, fails every bench at 25                              latencies on an idle port within the lane slot's
+                                                                 wait of one another, which caught the one mutant
+                                                                 that the bound of 24 alone had caught
+DR-27  The top bench timed the register port's         serious   The benches take the period from +period_ns, and the  ack-window-1 (fails with one more
+       acknowledge to one clk_cfg edge and failed any            top bench checks the acknowledge and the next         synchronizer stage on the acknowledge),
+       clk_smp period not within 1% of 1.0 ns, so a              request taken within windows of clk_cfg edges         periods-top-1 and periods-top-2 (every
+       G900 description at 0.9 ns fails every top                derived from the synchronizers and the clock ratio    case at 1.0, 0.90 and 0.93 ns on the RTL
+       run, and one left at 1.0 ns never exercises               (interface, Register port)                            and the routed netlists)
+       the grade's clock ratio
+DR-28  One layout serves both grades, and the top's    moderate  The G900 top names the partition's G900 run in its    At the grade; plan (Closing the grade)
+       levels check accepts a passing run of the                 [[macro]] report, each grade's runs have their own
+       block on the same GDS, so the G900 top passes             folders, flat timing runs at 0.9 ns as an own check,
+       on the 1.0 GHz partition run, with its power              and the hand-off names both grades' runs
+=====  ==============================================  ========  ====================================================  ==========================================

@@ -195,7 +195,9 @@ payload path from the word of payload sample 0 (bound 34)                 20 to 
 ==========================================================  ============  =========
 
 The payload path is one cycle shorter when o = 0 (20 to 23 cycles), since n0 then lies in the word before a0 and
-the burst is found one cycle earlier against a0. The benches hold every burst to the 24 cycles that the table gives, which is stricter than the bound.
+the burst is found one cycle earlier against a0. The benches hold every burst to the bound of 34 cycles and print
+the latency they measure (24 cycles at most in release 1.4). They held it to the 24 cycles of the table until the
+0.90 ns grade was planned, since a stage that the grade may add on the payload path would fail that (DR-26).
 
 The fit starts from the held peak in every cycle of the hold-off, because the peak cannot change then, so the
 detector reports a burst 13 cycles after the word of n0 reaches it at every P. The bench measures 15 cycles at the
@@ -568,3 +570,219 @@ equivalence check proves the ECO's netlist against it.
 The four-state run at the top holds the 32 lane frac outputs (8 ports, 4 lanes, 6 bits) to 0, the RTL's value, in
 every clk_smp cycle of its window, from four edges after the resets rise. It fails on release 1.3's routed netlists
 and passes on the ECO's.
+
+A faster grade (G900)
+---------------------
+
+Operating point
+~~~~~~~~~~~~~~~
+
+The G900 grade runs clk_smp at 0.90 ns (1.11 GHz) for a 13.9 GBd line sampled at 17.8 GS/s. That keeps 1.28 samples
+a symbol, as 12.5 GBd at 16 GS/s does, so a preamble period of 32 samples is still 25 symbols and P stays 32 (DR-24).
+A faster clock on the 12.5 GBd line would not do: at 16 GS/s the front end would deliver a word in 9 cycles of 10,
+and rx has no valid, and at 17.8 GS/s the preamble would be 22.5 symbols and no longer repeat on the sample grid.
+The MAC and the downstream transmit path run on the same clock, so the grant windows, the timebase and the
+feedthrough run at 0.90 ns too.
+
+=============================================  =====================  =====================================
+item                                           1.0 ns (released)      0.90 ns grade
+=============================================  =====================  =====================================
+line rate, sample rate                         12.5 GBd, 16 GS/s      13.9 GBd, 17.8 GS/s
+samples a symbol, P                            1.28, 32               1.28, 32
+clk_cfg                                        5.0 ns                 5.0 ns
+port inputs, lane outputs (outside delay)      450 ps, 400 ps         450 ps, 400 ps
+feedthrough, each end                          500 ps                 500 ps
+register port                                  2.0 ns                 2.0 ns
+uncertainty, clk_smp setup and hold            30 ps, 8 ps            30 ps, 8 ps
+uncertainty, clk_cfg setup                     150 ps                 150 ps
+on-chip variation                              5%                     5%
+scan shift                                     100 MHz                100 MHz
+latency bounds (offsets, lane, feedthrough)    24, 34, 2 cycles       24, 34, 2 cycles (21.6, 30.6, 1.8 ns)
+=============================================  =====================  =====================================
+
+The outside delays are the neighbours' clock-to-output and wiring, which do not shrink with the period, so the grade
+keeps them in ps (DR-25). Its 100 ps come out of the block's own share of each path. The register port's access
+takes the same clk_cfg cycles at both periods (interface, Register port).
+
+The grade's constraints are constraints/bsa_port.g900.func.sdc and constraints/bsa_top.g900.func.sdc, the released
+ones with the period, the half-period budgets and the one-period bounds taken to 0.90 ns. Shift mode is unchanged.
+designs/bsa_port.g900.json and designs/bsa_top.g900.json describe the grade at 0.90 ns, so the sign-off runs the
+benches with +period_ns=0.9. make applies the frac patch to them as it does to the released descriptions, and make
+check runs both benches at 0.90 ns on release 1.4's RTL.
+
+Port budgets at 0.90 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budgets follow from the top's as in release 1.4 (Port budgets of the partition). The outside delay
+and the top's share stay in ps, so the whole 100 ps comes off the partition's share:
+
+==================  ================  ================  ========================================================
+ports               1.0 ns budget     0.90 ns budget    partition's share after 30 ps uncertainty, 1.0 / 0.90
+==================  ================  ================  ========================================================
+rx_data             input 600         input 600         370 / 270 ps
+laneL_* outputs     output 550        output 550        420 / 320 ps
+laneL_ready         input 550         input 550         420 / 320 ps
+win_*, ctl_*        input 500         input 450         470 / 420 ps (half the cycle)
+st_*                output 500        output 450        470 / 420 ps (half the cycle)
+scan_in, scan_out   500               450               470 / 420 ps (half the cycle)
+raw reset           bound 500         bound 450         half of the top's bound
+==================  ================  ================  ========================================================
+
+At the top the register port's crossings are bounded to one clk_smp period each way, 900 ps, and the raw resets to
+900 ps. The feedthrough keeps 500 ps at each end, so each end's stage has 370 ps inside the top instead of 470.
+
+Hold does not depend on the period under these constraints. Every register and clock gate takes the rising edge, so
+every hold check is against the same edge; the grade changes only maximum delays and set_max_delay bounds; the
+crossings and the raw resets have no hold check; and there is no multicycle path, set_min_delay or clock-gating check.
+The survey below found hold at FF identical, end by end, under both sets of constraints at each level and flat.
+
+Timing survey of release 1.4 at 0.90 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+make g900-survey times release 1.4's routed layouts with the grade's constraints, at SS with 5% OCV on the sign-off's
+extraction, at the partition, at the top (with the partition's timing views) and flat (g900-survey-1). Each end's
+worst path is put in one class by its start and end. With the released constraints the same run reads +51.8, +83.7
+and +51.8 ps, as the sign-off does. At 0.90 ns every class loses exactly 100 ps, and the half-period splits 50 ps:
+
+==========================  ========================  ========================  ==========================
+class                       partition: WNS, TNS,      top: WNS, TNS, ends       flat: WNS, TNS, ends
+                            ends (ps)                 (ps)                      (ps)
+==========================  ========================  ========================  ==========================
+detector                    -48.2, -4,202, 197                                  -48.2, -33,617, 1,576
+buffer read and bank mux    +186.1                                              +188.0
+aligner shifter             +154.2                                              +154.2
+launcher and lane outputs   -6.3, -9.9, 3                                       -6.3, -79.0, 24
+port inputs                 +38.7                     -7.3, -12.0, 2            -8.9, -15.4, 3
+feedthrough                                           +119.8                    +119.8
+register port                                         +72.2                     +72.2
+grant windows                                         -16.3, -29.2, 2           -16.3, -29.2, 2
+statistics                                            +37.9                     +37.9
+partition boundaries        +70.8                     +8.3                      +11.3
+scan and reset              +107.0                    +8.9                      +8.6
+all                         -48.2, -4,212, 200        -16.3, -41.2, 4           -48.2, -33,741, 1,605
+==========================  ========================  ========================  ==========================
+
+An empty cell is a class with no ends at that level. The failing paths:
+
+* Detector, correlator to metric (correlation_imag to product_imag). One 10 x 10 product in a cycle: a register,
+  six cells of partial products and a ripple of 15 full adders, 799 ps in 25 cells against 2.6 ps of wire across
+  11 um. Set by logic depth.
+* Detector, the fit's divider (curvature to remainder_high). The first two-bit step of the divider, 28 cells, most
+  of them a full-adder chain, 846 ps in cells against 38 ps of wire, all SLVT already. It was -37.2 ps behind the
+  metric's paths. Set by logic depth.
+* Launcher (phase to read_address). 21 cells, 741 ps against 15 ps of wire across 24 um. Set by logic depth.
+* Grant windows (grant_start to new_arm). A 16-bit add, 22 cells, 791 ps against 3 ps of wire. Set by logic depth.
+* Port inputs at the top (rx5_data into an east-column partition). After the 450 ps budget the top's own part is
+  95 ps of inverters, 39 ps of buffers and 97 ps of wire over 256 um, 232 ps, where the partition's budget allows the
+  top 150 ps. Set by the port budget and the long wire across the west partition. Flat, the capture registers take
+  their clock 66 ps before the mean arrival that the budget counts from.
+
+No failing path is set by a register file's access time: the worst path from a register file has +515.7 ps, with
+239.8 ps of access time. The passing classes nearest to failing are the partitions' lane outputs through the top
+(+8.3 ps: 479 ps from the view, 114 ps of top wiring over 208 um and the 400 ps budget) and the scan inputs'
+450 ps half-period budget (+8.6 ps).
+
+The same run swaps, in the timer alone, every LVT cell on the worst path of each end under +20 ps to its SLVT twin
+of the same footprint, in up to three rounds, and times the result again:
+
+==========================  ==========================  ==========================
+class                       partition after the swap    top after the swap
+==========================  ==========================  ==========================
+cells swapped               1,253 (detector 1,096,      15 (grant windows 12,
+                            launcher 157)               port inputs 3)
+SLVT share                  10.9% to 13.9%              14.0% to 14.0%
+detector                    -38.3, -1,065, 61
+launcher and lane outputs   +26.8
+grant windows                                           +53.8
+port inputs                 +38.7                       -7.3, -12.0, 2
+hold at FF                  +9.19, 858 ends lose up to  +8.09, 11 ends lose up to
+                            7.5 ps, none under +10.7    8.9 ps, none under +15.1
+leakage at TT               +7.8 uW (1,627.8 to         +0.07 uW
+                            1,635.6 uW)
+==========================  ==========================  ==========================
+
+The swap closes the launcher and the grant windows. Of the detector's 61 ends that still fail, 57 are the fit's
+divider, which is SLVT already, and 4 are metric products at -5.2 ps, which the swap stops improving after five
+rounds at -3.7 ps. The port inputs at the top are SLVT already.
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+We close each failing class at its cause, with the cheapest change that the survey shows to be enough:
+
+==========================  ==========================================  ===================================  =========
+class                       change                                      cost                                 latency
+==========================  ==========================================  ===================================  =========
+fit's divider               One more divider stage: seven bits in four  About 25 flops a partition           +1
+                            steps (two, two, two, one), so the first
+                            step no longer ends in a 21-bit subtract
+metric products             Synthesis at the grade's 0.90 ns target,    No cell if synthesis gives a faster  0
+                            which may give the final adder of each      adder; else the product stage below
+                            product a faster structure than the
+                            ripple it chose at 1.0 ns, then the swap
+metric products (if         A carry-save stage in each product, the     About 1,280 flops a partition        +1
+needed)                     final add moved into the metric's cycle     (32 products, two vectors of about
+                                                                        20 bits), about 1.5 mW a partition
+launcher                    SLVT swap of 157 cells                      none                                 0
+grant windows               SLVT swap of 12 cells at the top            none                                 0
+port inputs at the top      The partition's rx capture registers take   a few clock buffers, and about 20    0
+                            the clock at the mean arrival, up to 66 ps  rx input cells sized up
+                            later, and the rx input paths inside the
+                            partition lose their slower cells. The rx
+                            budget then rises from 600 to 690 ps to
+                            match the 232 ps that the top needs
+==========================  ==========================================  ===================================  =========
+
+Latency, in cycles of the grade's clock, against the bounds:
+
+============================================  ==============  ================  ==========================
+path                                          release 1.4     with the divider  with the divider and the
+                                              (measured)      stage             product stage
+============================================  ==============  ================  ==========================
+offset path (bound 24)                        16              17                18
+lane path (bound 34)                          24              25                26
+feedthrough (bound 2)                         2               2                 2
+============================================  ==============  ================  ==========================
+
+A detector stage delays the payload too, since the first block waits for the burst to be found, so the benches' lane
+bound is the specification's 34 cycles (DR-26). The offset bound is unchanged at 24.
+
+Vt and sizing stay within the 35% SLVT ceiling: 13.9% in the partition and 14.0% at the top after the swaps, before
+the grade's own repair, which the flow caps as in release 1.4.
+
+The outline, pins and pin order of both levels stay as released, so the chip's floorplan does not change. The
+partition is built again from its RTL with the divider stage, with release 1.4's floorplan scripts, macro places and
+die, since an RTL change needs a new synthesis and placement; about 25 flops, or 1,280 with the product stage (3%
+of its cell area), fit within its 52% start. The top keeps release 1.4's layout and takes the new partition's views
+and GDS, with the grant swap and the rx path's cells changed in place, as a routed ECO that moves no cell.
+
+Estimates at 0.90 ns, from release 1.4's sign-off figures (signoff-port-frac-5, signoff-top-frac-4) with the dynamic
+power scaled by the clock and the leakage kept:
+
+==========================  ==================  ==========================  ==========================
+figure                      release 1.4         grade, divider stage        grade, both stages
+==========================  ==================  ==========================  ==========================
+cells a partition           41,263              about 41,300                about 42,600
+cells in all                361,432             about 361,700               about 372,100
+power a partition (TT)      75.00 mW            83.2 mW                     84.7 mW
+power in all (TT)           622.43 mW           690.1 mW                    702.1 mW
+static drop, partition      0.19% (0.5%)        0.21%                       0.22%
+static drop, top            1.33% (2.0%)        1.48%                       1.51%
+hold cells, partition/top   632 / 2,168         about the same              about the same
+==========================  ==================  ==========================  ==========================
+
+Hold does not move with the period, so the grade needs no hold cell for the faster clock. The swaps cost up to 8.9
+ps of hold at ends that keep at least +10.7 ps, and the new partition's placement will need about release 1.4's
+count again. The drop scales with the current, well within both budgets.
+
+The grade starts from release 1.4: rtl/ with the frac patch, the ECO's routed top and the 0.90 ns constraints. Its
+RTL changes are patches applied after eco/frac_reset.rtl.patch to a copy of rtl/, as release 1.4's are, so rtl/, tb/
+and the scripts of releases 1.3 and 1.4 stay as they are, and make signoff-1.3 and make signoff still build and sign
+off those releases. The grade's layouts go to build/LEVEL/g900.
+
+The grade's sign-off configurations are signoff/bsa_port.g900.toml and signoff/bsa_top.g900.toml (levels bsa_port_g900
+and bsa_top_g900), with limits of their own for clocks clk_smp at 0.90 ns and clk_cfg at 5.0 ns, modes func and shift,
+and the port prefixes rx, lane, ``ft_`` and ``cfg_``. Their runs have their own folders (build/signoff/bsa_port.g900,
+build/signoff/bsa_top.g900). The G900 top's [[macro]] names the report of the partition's G900 run, so that the top
+cannot pass on the 1.0 GHz partition's run, and flat timing runs at 0.90 ns as an own check (DR-28). The hand-off
+names both grades' runs.
