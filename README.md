@@ -18,6 +18,58 @@ signoff-top-frac-3, commit 0abeb3e). Releases 1.3, 1.2 and 1.1 signed off both l
 RTL freeze is declared at commit 8dcbacc; release 1.2 changed rtl/ under it for the power report, and release 1.4
 changes the RTL by a patch in eco/ that make applies to a copy (runs/runs.rst, RTL freeze).
 
+A faster grade, G900, with clk_smp at 0.90 ns, is planned and **not yet built**. Its first step changed the benches
+so that they run at any clk_smp period, and timed release 1.4 at 0.90 ns. Release 1.4 is still signed off under the
+changed benches (The 0.90 ns grade, step 1, below).
+
+## The 0.90 ns grade, step 1: benches at any period
+
+The G900 grade is **planned and not yet built**. Its first step changes the benches and surveys release 1.4 at
+0.90 ns; no layout and nothing in rtl/ changes. The grade's operating point, port
+budgets, survey and plan are in doc/plan.rst (A faster grade (G900)), and its review findings DR-24 to DR-28 in
+doc/design_review.rst.
+
+**What changed in the benches, from commit a6642bd** (tb/bsa_top_tb.sv, tb/bsa_port_tb.sv):
+
+- Both benches take the clk_smp period from +period_ns and pass at any period from 0.85 to 1.10 ns. The top bench
+  no longer fails a run that is not within 1% of 1.0 ns.
+- The top bench checks the register port's acknowledge after the take, and the next take after cfg_ack falls,
+  within windows of clk_cfg edges that it works out from the two synchronizers and the clock ratio
+  (doc/interface.rst, Register port). From 0.85 to 1.10 ns each window is one edge wide: cfg_ack is seen on the
+  fourth clk_cfg edge after the take and the next take follows on the third edge after cfg_ack falls. An access
+  takes 5 clk_cfg cycles (25.0 ns) from idle and 8 cycles (40.0 ns) back to back, at 1.0 ns and at 0.90 ns alike.
+  An RTL copy with one more synchronizer stage on the acknowledge fails both windows (ack-window-1).
+- The lane latency bound is the specification's 34 cycles, not the 24 of the payload path as built, since a stage
+  that the grade may add in the detector delays the payload too (DR-26). The benches still print the measured
+  latency: 24 cycles at the top and the partition, with offsets 16 at the top and 15 at the partition's ports.
+- With the bound at 34 the top's mutants left a new survivor, 26 (bypass stuck at 0 in one port's launcher), which
+  only adds a cycle (periods-top-1). From commit 303f904 the top bench also holds the eight ports' lane latencies of
+  bursts found on an idle port within the 0 to 3 cycles of the lane slot's wait of one another. That catches it and
+  still passes a stage added in every port.
+- make check also runs both benches at 0.90 ns on release 1.4's RTL (make bench-g900-bsa_port, bench-g900-bsa_top),
+  and make bench-period-LEVEL PERIOD=N runs them at any period.
+
+**Release 1.4 is still signed off under the changed benches:**
+
+| run (runs/runs.rst) | what | result |
+|---|---|---|
+| signoff-port-frac-5, signoff-top-frac-4 | `make signoff` at commit fa108e4 (benches before the spread check), from an empty build folder | SIGNOFF PASS, 30 and 31 passed; own checks pass; 56 min 6 s, 12.1 GB |
+| ci-25 | `.ci/run` (`make check`) on a clean clone of 303f904 with an empty HOME: the benches with coverage and mutants, release 1.4's `signoff run --only lock,design,bench` on both ECO configurations, both benches at 0.90 ns | exit 0, 18 min 47 s, 4.7 GB |
+| periods-port-1 | partition: design, bench, gatesim (RTL, synthesis, routed netlist) at 1.0, 0.90 and 0.93 ns; mutants at 1.0 and 0.90 ns | all pass; mutants 30 of 30 and 20 of 20 at both periods |
+| periods-top-1, periods-top-2 | top: the same at 1.0, 0.90 and 0.93 ns (periods-top-2 with the bench of 303f904) | all pass |
+| mutants-top-2 | top mutants with the bench of 303f904 at 1.0 and 0.90 ns | 28 of 30 (survivors 21 and 29) and 20 of 20 at both; periods-top-1 had 27 of 30 (26 survived) |
+| ack-window-1 | top_registers and top_smoke on an RTL copy with one more synchronizer stage on the acknowledge, at 1.0 and 0.90 ns | BENCH FAIL on both windows, as intended |
+| g900-survey-1 | release 1.4's layouts at 0.90 ns, by path class | setup -48.2 / -16.3 / -48.2 ps (partition / top / flat); hold unchanged |
+
+**The survey** (make g900-survey, g900-survey-1): at 0.90 ns every class loses exactly 100 ps. Setup fails in the
+detector (-48.2 ps, the metric's products and the fit's divider), the launcher (-6.3 ps), the top's grant windows
+(-16.3 ps) and the port inputs into the east column's partitions (-7.3 ps at the top, -8.9 ps flat); hold at FF is
+the same, end by end, as at 1.0 ns. An SLVT swap in the timer closes the launcher and the grant windows; the
+divider needs one more stage (+1 cycle to offsets and lanes, 17 of 24 and 25 of 34), the products a synthesis at
+the grade's target or a carry-save stage, and the port inputs a later clock at the rx capture registers with a
+larger rx budget. The grade starts from release 1.4, keeps the outline, pins and pin order, and is estimated at
+690 mW in all at TT.
+
 ## Release 1.4
 
 Release 1.4 is declared at commit 0abeb3e. It is release 1.3's routed layout with one functional ECO, drawn as the
@@ -366,7 +418,7 @@ signoff-top-frac-2. Cell area, hold cells and utilization are release 1.3's rows
 | top outline | 1:1.2 | 376.7 x 452.0 um | check-routed-bsa_top |
 | SLVT share | at most 35% | 10.9% bsa_port, 14.0% bsa_top (routed) | check-routed-bsa_port, check-routed-bsa_top |
 | static drop, per rail | at most 2.5% (the specification); the project's budget is 0.5% in bsa_port and 2.0% in bsa_top, since the drops add | bsa_port 0.19% VDD, 0.18% VSS (fed at its pins, worst at a register file); bsa_top 1.32% VDD, 1.33% VSS (fed at the bumps of doc/integration.rst) | signoff-port-frac-4, signoff-top-frac-3 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 28 and 20 with the locked benches alone (survivors 21 and 29, Open) | signoff-port-frac-4, signoff-top-frac-3 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 28 and 20 with the locked benches alone (survivors 21 and 29, Open); the same with the changed benches at 1.0 and 0.90 ns | signoff-port-frac-4, signoff-top-frac-3, periods-port-1, mutants-top-2 |
 | coverage | 90% of lines and branches | bsa_port 100%, bsa_top 100% of lines, 264 of 266 branches | signoff, both levels |
 | scan | every chain shifts | bsa_port 8 chains, bsa_top 10 chains (81,063 flops), 0 wrong, 0 unknown | scan-shift-bsa_port, scan-shift-bsa_top |
 | control outputs after reset | never X | 138 known and idle from four edges after the resets rise | four-state-bsa_top |
@@ -398,15 +450,16 @@ signoff-top-frac-2. Cell area, hold cells and utilization are release 1.3's rows
 - The router's timer reads the top's output ports 10 to 57 ps worse at setup than the sign-off, whatever the
   parasitics, and two of the partition's setup ends 5.8 ps worse; these were left as they are.
 - Mutant 21 (bit 18 of the peak's value) survives at the top; no input reaches it (plan, Peak search).
-- Mutant 29 (held_frac's reset value, bit 2 inverted) survives the locked benches at the top, which read frac only
-  with valid. The top ECO configuration's extra bench (bench/bsa_frac_reset_tb.sv) catches it, but the release bars
+- Mutant 29 (held_frac's reset value, bit 2 inverted) survives the design's own benches at the top, which read frac
+  only with valid. The top ECO configuration's extra bench (bench/bsa_frac_reset_tb.sv) catches it, but the release bars
   count the design's own benches alone, so at a release it stays a survivor (28 of 30 caught).
 - The ECO draws 0.16 uW a partition more than its 24 new cells do, from the wiring that it changed (Release 1.4).
 - The top ECO configuration's frozen check judges a DEF that flow/frac_top.tcl writes again from release 1.3's top:
   a byte-for-byte copy of release 1.3's DEF stopped the check ("frozen.start is the final layout itself").
-- The lock check of the ECO configurations runs 2 items (the locked files, testbench included, and the pending
-  list): its third item holds a configuration to the locked limits file of its own name, and none is named
-  bsa_port_frac or bsa_top_frac. Both configurations include the partition's and the top's locked limits files.
+- The lock check of the ECO configurations runs 2 items (the locked files and the pending list; for this job the lock
+  holds the limits alone, and the testbench is to be locked again with the changed benches): its third item holds a
+  configuration to the locked limits file of its own name, and none is named bsa_port_frac or bsa_top_frac. Both
+  configurations include the partition's and the top's locked limits files.
 - The project's equivalence checker (tools/README.rst) gave no answer on the ECO's routed netlist against the
   patched RTL: stopped after 30 minutes, then out of budget after 75 minutes with 24 compare points undecided and
   after 38 minutes with other hints (runs/runs.rst, frac-equiv-1 to frac-equiv-3). The sign-off's equivalence
@@ -417,6 +470,18 @@ signoff-top-frac-2. Cell area, hold cells and utilization are release 1.3's rows
 - Reading one bank a cycle would save about 10 mW more a partition (65.04 mW on the bank-gate RTL, kept-port-1).
   It is not taken: its enables change only the power, and neither the bench nor the clock-edge check would see them
   go wrong. It waits for a check of each case's read count against the reference model's.
+- **The 0.90 ns grade is not built.** Its limits are not written or locked, and the requirements do not yet state its
+  operating point (13.9 GBd at 17.8 GS/s, DR-24). The survey's SLVT swap ran in the timer only: no ECO applied it,
+  and FF setup, SS hold, noise and the sign-off were not run on it.
+- The survey reads each level from the sign-off's final.def, since the router's timer does not read the database
+  schema of the sign-off's final.odb (tools/README.rst).
+- The top bench finds a held-back take from cfg_ack through the acknowledge window, since only cfg_ack is seen. That
+  is exact while the acknowledge window is one edge wide (clk_smp up to 1.25 ns). The first access after each reset
+  is served and checked for its value but not timed. The windows assume that no clk_smp edge meets a clk_cfg edge,
+  which the bench's clock placement ensures for periods in whole picoseconds.
+- The ports' lane latency spread check assumes that the eight ports are identical, so a fault in every port alike is
+  left to the bound of 34. It compares 2 to 8 ports a case, catches mutant 26 in 3 of the 12 cases, and reports a
+  run where fewer than two ports had a burst on an idle port without failing it.
 - make rf-clocks-bsa_port runs the partition's bench only; the top's bench and the routed netlists were not run with
   the register-file clock checker.
 
@@ -431,11 +496,14 @@ hook scripts in flow/.
                       # command on release 1.4's configuration at each level, and the own checks
     make signoff-1.3  # the same on release 1.3's layouts, configurations and four-state bench
     make handoff      # the views of both routed levels of release 1.4 for the chip, in build/handoff
+    make g900-survey  # release 1.4's layouts timed at the 0.90 ns grade's constraints, by path class
+    make bench-period-bsa_top PERIOD=0.93   # release 1.4's benches at any clk_smp period (also bsa_port)
 
 `make check` runs the model's unit tests, the pin-order script's tests, both benches with coverage
 and mutants, the register files' clock-edge check in the simulator, synthesis and the partition through global placement
 with its floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off of both
-levels, and the lock, design and bench checks of both ECO configurations on the patched RTL. `make signoff` took
+levels, the lock, design and bench checks of both ECO configurations on the patched RTL, and both benches at the
+0.90 ns grade's period on the patched RTL. `make signoff` took
 50 minutes 25 s in release 1.4's clean run (-j 8 and 8 router threads); its own checks
 (`make own-checks`) are the floorplan, pin, layer and SLVT check on both routed layouts, the scan shift through every
 chain of both levels, the four-state reset run (with the lane frac outputs, from release 1.4), flat timing and
@@ -451,12 +519,12 @@ pictures, and `make probe-macro-regions` runs the kit's deck on the partition's 
 | doc/ | the plan (the specification), the interface, the review table |
 | rtl/ | the RTL, one module per file, as release 1.3 built it |
 | eco/ | release 1.4's changes to rtl/ and tb/, as patches that make applies to copies in build/frac |
-| tb/ | the partition and top benches, the four-state bench, the macro's model (locked) |
+| tb/ | the partition and top benches, the four-state bench, the macro's model |
 | bench/ | the register-file clock checker and the top ECO's extra bench |
 | model/ | the reference model and the case generator |
 | tests/ | the model's unit tests and the generated cases |
 | constraints/ | SDC by level and mode |
 | flow/ | kit set-up, floorplan, power grid, pins, scan, placement, routing and ECO scripts and settings |
-| signoff/ | sign-off configurations of both releases, their shared settings and the locked limits |
+| signoff/ | sign-off configurations of both releases and of release 1.4 under the benches at other periods, their shared settings and the locked limits |
 | tools/ | everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | runs/ | the runs table and records, with pictures |
