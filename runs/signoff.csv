@@ -38,6 +38,7 @@ bsa_port_frac,wire_length_um,334569
 bsa_top,bench_buffer_samples,2048
 bsa_top,bench_feedthrough_cycles,2
 bsa_top,bench_lane_latency_cycles,24
+bsa_top,bench_lane_latency_spread_cycles,3
 bsa_top,bench_offset_latency_cycles,16
 bsa_top,bench_samples_per_cycle,16
 bsa_top,cell_area_um2,4528.9
@@ -56,6 +57,7 @@ bsa_top,wire_length_um,1.50209e+06
 bsa_top_frac,bench_buffer_samples,2048
 bsa_top_frac,bench_feedthrough_cycles,2
 bsa_top_frac,bench_lane_latency_cycles,24
+bsa_top_frac,bench_lane_latency_spread_cycles,3
 bsa_top_frac,bench_offset_latency_cycles,16
 bsa_top_frac,bench_samples_per_cycle,16
 bsa_top_frac,cell_area_um2,4528.9
