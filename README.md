@@ -54,6 +54,8 @@ doc/design_review.rst.
 | run (runs/runs.rst) | what | result |
 |---|---|---|
 | signoff-port-frac-5, signoff-top-frac-4 | `make signoff` at commit fa108e4 (benches before the spread check), from an empty build folder | SIGNOFF PASS, 30 and 31 passed; own checks pass; 56 min 6 s, 12.1 GB |
+| signoff-port-frac-6, signoff-top-frac-5 | `make signoff` at 303f904 (the final benches) | bsa_port_frac SIGNOFF PASS, 30 passed; bsa_top_frac SIGNOFF FAIL on its record check alone, since runs/signoff.csv lacked the bench's new figure; own checks pass; 51 min 54 s, 13.3 GB |
+| signoff-top-frac-6 | the top's whole run at 8aeafc8, after `signoff run --only bench --record` added that figure | SIGNOFF PASS, 31 passed, 39 min 40 s |
 | ci-25 | `.ci/run` (`make check`) on a clean clone of 303f904 with an empty HOME: the benches with coverage and mutants, release 1.4's `signoff run --only lock,design,bench` on both ECO configurations, both benches at 0.90 ns | exit 0, 18 min 47 s, 4.7 GB |
 | periods-port-1 | partition: design, bench, gatesim (RTL, synthesis, routed netlist) at 1.0, 0.90 and 0.93 ns; mutants at 1.0 and 0.90 ns | all pass; mutants 30 of 30 and 20 of 20 at both periods |
 | periods-top-1, periods-top-2 | top: the same at 1.0, 0.90 and 0.93 ns (periods-top-2 with the bench of 303f904) | all pass |
