@@ -19,7 +19,8 @@ module bsa_fit #(
   localparam int WAIT = STAGES - PREAMBLE_PERIOD / 32;
 
   // CURVATURE AND SLOPE
-  // D = 2 M0 - Mm - Mp and |Mp - Mm| <= D < 2^21 for every peak that the search can hold.
+  // D = 2 M0 - Mm - Mp and |Mp - Mm| <= D < 2^21 for a peak searched under one threshold. A threshold change
+  // during the search can break that, and frac is then free but for D = 0.
   logic signed [22:0] centre;
   logic signed [22:0] left;
   logic signed [22:0] right;
@@ -80,15 +81,20 @@ module bsa_fit #(
   end
 
   // ROUNDING AND SATURATION
-  // r = floor((t + 1) / 2) rounds half away from zero. +1/2 saturates to +31, and r = 64 (D = 0) wraps to 0.
+  // r = floor((t + 1) / 2) rounds half away from zero, and +1/2 saturates to +31. With D = 0 every compare of the
+  // divider succeeds, so D is tested before the sign.
   logic       last_bit;
   logic [6:0] rounded;
+  logic       flat;
 
   assign last_bit = {remainder_low, 1'b0} >= {1'b0, curvature};
   assign rounded = 7'({quotient_high, quotient_middle, quotient_low}) + 7'(last_bit);
+  assign flat = curvature == 21'd0;
 
   always_ff @(posedge clk)
-    if (!rising)
+    if (flat)
+      frac <= 6'd0;
+    else if (!rising)
       frac <= 6'(-rounded);
     else if (rounded > 7'd31)
       frac <= 6'd31;

@@ -45,8 +45,15 @@ module bsa_lane (
     held_first <= word_first;
     held_last  <= word_last;
     held_end   <= word_end;
-    held_frac  <= word_frac;
   end
+
+  // The gate is open during reset, so frac is reset there, and the lane's frac output is 0 from reset on, in the
+  // gates as in the RTL. The pick that it takes otherwise is unknown in the gates until the lane lists are written.
+  always_ff @(posedge gated_clk)
+    if (rst)
+      held_frac <= '0;
+    else
+      held_frac <= word_frac;
 
   // BEAT SELECT
   logic       held;

@@ -449,36 +449,82 @@ module bsa_launch (
       fifo_last[previous_lane][previous_slot] <= 1'b1;
   end
 
+  // AGES
+  // Words from each holder's first word to the word at rx, counted in the holder and not from positions mod 256,
+  // so that a block held far back is seen as far back however long it waits. An age stops at 511. A saturated age
+  // that the dealer then lowers by 8 a block stays above 350, since at most 16 lane slots are free and each lane
+  // frees at most one more every 32 cycles, so the ring stays full exactly while F is 128 words back or more.
+  function automatic logic [8:0] older(input logic [8:0] age);
+    return &age ? age : age + 9'd1;
+  endfunction
+
+  logic [8:0] entry_age [ENTRIES];
+  logic [8:0] block_age;               // the dealer's block, from its second block on
+  logic [8:0] deal_age;                // the dealer's block in this cycle
+  logic [8:0] fifo_age  [LANES][DEPTH];
+
+  always_comb begin
+    deal_age = block_age;
+    if (bypass)
+      deal_age = {1'b0, lag} + 9'd1;
+    else if (dealer_block == 12'd0)
+      for (int entry = 0; entry < ENTRIES; entry++)
+        if (dealer_entry[entry])
+          deal_age = entry_age[entry];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++)
+      if (accepted && queue_tail[entry])
+        entry_age[entry] <= {1'b0, lag} + 9'd2;
+      else
+        entry_age[entry] <= older(entry_age[entry]);
+    if (deal)
+      block_age <= deal_age - 9'd7;
+    else
+      block_age <= older(deal_age);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int slot = 0; slot < DEPTH; slot++)
+        if (deal && dealer_lane == 2'(lane) && fifo_tail[lane][1:0] == 2'(slot))
+          fifo_age[lane][slot] <= older(deal_age);
+        else
+          fifo_age[lane][slot] <= older(fifo_age[lane][slot]);
+  end
+
   // OLDEST NEEDED WORD
   // Holders: every dealt block not yet taken, the block at the dealer, and the first word of each waiting
   // burst. A block or burst that is already known to be incomplete holds nothing.
   logic [19:0] holding;
-  logic [7:0]  first_word [20];
+  logic [19:0] taken;
+  logic [8:0]  age [20];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++)
       for (int slot = 0; slot < DEPTH; slot++) begin
-        holding[DEPTH*lane+slot]    = fifo_live[lane][slot];
-        first_word[DEPTH*lane+slot] = fifo_start[lane][slot];
+        holding[DEPTH*lane+slot] = fifo_live[lane][slot];
+        taken[DEPTH*lane+slot]   = block_taken[lane] & fifo_taken[lane][1:0] == 2'(slot);
+        age[DEPTH*lane+slot]     = fifo_age[lane][slot];
       end
-    holding[16]    = busy & ~at_end & ~incomplete;
-    first_word[16] = block_start;
+    holding[16] = busy & ~at_end & ~incomplete;
+    taken[16]   = 1'b0;
+    age[16]     = deal_age;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      holding[17+entry]    = entry_valid[entry] & ~entry_dealt[entry] & ~dealer_entry[entry] &
-                             (fresh[entry] | ~entry_stopped[entry] |
-                              entry_run[entry] > 16'(entry_offset[entry] != 4'd0 ? 8 : 7));
-      first_word[17+entry] = entry_start[entry];
+      holding[17+entry] = entry_valid[entry] & ~entry_dealt[entry] & ~dealer_entry[entry] &
+                          (fresh[entry] | ~entry_stopped[entry] |
+                           entry_run[entry] > 16'(entry_offset[entry] != 4'd0 ? 8 : 7));
+      taken[17+entry]   = 1'b0;
+      age[17+entry]     = entry_age[entry];
     end
   end
 
   bsa_occupancy u_occupancy (
-    .clk         (clk),
-    .rst         (rst),
-    .word_number (word_number),
-    .holding     (holding),
-    .first_word  (first_word),
-    .full        (full),
-    .level       (level)
+    .clk     (clk),
+    .rst     (rst),
+    .holding (holding),
+    .taken   (taken),
+    .age     (age),
+    .full    (full),
+    .level   (level)
   );
 
   // OVERFLOW EVENTS

@@ -2,6 +2,7 @@
 module bsa_regport (
   input  logic        clk_cfg,
   input  logic        rst_cfg,
+  input  logic        smp_reset,        // the clk_smp reset, seen in clk_cfg
   input  logic        cfg_req,
   input  logic        cfg_we,
   input  logic [11:0] cfg_addr,
@@ -22,6 +23,7 @@ module bsa_regport (
   logic        done;            // to clk_cfg
   logic        done_seen;
   logic        busy;
+  logic        armed;           // request seen low since the clk_smp reset
   logic        start;
   logic        finish;
   logic [31:0] read_word;       // still while done is high
@@ -38,8 +40,11 @@ module bsa_regport (
   // A new access waits for done_seen low, so it never meets the acknowledge of an older one. The clk_smp side
   // acknowledges a request only while it still sees it, and a reset holds request low for at least two cycles
   // (the reset synchronizer), so an access cut by the reset has closed before done_seen is looked at again.
-  assign start = cfg_req & ~request & ~cfg_ack & ~done_seen;
-  assign finish = request & ~cfg_ack & done_seen;
+  // A clk_smp reset drops a request that is not yet acknowledged and holds off its acknowledge, which done_seen
+  // may still give from before the reset. The request is taken again after the reset and served against the
+  // reset values.
+  assign start = cfg_req & ~request & ~cfg_ack & ~done_seen & ~smp_reset;
+  assign finish = request & ~cfg_ack & done_seen & ~smp_reset;
 
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
@@ -48,7 +53,7 @@ module bsa_regport (
     end else begin
       if (start) begin
         request <= 1'b1;
-      end else if (cfg_ack & ~cfg_req) begin
+      end else if (cfg_ack ? ~cfg_req : smp_reset) begin
         request <= 1'b0;
       end
       if (finish) begin
@@ -83,16 +88,22 @@ module bsa_regport (
     .sync_out (request_seen)
   );
 
-  // One access per request: the strobe, then the read word a cycle later.
-  assign access = request_seen & ~busy & ~done;
+  // One access per request: the strobe, then the read word a cycle later. After a reset the side waits to see
+  // the request low, because a request still high then was served before the reset, and its cfg_ack has risen or
+  // the clk_cfg side drops it.
+  assign access = request_seen & ~busy & ~done & armed;
 
   always_ff @(posedge clk_smp) begin
     if (rst_smp) begin
       busy <= 1'b0;
       done <= 1'b0;
+      armed <= 1'b0;
     end else begin
       busy <= access;
       done <= request_seen & (busy | done);
+      if (!request_seen) begin
+        armed <= 1'b1;
+      end
     end
   end
 

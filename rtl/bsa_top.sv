@@ -300,6 +300,15 @@ module bsa_top (
     .reset (rst_cfg)
   );
 
+  // The register port's clk_cfg side sees a reset of clk_smp alone through its own synchronizer.
+  logic rst_smp_in_cfg;
+
+  bsa_reset_sync u_reset_smp_in_cfg (
+    .clk   (clk_cfg),
+    .rst_n (rst_smp_n),
+    .reset (rst_smp_in_cfg)
+  );
+
   // REGISTER PORT
   logic        access;
   logic        access_write;
@@ -310,6 +319,7 @@ module bsa_top (
   bsa_regport u_regport (
     .clk_cfg        (clk_cfg),
     .rst_cfg        (rst_cfg),
+    .smp_reset      (rst_smp_in_cfg),
     .cfg_req        (cfg_req),
     .cfg_we         (cfg_we),
     .cfg_addr       (cfg_addr),
