@@ -1,13 +1,15 @@
 Integration notes
 =================
 
-These notes are for the chip that places bsa_top. The ports, protocols and registers are in the interface note.
+These notes are for the chip that places bsa_top. The ports, protocols and registers are in the interface note. The
+block is built with the preamble period P = 32 samples, so the detector's run-in ahead of a grant window, RUNIN, is 9
+cycles (interface, Conventions). Both are fixed in the layout.
 
 Changes in release 1.4
 ----------------------
 
 Release 1.4 is release 1.3's routed layout with one functional ECO in the partition: each lane's frac register is
-reset, so every laneP_L_frac output is 0 after reset (interface, Lane ports). The chip sees:
+reset, so every laneP_L_frac output is 0 after reset (interface, Lane outputs). The chip sees:
 
 * GDS: the partition's stream has 24 more cells (AND2x2_ASAP7_75t_L, one in front of each lane frac register, each in
   place of a DECAPx2 filler of the same width) and new wiring on 50 nets. The top's stream merges that partition;
@@ -182,13 +184,11 @@ micro-bumps with 16 um pads:
   diagonal (90 VDD and 90 VSS bumps, VDD at the south-west corner),
 * each bump joined to every strap of its rail that lies whole under its pad, two or three straps.
 
-The die draws about 0.63 W at the typical corner (eight partitions at 75.45 mW each and the top's own logic), 0.89 A
+The die draws about 0.62 W at the typical corner (eight partitions at 75.00 mW each and the top's own logic), 0.89 A
 on each rail or about 10 mA a bump. The static drop is judged with the straps fed at three points under each pad,
 6 um apart (scripts/bump_sources.py writes them into the sign-off configuration from the routed DEF).
 
 Open items
 ----------
 
-* After reset the routed netlist drives X on the lane frac outputs until the first word, where the RTL drives 0.
-  frac is meant to be read only with valid.
 * The figures through the register file are estimates (above).

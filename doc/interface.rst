@@ -15,7 +15,7 @@ Conventions
 * A valid/ready transfer takes place on an edge where both are high. Once valid is high, it stays high and the data
   and flags stay unchanged until the transfer, except at a reset.
 * P is the preamble period in samples, set by the RTL parameter PREAMBLE_PERIOD (one of 32, 64, 96, 128; the design
-  is built with 64). RUNIN = 3P/16 + P/32 + 2 cycles (16 at P = 64).
+  is built with 32). RUNIN = 3P/16 + P/32 + 2 cycles (9 at P = 32).
 
 Top ports
 ---------
@@ -77,8 +77,9 @@ netlists leave it unknown there (plan, A functional ECO after release 1.3).
 
 Block b of a port's block stream goes to lane (b mod 4). The block count runs on across bursts and is cleared only by
 a reset of clk_smp. A lane sends its blocks in order; lanes run independently, so one lane may be several blocks ahead
-of another when some lanes are not ready. With every lane ready each lane sends one beat every cycle inside a burst,
-16 samples a cycle for the port.
+of another when some lanes are not ready. A lane starts a block only while that block is fewer than 16 blocks of the
+port's stream after the oldest block whose last beat has not been taken. With every lane ready each lane sends one
+beat every cycle inside a burst, 16 samples a cycle for the port.
 
 Detection report
 ----------------
@@ -114,7 +115,8 @@ A grant is taken on an edge where mac_grant_valid and mac_grant_ready are both h
 (mac_grant_start - timebase) mod 2^16, with the timebase of the accepting cycle. Then:
 
 * A grant whose lead is below 32 or above 32,767, whose len or blocks is 0, or whose port is disabled
-  (CTRL.enable = 0) is dropped and counted in that port's LATE counter.
+  (CTRL.enable = 0) is dropped and counted in that port's LATE counter. These checks are made when the grant is
+  taken. A queued grant whose port is disabled later still opens its window, which ends in NOBURST.
 * Otherwise it joins the port's four-entry queue. The queue keeps the window's start as a lead on a free-running
   count, so a later mac_tsync does not move a queued window. A MAC that means a time in the next frame issues the
   grant after that frame's mac_tsync.
@@ -122,6 +124,8 @@ A grant is taken on an edge where mac_grant_valid and mac_grant_ready are both h
   start), it is dropped and counted in LATE. The next grant is then taken at once.
 * Windows of one port are opened one at a time in queue order. The next window's run-in begins only after the
   current window has closed, so a window that starts less than RUNIN cycles after the previous one's end is late.
+  Such a grant is counted in LATE as it reaches the head of its queue, and keeps its entry, for mac_grant_ready,
+  until the window before it has closed.
 
 A grant leaves its queue in the first cycle of its run-in. A grant that fails the checks above holds a queue entry
 for the two cycles in which it is checked. mac_grant_ready is high in a cycle when every port's queue has a free
@@ -197,7 +201,7 @@ The requester must hold cfg_req low while rst_cfg_n is low. A high cfg_req after
 and is served even when it is raised in the first cycle after rst_cfg_n rises.
 
 Addresses are word addresses. A read of an unmapped address returns 0, and a write to it does nothing. A write to a
-read-only status register does nothing. A write of any value to a counter clears it.
+read-only status register does nothing. A write of any value to an RC counter clears it.
 
 Register map
 ------------
@@ -210,7 +214,8 @@ address  name          access  fields                                           
 0x000    ID            RO      [31:0] 0x42534101                                                            0x42534101
 0x001    SCRATCH       RW      [31:0] free for software                                                     0
 0x002    TIMEBASE      RO      [15:0] the timebase when the read was taken                                  0
-0x003    GRANTS        RO      [15:0] grants taken on the MAC interface (counter, saturates)                0
+0x003    GRANTS        RO      [15:0] grants taken on the MAC interface, saturating at 0xFFFF; a write      0
+                               does nothing
 =======  ============  ======  ===========================================================================  ==========
 
 Port registers, at 0x100 + 0x10 x p for port p:
@@ -229,11 +234,13 @@ offset  name          access  fields                                            
 0x8     LAST_PEAK     RO      [19:0] M(n0) of the last accepted burst, unsigned                        0
 0x9     ARRIVAL       RO      [15:0] first preamble sample of the last burst, n0 + 1 - R x P, signed   0
 0xA     HIGH_WATER    RC      [7:0] largest buffer occupancy in words since the last clear             0
-0xB     STATUS        RO      [2:0] queued grants; [3] run-in or window open                           0
+0xB     STATUS        RO      [2:0] grants waiting in the queue, not those in their check cycles;      0
+                              [3] run-in or window open
 ======  ============  ======  =======================================================================  ===========
 
-RC counters count up by one for each event and stop at 0xFFFF. ARRIVAL uses the R that CTRL holds when the burst is
-accepted. R below 3 is not a legal preamble; the register stores it and ARRIVAL is computed with it as written.
+Bits outside a register's fields read 0. RC counters count up by one for each event and stop at 0xFFFF. ARRIVAL
+uses the R that CTRL holds when the burst is accepted. R below 3 is not a legal preamble; the register stores it and
+ARRIVAL is computed with it as written.
 
 HIGH_WATER is the largest occupancy over the cycles since the last clear. The occupancy in a cycle is the number of
 words from F (plan, Buffer full) up to the word at rx in that cycle, both counted, and at most 128. A block holds F up
@@ -247,9 +254,11 @@ Where requests meet
 * HIGH_WATER written while the buffer holds words: it reads the occupancy of the following cycles from then on.
 * CTRL.enable cleared while a window is open: the window runs to its end but no burst is accepted in it, and a burst
   in delivery is cut before its first word that was not written (plan, Buffer full).
+* The first word that sees a CTRL.enable write is free.
+* A grant checked in the cycle in which its port's CTRL.enable changes may see either value.
 * A grant taken in the same cycle as mac_tsync uses the timebase of that cycle, before the mac_tsync takes effect.
 * Two grants to one port on consecutive cycles: both are taken while the queue has room, in order.
-* Bursts detected while two are already queued are dropped and counted in OVERFLOW.
+* A burst found while three bursts are held (plan, Buffer full) is dropped and counted in OVERFLOW.
 * A write to THRESHOLD or CTRL.R while a window is open: the new value is used from the next cycle on. The order in
   which a search uses the old and new value is free; the bench does not depend on it.
 
@@ -296,10 +305,11 @@ st_nowin, st_overflow, st_level[7:0]                                   out      
 
 The partition sees the window in its own input registers in the same cycle as the matching word in its capture
 register: the top drives win_open high in exactly the cycles in which the window's words are at rx_data, and win_arm
-high in the RUNIN cycles before them. win_blocks is held through the window. st_detect, st_nowin and st_overflow are
-one-cycle events. st_index, st_frac and st_peak keep the values of the last accepted burst until the next st_detect,
-and are undefined after a reset until the first one. st_level is the buffer occupancy in words (0 to 128), every
-cycle, and 0 when no burst is held.
+high in the RUNIN cycles before them. win_blocks is held through the window. ctl_enable applies to the word at
+rx_data in the same cycle. A change of ctl_threshold meets a search in either order, as a THRESHOLD write does at the
+top. st_detect, st_nowin and st_overflow are one-cycle events. st_index, st_frac and st_peak keep the values of the
+last accepted burst until the next st_detect, and are undefined after a reset until the first one. st_level is the
+buffer occupancy in words (0 to 128), every cycle, and 0 when no burst is held.
 
 Top scan chain k (0 to 7) runs from scan_in[k] through chain k of u_port6, u_port4, u_port2, u_port0, u_port1,
 u_port3, u_port5 and u_port7 in turn to scan_out[k], so that it starts and ends beside the south edge. Chain 8

@@ -94,10 +94,11 @@ is P/2 samples either side of the window. The search runs once a word on the 16 
 5. The search ends at the confirmation, or at the span's end when no peak is held.
 
 Each window ends in exactly one outcome: an accepted burst (st_detect), no burst (st_nowin), or a burst that was found
-while two bursts were already queued (st_overflow, counted once). An accepted burst that later turns out to have no
-complete block counts both as accepted and as an overflow, and one granted 0 blocks delivers nothing. So the hold-off is P/2 samples rounded up to whole
-words, and a peak that lies just outside the window is confirmed and then rejected, not replaced by the largest value
-inside the window.
+while three bursts were held (st_overflow, counted once, see Buffer full). A peak outside the window or on a disabled
+port gives st_nowin, whatever the queue holds. An accepted burst that later turns out to have no complete block
+counts both as accepted and as an overflow, and one granted 0 blocks delivers nothing and is not counted in OVERFLOW.
+So the hold-off is P/2 samples rounded up to whole words, and a peak that lies just outside the window is confirmed
+and then rejected, not replaced by the largest value inside the window.
 
 A chosen metric never reaches 2^18, so bit 18 of the held peak is always 0 (the sign-off's mutant that holds it at 0
 changes no output). C(n) and C(n - P) are sums of 64 products over three consecutive periods x, y and z of 3-bit
@@ -111,15 +112,16 @@ Fit
 ~~~
 
 With M0 = M(n0), Mm = M(n0 - 1) and Mp = M(n0 + 1), the vertex of the parabola through the three points lies at
-delta = (Mp - Mm) / (2·D) samples, D = 2·M0 - Mm - Mp. Since M0 is the largest of the three, D >= 0 and
-\|Mp - Mm\| <= D, so delta lies in [-1/2, +1/2]. The fractional offset in 1/64 sample is
+delta = (Mp - Mm) / (2·D) samples, D = 2·M0 - Mm - Mp. M0 is the largest of the three unless a THRESHOLD write
+during the search kept a larger neighbour out. When it is the largest, D >= 0 and \|Mp - Mm\| <= D, so delta lies in
+[-1/2, +1/2]. The fractional offset in 1/64 sample is
 
 * frac = 0 when D = 0,
 * otherwise r = floor((64·\|Mp - Mm\| + D) / (2·D)), which is \|32·(Mp - Mm)/D\| rounded half away from zero, and
   frac = +min(r, 31) when Mp > Mm, -r otherwise.
 
-So a tie rounds away from zero, and +1/2 saturates to +31 instead of wrapping to -32. The divider produces the six
-bits of r in a short pipeline.
+So a tie rounds away from zero, and +1/2 saturates to +31 instead of wrapping to -32. When a THRESHOLD write kept a
+larger neighbour out, frac is free where D < 0 or r > 32. The divider produces the six bits of r in a short pipeline.
 
 Offsets
 ~~~~~~~
@@ -153,7 +155,8 @@ The capacity is 128 raw words counted from the word of payload sample 0, 2,048 s
 every lane stalled a burst with o = 0 delivers 16 blocks. With o not 0 its 16th block needs a 129th raw word, so such
 a burst ends after 15 blocks.
 
-Accepted bursts wait in a two-entry queue while an earlier burst drains.
+Accepted bursts wait in a two-entry queue while an earlier burst drains. A burst keeps its place until its blocks and
+those of every earlier burst have all had their last beats taken, and a burst found while three are held is dropped.
 
 Lane launcher
 ~~~~~~~~~~~~~
