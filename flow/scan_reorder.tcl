@@ -7,10 +7,10 @@ source [file join [file dirname [info script]] scan_common.tcl]
 # is built, each clock's chains are stitched again leaf group by leaf group,
 # and cut at the same lengths as before.
 
-# Repair may have put buffers and inverter pairs on the shift path, and an
-# SI may hang off a functional inverter.
+# Repair may have put buffers and inverter pairs on the shift path, clock
+# inverters among them, and an SI may hang off a functional inverter.
 proc scan_buffer_like {inst} {
-  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+  regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 # The scan flop or port buffer whose SI or A pin a net reaches, through
