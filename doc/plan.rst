@@ -121,7 +121,7 @@ during the search kept a larger neighbour out. When it is the largest, D >= 0 an
   frac = +min(r, 31) when Mp > Mm, -r otherwise.
 
 So a tie rounds away from zero, and +1/2 saturates to +31 instead of wrapping to -32. When a THRESHOLD write kept a
-larger neighbour out, frac is free where D < 0 or r > 32. The divider produces the six bits of r in a short pipeline.
+larger neighbour out, frac is free where D < 0 or r > 32, and D = 0 still gives 0. The divider produces the six bits of r in a short pipeline.
 
 Offsets
 ~~~~~~~
