@@ -1,4 +1,6 @@
 # RELEASE 1.4: THE FRAC ECO
+# The Makefile includes this file up to commit de136fc, where it runs. Release 1.5 is laid out anew and leaves it
+# outside the build.
 # Synthesis of the patched RTL, the ECO on release 1.3's routed partition with its finish, extraction and views,
 # and the top's stream with the new partition. The patched copies and their design descriptions come from the
 # Makefile (FRAC_SOURCES). The sign-off's equivalence check proves the ECO's netlist against the patched RTL,

@@ -25,8 +25,8 @@ scan-shift-bsa_top:
 FOUR_STATE_SEED ?= 1
 FOUR_STATE_THREADS ?= 4
 FOUR_STATE_DIR ?= build/four_state
-# From release 1.4 the bench is the frac ECO's patched copy, which also holds the 32 lane frac outputs to 0.
-FOUR_STATE_TB ?= $(FRAC_DIR)/tb/four_state_tb.sv
+# The bench also holds the 32 lane frac outputs to 0.
+FOUR_STATE_TB ?= tb/four_state_tb.sv
 FOUR_STATE_FRAC_LANES ?= 32
 FOUR_STATE_PLUSARGS ?=
 
