@@ -1,27 +1,18 @@
 # RELEASES
-# Release 1.3 builds from rtl/, tb/ and the flow as they were released. Release 1.4 is release 1.3's routed layout
-# with the frac ECO: eco/ holds its RTL and four-state bench changes as patches, which apply to a copy of rtl/ and
-# tb/ in FRAC_DIR, and flow/frac_eco.tcl draws it on release 1.3's routed partition (tools/eco.mk runs it).
-# make signoff, the hand-off and the own checks take the release that RELEASE_DIR names: frac, release 1.4, by
-# default, or final, release 1.3 (make signoff-1.3).
-FRAC_DIR         := build/frac
-FRAC_PATCHES     := $(sort $(wildcard eco/*.patch))
-FRAC_SOURCES     := $(FRAC_DIR)/sources.done
-frac_rtl_of       = $(patsubst rtl/%,$(FRAC_DIR)/rtl/%,$(call rtl_of,$(1)))
-RELEASE_DIR      ?= frac
-RELEASE_CONFIG_bsa_port ?= signoff/bsa_port.$(RELEASE_DIR).toml
-RELEASE_CONFIG_bsa_top  ?= signoff/bsa_top.$(RELEASE_DIR).toml
-RELEASE_RUN_bsa_port    ?= build/signoff/bsa_port.$(RELEASE_DIR)
-RELEASE_RUN_bsa_top     ?= build/signoff/bsa_top.$(RELEASE_DIR)
+# Release 1.5 is laid out from rtl/ with the flow, and make signoff signs off its configurations. Releases 1.3 and
+# 1.4 build at commit de136fc. Release 1.4's frac ECO (its patches in eco/, flow/frac_eco.tcl, flow/frac_top.tcl,
+# tools/eco.mk and signoff/*.frac*.toml) stays in the tree for that commit, outside the build and the checks.
+RELEASE_DIR      ?= final
+RELEASE_CONFIG_bsa_port ?= signoff/bsa_port.toml
+RELEASE_CONFIG_bsa_top  ?= signoff/bsa_top.toml
+RELEASE_RUN_bsa_port    ?= build/signoff/bsa_port.full
+RELEASE_RUN_bsa_top     ?= build/signoff/bsa_top.full
 RELEASE_PORT_VIEWS      ?= build/bsa_port/$(RELEASE_DIR)/views
 FINAL_DEF_bsa_port      ?= build/bsa_port/$(RELEASE_DIR)/bsa_port.def
 FINAL_DEF_bsa_top       ?= build/bsa_top/$(RELEASE_DIR)/bsa_top.def
 FINAL_NETLIST_bsa_port  ?= build/bsa_port/$(RELEASE_DIR)/bsa_port.v
 FINAL_NETLIST_bsa_top   ?= build/bsa_top/$(RELEASE_DIR)/bsa_top.v
-RELEASE_VARIANT         ?= $(if $(filter final,$(RELEASE_DIR)),base,$(RELEASE_DIR))
-# The ECO's start, which the frozen check of the release's sign-off reads: release 1.3's routed DEF
-RELEASE_START_bsa_port  ?= $(if $(filter final,$(RELEASE_DIR)),,build/bsa_port/final/bsa_port.def)
-RELEASE_START_bsa_top   ?= $(if $(filter final,$(RELEASE_DIR)),,build/bsa_top/final/bsa_top.def)
+RELEASE_VARIANT         ?= base
 release_results          = $(abspath build/$(1)/pnr)/results/asap7/$(1)/$(RELEASE_VARIANT)
 release_vars             = $(abspath build/$(1)/pnr)/objects/asap7/$(1)/$(RELEASE_VARIANT)/vars.sh
 
@@ -30,7 +21,6 @@ include tools/pnr.mk
 include tools/sim.mk
 include tools/timing.mk
 include tools/handoff.mk
-include tools/eco.mk
 
 PYTHON  ?= python3
 SIGNOFF ?= signoff
@@ -61,38 +51,36 @@ bench-bsa_top:
 	  --out build/signoff/bsa_top.bench
 
 # BENCHES AT OTHER PERIODS
-# Release 1.4's RTL, its synthesis and its routed netlists under the benches at another clk_smp period: the 0.90 ns
-# grade's design descriptions (designs/*.g900.json), or any PERIOD in ns (make bench-period-bsa_top PERIOD=0.93).
+# The RTL, its synthesis and its routed netlists under the benches at another clk_smp period: the 0.90 ns grade's
+# design descriptions (designs/*.g900.json), or any PERIOD in ns (make bench-period-bsa_top PERIOD=0.93).
 # PERIOD_CHECKS adds gatesim or mutants; each run has its own folder.
-G900_DESIGNS  := designs/bsa_port.g900.json designs/bsa_top.g900.json
 PERIOD        ?= 0.93
 PERIOD_CHECKS ?= design,bench
+period_out     = build/signoff/$(1).$(2)$(if $(filter design$(comma)bench,$(PERIOD_CHECKS)),,.$(subst $(comma),-,$(PERIOD_CHECKS)))
 .PHONY: bench-g900-bsa_port bench-g900-bsa_top bench-period-bsa_port bench-period-bsa_top
-bench-g900-bsa_port bench-g900-bsa_top: bench-g900-%: $(FRAC_SOURCES)
-	$(SIGNOFF) run signoff/$*.frac.period.toml -D variant=g900 -j $(JOBS) --only $(PERIOD_CHECKS) \
-	  --out build/signoff/$*.frac.g900$(if $(filter design$(comma)bench,$(PERIOD_CHECKS)),,.$(subst $(comma),-,$(PERIOD_CHECKS)))
+bench-g900-bsa_port bench-g900-bsa_top: bench-g900-%: build/designs/%.g900.json
+	$(SIGNOFF) run signoff/$*.period.toml -D variant=g900 -j $(JOBS) --only $(PERIOD_CHECKS) \
+	  --out $(call period_out,$*,g900)
 
-bench-period-bsa_port bench-period-bsa_top: bench-period-%: $(FRAC_DIR)/%.p$(PERIOD).json
-	$(SIGNOFF) run signoff/$*.frac.period.toml -D variant=p$(PERIOD) -j $(JOBS) --only $(PERIOD_CHECKS) \
-	  --out build/signoff/$*.frac.p$(PERIOD)$(if $(filter design$(comma)bench,$(PERIOD_CHECKS)),,.$(subst $(comma),-,$(PERIOD_CHECKS)))
+bench-period-bsa_port bench-period-bsa_top: bench-period-%: build/designs/%.p$(PERIOD).json
+	$(SIGNOFF) run signoff/$*.period.toml -D variant=p$(PERIOD) -j $(JOBS) --only $(PERIOD_CHECKS) \
+	  --out $(call period_out,$*,p$(PERIOD))
 
 set_period = $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  d["clocks"][0].update(period_ns=float(sys.argv[3]), target_ns=float(sys.argv[3])); \
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)'
 
-$(FRAC_DIR)/bsa_port.p%.json: $(FRAC_SOURCES)
-	$(set_period) $(FRAC_DIR)/bsa_port.json $@ $*
+build/designs/%.g900.json: designs/%.g900.json
+	@mkdir -p $(@D)
+	cp $< $@
 
-$(FRAC_DIR)/bsa_top.p%.json: $(FRAC_SOURCES)
-	$(set_period) $(FRAC_DIR)/bsa_top.json $@ $*
+build/designs/bsa_port.p%.json: designs/bsa_port.json
+	@mkdir -p $(@D)
+	$(set_period) $< $@ $*
 
-# The frac ECO's configurations, on the patched RTL: lock, design and bench.
-.PHONY: bench-frac-bsa_port bench-frac-bsa_top
-bench-frac-bsa_port: $(FRAC_SOURCES)
-	$(SIGNOFF) run signoff/bsa_port.frac.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bsa_port.frac.bench
-
-bench-frac-bsa_top: $(FRAC_SOURCES)
-	$(SIGNOFF) run signoff/bsa_top.frac.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bsa_top.frac.bench
+build/designs/bsa_top.p%.json: design.json
+	@mkdir -p $(@D)
+	$(set_period) $< $@ $*
 
 early-bsa_port: build/bsa_port/placed.def
 	$(SIGNOFF) run signoff/bsa_port.toml -j $(JOBS) --early $<
@@ -103,12 +91,10 @@ early-bsa_top: build/bsa_top/synth/bsa_top.v views-bsa_port
 # CHECK
 # What CI runs on every landing: the model and the pin-order script, both benches with coverage and mutants, the
 # register-file clock check, the partition through global placement with its floorplan check, equivalence of the
-# placed netlist, the early sign-off of both levels, the frac ECO's lock, design and bench at both levels, and the
-# benches at the 0.90 ns grade's clk_smp period on release 1.4's RTL.
+# placed netlist, the early sign-off of both levels, and the benches at the 0.90 ns grade's clk_smp period.
 .PHONY: check
 check: test-model test-pin-order bench-bsa_port bench-bsa_top rf-clocks-bsa_port place-bsa_port \
-	check-bsa_port equiv-placed-bsa_port early-bsa_port early-bsa_top bench-frac-bsa_port bench-frac-bsa_top \
-	bench-g900-bsa_port bench-g900-bsa_top
+	check-bsa_port equiv-placed-bsa_port early-bsa_port early-bsa_top bench-g900-bsa_port bench-g900-bsa_top
 
 # HOLD BUFFERS
 # The routed netlists' hold repair cells by the class of path they sit on, and all their cells and cell area by class.
@@ -156,45 +142,16 @@ pictures-rf-via: $(FINAL_DEF_bsa_port)
 .PHONY: pictures
 pictures: pictures-bsa_port pictures-bsa_top pictures-rf-via
 
-# THE FRAC ECO'S SOURCES
-# rtl/ and tb/ copied to FRAC_DIR with the patches in eco/ applied, and each level's design description with the
-# patched RTL in place of rtl/. The bench files stay as they are.
-$(FRAC_SOURCES): $(wildcard rtl/*.sv tb/*.sv) $(FRAC_PATCHES) designs/bsa_port.json design.json $(G900_DESIGNS)
-	rm -rf $(FRAC_DIR)/rtl $(FRAC_DIR)/tb
-	mkdir -p $(FRAC_DIR)
-	cp -r rtl tb $(FRAC_DIR)/
-	for patch in $(FRAC_PATCHES); do patch -p1 -s -d $(FRAC_DIR) < $$patch || exit 1; done
-	for design in designs/bsa_port.json:bsa_port design.json:bsa_top designs/bsa_port.g900.json:bsa_port.g900 \
-	  designs/bsa_top.g900.json:bsa_top.g900; do \
-	  $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	    d["files"] = [sys.argv[3] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
-	    json.dump(d, open(sys.argv[2], "w"), indent=2)' \
-	    $${design%%:*} $(FRAC_DIR)/$${design##*:}.json $(FRAC_DIR) || exit 1; \
-	done
-	touch $@
-
-$(FRAC_DIR)/tb/four_state_tb.sv: $(FRAC_SOURCES) ;
-
-.PHONY: frac-sources
-frac-sources: $(FRAC_SOURCES)
-
 # SIGN-OFF OF EVERY LEVEL
-# From the RTL to GDS at both levels and, for release 1.4, the frac ECO on the routed partition and the top's
-# stream with it. Then one whole sign-off run a level, the partition first because the top's levels check reads its
-# run, the hand-off views of both levels, and then the project's own checks on the routed layouts. Every step runs
-# even after a failure, and the target fails if any did.
-.PHONY: layouts layouts-final layouts-frac signoff signoff-1.3 own-checks bump-sources
+# From the RTL to GDS at both levels, then one whole sign-off run a level, the partition first because the top's
+# levels check reads its run, the hand-off views of both levels, and then the project's own checks on the routed
+# layouts. Every step runs even after a failure, and the target fails if any did.
+.PHONY: layouts signoff own-checks bump-sources
 layouts:
 	$(MAKE) final-bsa_port views-bsa_port
 	$(MAKE) final-bsa_top
 
-layouts-final: layouts
-
-layouts-frac: layouts
-	$(MAKE) synth-frac-bsa_port synth-frac-bsa_top views-frac-bsa_port
-	$(MAKE) final-frac-bsa_top
-
-signoff: layouts-$(RELEASE_DIR)
+signoff: layouts
 	status=0; \
 	$(SIGNOFF) run $(RELEASE_CONFIG_bsa_port) -j $(JOBS) --out $(RELEASE_RUN_bsa_port) || status=1; \
 	$(PYTHON) scripts/bump_sources.py --def $(FINAL_DEF_bsa_top) --toml signoff/bsa_top.common.toml --check \
@@ -203,12 +160,6 @@ signoff: layouts-$(RELEASE_DIR)
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
-
-# Release 1.3 as it was signed off: its layouts, configurations, runs and four-state bench.
-signoff-1.3:
-	$(MAKE) signoff RELEASE_DIR=final RELEASE_CONFIG_bsa_port=signoff/bsa_port.toml \
-	  RELEASE_CONFIG_bsa_top=signoff/bsa_top.toml RELEASE_RUN_bsa_port=build/signoff/bsa_port.full \
-	  RELEASE_RUN_bsa_top=build/signoff/bsa_top.full FOUR_STATE_TB=tb/four_state_tb.sv FOUR_STATE_FRAC_LANES=0
 
 own-checks: check-routed-bsa_port check-routed-bsa_top scan-shift-bsa_port scan-shift-bsa_top four-state-bsa_top \
 	flat-timing

@@ -1,4 +1,4 @@
-# Sign-off settings of the partition that release 1.3 and the frac ECO of release 1.4 share.
+# Sign-off settings that the partition's configurations share.
 
 [[mode]]
 name = "func"

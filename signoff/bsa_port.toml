@@ -1,4 +1,4 @@
-# Release 1.3 of the partition.
+# Release 1.5 of the partition.
 include = ["signoff/bsa_port.limits.toml", "signoff/bsa_port.common.toml"]
 design = "designs/bsa_port.json"
 

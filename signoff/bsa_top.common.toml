@@ -1,4 +1,4 @@
-# Sign-off settings of the top that release 1.3 and the frac ECO of release 1.4 share.
+# Sign-off settings that the top's configurations share.
 
 [[mode]]
 name = "func"
@@ -29,7 +29,7 @@ reason = "each partition synchronizes the raw clk_smp reset itself; its own sign
 scheme = "reset"
 from = ["rst_smp_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "the raw resets of both domains, each synchronized in its own domain"
+reason = "the raw resets of both domains, each synchronized in its own domain, and the clk_smp reset also in clk_cfg for the register port"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,4 +1,4 @@
-# Release 1.3 of the top.
+# Release 1.5 of the top.
 include = ["signoff/bsa_top.limits.toml", "signoff/bsa_top.common.toml"]
 design = "design.json"
 patience = 4
@@ -13,3 +13,9 @@ name = "bsa_port"
 lef = "build/bsa_port/final/views/bsa_port.lef"
 gds = "build/bsa_port/final/bsa_port.gds"
 lib = { slow = "build/bsa_port/final/views/bsa_port_slow.lib", fast = "build/bsa_port/final/views/bsa_port_fast.lib", typical = "build/bsa_port/final/views/bsa_port_typ.lib" }
+
+# The locked benches read frac only with valid, so a wrong reset value of held_frac survives their mutant runs.
+# This bench holds every lane frac output to 0 after two resets.
+[[extra_bench]]
+top = "bsa_frac_reset_tb"
+files = ["bench/bsa_frac_reset_tb.sv"]
