@@ -85,7 +85,9 @@ Clocks and resets
   after the pin rises. No timing is required of their release edges at the pins.
 * The requester of the register port must hold cfg_req low while rst_cfg_n is low.
 * Either domain may be reset alone. While rst_smp_n is low the ports drop any burst in progress, the lanes hold
-  valid low, and mac_grant_ready and the register port's acknowledge stay low. While rst_cfg_n is low the
+  valid low, and mac_grant_ready stays low. A register access whose cfg_ack has risen is complete and is not applied
+  again. One not yet acknowledged is served after the reset, against the reset values, and its cfg_ack comes then.
+  The clk_cfg side sees rst_smp_n through a synchronizer of its own for this. While rst_cfg_n is low the
   handshake returns to idle and an access in flight completes or is dropped as the interface note states, and no
   write is applied twice. No interface accepts a transfer while its logic is in reset.
 

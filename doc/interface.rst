@@ -274,8 +274,11 @@ A reset of clk_smp alone:
 * drops the burst in progress and the queued bursts in every port, and clears the block count,
 * holds every laneP_L_valid, detP_valid and mac_grant_ready low from the first clk_smp edge after rst_smp_n falls
   until it ends, and from release 1.4 on brings every laneP_L_frac to 0 while it lasts,
-* holds the clk_smp side of the register port idle, so cfg_ack stays low. A request that is high when the reset ends
-  is then served once, against the reset register values.
+* completes or repeats register accesses by one rule. An access whose cfg_ack has risen is complete and is not
+  applied again, and cfg_ack stays high until cfg_req is sampled low. A request that has not been acknowledged when
+  the reset ends is served once, against the reset values. The block drops such a request on the first clk_cfg edge
+  after rst_smp_n falls, holds its cfg_ack low, takes it again on the third or fourth clk_cfg edge after rst_smp_n
+  rises, and acknowledges it as any access. A request raised during the reset is taken on those edges too.
 
 A reset of clk_cfg alone returns the clk_cfg side to idle with cfg_ack low. An access in flight either completes in
 the clk_smp domain or is not applied at all, and is never applied twice; the requester repeats it if it needs to.

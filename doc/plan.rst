@@ -145,6 +145,14 @@ The oldest needed word F is the first raw word of the oldest block, of any accep
 been taken by its lane. When no burst is pending F follows the write position. The ring is full when the incoming word
 is 128 words past F; that word is not written.
 
+Each holder of F (a dealt block not yet taken, the block at the dealer and each waiting burst) carries its own age,
+the words from its first raw word to the word at rx, counted up to 511 and not taken from positions mod 256. A
+holder 128 words back or more keeps the ring full however long it waits, and the ring takes words again as soon as F
+is less than 128 words back. A saturated age that the dealer lowers by 8 a block stays above 350, since at most 16
+lane slots are free and each lane frees at most one more every 32 cycles. A block stops holding F in the cycle after
+its last beat, so the full rule sees the holders of the word at rx while the level, two cycles later, sees those of
+the word in the capture register.
+
 A word that is not written, because the ring was full or the port was disabled, is missing. A block is complete when
 all its raw words (8, or 9 when o is not 0) have been written. Every burst, in delivery or queued or still being
 detected, ends after its last complete block, which carries _last. The rule is applied when a block's last word is
