@@ -79,6 +79,8 @@ module bsa_port_tb;
   );
 
   // CASE FILES
+  string case_list [$];
+  int case_number = 0;
   string case_name, case_dir;
   logic [383:0] rx_mem [RX_DEPTH];
   logic [63:0] config_mem [8];
@@ -113,7 +115,8 @@ module bsa_port_tb;
   int cycle = -SETUP;
   int drain_done_at = -1;
   int event_next = 0;
-  int errors = 0;
+  int errors = 0, case_errors = 0;
+  int watchdog_cycles = 0;
   int reset_low_until = -SETUP + SETUP_RESET;
   int quiet_from = 1 << 30, quiet_to = 0;
   int empty_from = 1 << 30, empty_to = 0;
@@ -146,8 +149,9 @@ module bsa_port_tb;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= REPORT_LIMIT) $display("ERROR %s: %s", case_name, message);
-    else if (errors == REPORT_LIMIT + 1) $display("ERROR %s: further errors not shown", case_name);
+    case_errors++;
+    if (case_errors <= REPORT_LIMIT) $display("ERROR %s: %s", case_name, message);
+    else if (case_errors == REPORT_LIMIT + 1) $display("ERROR %s: further errors not shown", case_name);
   endfunction
 
   function automatic bit contains(string text, string part);
@@ -527,7 +531,7 @@ module bsa_port_tb;
     $display("rate: burst %0d (%0d blocks), cycles %0d to %0d (%0d), slowest lane %0.3f samples a cycle", long_burst,
              det_blocks[long_burst], window_start, window_end, window, lowest);
     if (window < RATE_WINDOW) $display("note: the window is shorter than %0d cycles", RATE_WINDOW);
-    $display("FIGURE samples_per_cycle %0.3f", LANES * lowest);
+    if (case_number == 0) $display("FIGURE samples_per_cycle %0.3f", LANES * lowest);
   endtask
 
   // Capacity is read from st_level's peak, which the blocks delivered must bracket: B blocks at offset o prove
@@ -553,7 +557,7 @@ module bsa_port_tb;
     if (level_max < proven || level_max >= above)
       fail($sformatf("st_level peak %0d does not agree with %0d blocks delivered (expected %0d to %0d words)",
                      level_max, blocks, proven, above - 1));
-    $display("FIGURE buffer_samples %0d", 16 * level_max);
+    if (case_number == 0) $display("FIGURE buffer_samples %0d", 16 * level_max);
   endtask
 
   task automatic finish_run();
@@ -586,23 +590,54 @@ module bsa_port_tb;
 
     if (contains(case_name, "capacity")) measure_capacity();
     measure_rate();
-    if (bursts_timed > 0) $display("FIGURE lane_latency_cycles %0d", lane_latency_max);
-    if (det_count > 0) $display("FIGURE offset_latency_cycles %0d", offset_latency_max);
-    $display("FIGURE cycles %0d", cycle + SETUP);
+    if (case_number == 0) begin
+      if (bursts_timed > 0) $display("FIGURE lane_latency_cycles %0d", lane_latency_max);
+      if (det_count > 0) $display("FIGURE offset_latency_cycles %0d", offset_latency_max);
+      $display("FIGURE cycles %0d", cycle + SETUP);
+    end
+    $display("case %s %s", case_name, case_errors == 0 ? "passed" : $sformatf("failed with %0d errors", case_errors));
+    if (case_number + 1 < case_list.size()) begin
+      case_number++;
+      start_case();
+      return;
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   endtask
 
   // RUN
-  initial begin
-    if (!$value$plusargs("case=%s", case_name)) begin
-      case_name = "none";
-      fail("no +case=<name>");
-    end
+  // +case takes one case or several separated by commas, run one after another with a reset between them. Only
+  // the first case prints figures.
+  task automatic start_case();
+    case_name = case_list[case_number];
+    case_errors = 0;
+    checking = 0;
+    draining = 0;
+    finished = 0;
+    cycle = -SETUP;
+    drain_done_at = -1;
+    event_next = 0;
+    watchdog_cycles = 0;
+    reset_low_until = -SETUP + SETUP_RESET;
+    quiet_from = 1 << 30;
+    quiet_to = 0;
+    empty_from = 1 << 30;
+    empty_to = 0;
+    det_next = 0;
+    detect_seen = 0;
+    nowin_seen = 0;
+    overflow_seen = 0;
+    reported = 0;
+    level_max = 0;
+    lane_latency_max = 0;
+    offset_latency_max = 0;
+    bursts_timed = 0;
+    bursts_behind = 0;
+
     load_case();
     if (event_count > 0 && case_length > 0) plan_case();
-    if (errors > 0) begin
+    if (case_errors > 0) begin
       $display("case %s could not be run", case_name);
       $display("BENCH FAIL");
       $finish;
@@ -625,6 +660,22 @@ module bsa_port_tb;
       held_beat[lane] = '0;
     end
     loaded = 1;
+  endtask
+
+  initial begin
+    string names;
+    if (!$value$plusargs("case=%s", names)) begin
+      case_name = "none";
+      fail("no +case=<name>");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    for (int from = 0, at = 0; at <= names.len(); at++)
+      if (at == names.len() || names[at] == ",") begin
+        if (at > from) case_list.push_back(names.substr(from, at - 1));
+        from = at + 1;
+      end
+    start_case();
   end
 
   // Each case cycle is handled at the falling edge, half a cycle away from the edges that the DUT samples on.
@@ -645,16 +696,17 @@ module bsa_port_tb;
     end
     if (drain_done_at >= 0 && cycle >= drain_done_at + DRAIN_QUIET || cycle >= case_length + DRAIN_LIMIT) finished = 1;
     if (finished) finish_run();
-    cycle++;
+    else cycle++;
   end
 
   // WATCHDOG
-  initial begin
-    wait (loaded);
-    repeat (SETUP + case_length + DRAIN_LIMIT + 100) @(posedge clk_smp);
-    fail($sformatf("watchdog: no end after %0d cycles", cycle));
-    $display("BENCH FAIL");
-    $finish;
+  always @(posedge clk_smp) if (loaded) begin
+    watchdog_cycles++;
+    if (watchdog_cycles > SETUP + case_length + DRAIN_LIMIT + 100) begin
+      fail($sformatf("watchdog: no end after %0d cycles", cycle));
+      $display("BENCH FAIL");
+      $finish;
+    end
   end
 
 endmodule
