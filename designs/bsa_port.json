@@ -46,7 +46,7 @@
       "+case=port_workload",
       "+case=port_smoke",
       "+case=port_backpressure",
-      "+case=port_capacity_o0",
+      "+case=port_capacity_o0,port_last_beat_127,port_last_beat_128",
       "+case=port_capacity_o15",
       "+case=port_stall_two",
       "+case=port_enable_cut",

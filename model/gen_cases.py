@@ -241,6 +241,8 @@ class Case:
     setups: list
     expect: dict = None         # port: (BURSTS, NOBURST, OVERFLOW, LATE, blocks delivered per burst)
     check: object = None        # further test of the results
+    strict: bool = True         # the model must predict every decision with its margins
+    deliver: object = None      # blocks per burst by the buffer-full rule, where the model cannot time them
 
     @property
     def top(self):
@@ -251,7 +253,10 @@ def run(case):
     events = sorted(case.events)
     if case.top:
         return model.simulate_top(case.rx, events, case.setups, PERIOD, case.length, strict=True).ports
-    return [model.simulate_port(case.rx[0], events, case.setups[0], PERIOD, case.length, 0, strict=True)]
+    result = model.simulate_port(case.rx[0], events, case.setups[0], PERIOD, case.length, 0, strict=case.strict)
+    if case.deliver:
+        by_rule(case.rx[0], result, case.deliver(result.bursts))
+    return [result]
 
 
 def verify(case, ports):
@@ -576,6 +581,73 @@ def port_queue_skew():
                Event(decision - 25, model.READY, 0, mask=0x4, value=1)]
     length = words_after(stream.bursts[-1], 40)
     return Case("port_queue_skew", [rx], events, length, [model.PortSetup()], {0: (5, 0, 0, 0, blocks)})
+
+
+# BUFFER-FULL RULE
+# Where a case turns on the cycle in which a lane takes a block's last beat, the model's timing of the lanes is not
+# good enough, so the blocks of each burst are worked out here from the rule: word t is refused when it is
+# RING_WORDS or more past F(t), and a burst ends before its first block with a raw word refused.
+
+def refused(first, last, oldest):
+    """Words first to last that the ring refuses, where oldest(t) is F in cycle t."""
+    return {t for t in range(first, last + 1) if t - oldest(t) >= model.RING_WORDS}
+
+
+def complete_blocks(burst, missing):
+    for block in range(burst.granted):
+        low, high = burst.raw_words(block)
+        if missing & set(range(low, high + 1)):
+            return block
+    return burst.granted
+
+
+def by_rule(rx, result, delivered):
+    """Deal the given blocks of each burst in stream order, in place of the model's delivery."""
+    if any(kind == "queue full" for _, kind, _ in result.outcomes):
+        raise AssertionError("a burst was dropped by a full queue")
+    stream = []
+    for burst, blocks in zip(result.bursts, delivered):
+        burst.delivered = blocks
+        burst.lane_first = len(stream) % model.LANES if blocks else None
+        for block in range(blocks):
+            stream.append((burst, block, len(stream) % model.LANES))
+    result.lanes = [[] for _ in range(model.LANES)]
+    model._lanes_from_stream(rx, stream, result)
+    result.counts.overflow = sum(1 for burst in result.bursts if burst.cut)
+
+
+# DIRECTED PORT CASES
+
+def port_last_beat(take):
+    """Lanes 1 to 3 are held, and lane 0 takes the last beat of block 0 in cycle a0 + take, which the bench drives.
+
+    F is a0 up to that cycle and a0 + 8 after it, so word a0 + 128 is written when take is 127 and refused when it is
+    128, and the burst, at o = 5, delivers 16 or 15 blocks.
+    """
+    stream = Stream(300, seed=22)
+    targets = chain(stream, 40 * 16, [dict(blocks=20, o=5, delay=0.47, cfo=0.9e8, seed=1100)])
+    rx, found = settle(stream, targets)
+    start = found[0] // 16 - 2                          # index 36
+    a0 = (found[0] + 1) // 16
+    length = a0 + 200
+    events = [window(start, 4, 20),
+              Event(stream.bursts[0].start // 16 - 10, model.READY, 0, mask=0xE, value=0),
+              Event(a0 + take + 1, model.READY, 0, mask=0x1, value=0)]
+
+    def deliver(bursts):
+        missing = refused(a0, length - 1, lambda t: a0 if t <= a0 + take else a0 + model.BLOCK_WORDS)
+        return [complete_blocks(bursts[0], missing)]
+    blocks = 16 if take < model.RING_WORDS else 15
+    return Case(f"port_last_beat_{take}", [rx], events, length, [model.PortSetup()], {0: (1, 0, 1, 0, [blocks])},
+                strict=False, deliver=deliver)
+
+
+def port_last_beat_127():
+    return port_last_beat(127)
+
+
+def port_last_beat_128():
+    return port_last_beat(128)
 
 
 # TOP CASES
@@ -909,7 +981,8 @@ def top_registers():
 BUILDERS = [port_smoke, top_smoke, port_workload, port_backpressure, port_capacity_o0, port_capacity_o15,
             port_stall_two, port_enable_cut, port_window_edges, port_no_preamble, port_restart, port_fit,
             port_queue_skew, top_workload, top_backpressure, top_capacity_o0, top_capacity_o15, top_stall_two,
-            top_window_edges, top_no_preamble, top_grants, top_reset_smp, top_reset_cfg, top_registers]
+            top_window_edges, top_no_preamble, top_grants, top_reset_smp, top_reset_cfg, top_registers,
+            port_last_beat_127, port_last_beat_128]
 
 
 def main():

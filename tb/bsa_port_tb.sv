@@ -7,6 +7,7 @@ module bsa_port_tb;
   localparam int RUNIN = 3 * P / 16 + P / 32 + 2;
   localparam int LANES = 4;
   localparam int BEATS_PER_BLOCK = 32;
+  localparam int BLOCK_WORDS = 8;
   localparam int RING_WORDS = 128;
   localparam int RX_DEPTH = 1 << 15;
   localparam int EVENT_DEPTH = 1 << 12;
@@ -20,6 +21,7 @@ module bsa_port_tb;
   localparam int DRAIN_QUIET = 64;
   localparam int LANE_BOUND = 34;        // the specification's bound
   localparam int LEVEL_SETTLE = 16;      // cycles after a reset in which no burst can be held
+  localparam int LEVEL_DELAY_LIMIT = 8;  // st_level lags the occupancy by fewer cycles than this
   localparam int OFFSET_BOUND = 23;
   localparam int RATE_WINDOW = 1000;
   localparam int REPORT_LIMIT = 25;
@@ -137,6 +139,8 @@ module bsa_port_tb;
   bit reported = 0;
   logic [41:0] report_held;
   int level_max = 0, lane_latency_max = 0, offset_latency_max = 0, bursts_timed = 0, bursts_behind = 0;
+  logic [7:0] level_at [RX_DEPTH];
+  int hold_until = -1;
 
   // outputs of the current cycle
   logic [111:0] beat_now [LANES];
@@ -295,6 +299,12 @@ module bsa_port_tb;
       end
     end
 
+    // In a case named port_last_beat_T, lane 0 takes 31 beats of the first block and its last beat in cycle
+    // a0 + T, whatever its ready events say before then.
+    hold_until = -1;
+    if (case_name.len() > 15 && case_name.substr(0, 14) == "port_last_beat_" && det_count > 0)
+      hold_until = det_a0[0] + case_name.substr(15, case_name.len() - 1).atoi();
+
     // A reset may cut a block part way, so the beat count per lane is only exact without one.
     if (reset_count == 0)
       for (int lane = 0; lane < LANES; lane++)
@@ -358,6 +368,8 @@ module bsa_port_tb;
         lane_ready[lane] = ready_state[lane][15:0] < ready_chance[lane];
       end else lane_ready[lane] = fixed_ready[lane];
     end
+    if (hold_until >= 0 && !draining && cycle <= hold_until && beat_next[0] >= BEATS_PER_BLOCK - 1)
+      lane_ready[0] = cycle == hold_until;
   endtask
 
   // The drain ends with a reset of one cycle right after all is delivered. Where the last beat falls in the
@@ -560,6 +572,58 @@ module bsa_port_tb;
     if (case_number == 0) $display("FIGURE buffer_samples %0d", 16 * level_max);
   endtask
 
+  // BUFFER-FULL EDGES
+  // The occupancy in cycle t is t - F + 1 words, at most the ring, where F is the first raw word of the oldest block
+  // whose last beat had not been taken before t. st_level shows it a fixed number of cycles later, which is found
+  // from a stretch in which F stays put before the level is compared where F moves.
+  function automatic int occupancy(int at, int first_word);
+    if (first_word < 0) return 0;
+    return at - first_word + 1 > RING_WORDS ? RING_WORDS : at - first_word + 1;
+  endfunction
+
+  function automatic int level_delay(int first_word, int from, int to);
+    for (int delay = 0; delay < LEVEL_DELAY_LIMIT; delay++) begin
+      int at = from;
+      while (at <= to && int'(level_at[at + delay]) == occupancy(at, first_word)) at++;
+      if (at > to) return delay;
+    end
+    return -1;
+  endfunction
+
+  function automatic void expect_level(int from, int to, int first_word, int delay, string what);
+    for (int at = from; at <= to; at++)
+      if (int'(level_at[at + delay]) != occupancy(at, first_word)) begin
+        fail($sformatf("st_level %0d for cycle %0d, %s, expected %0d", level_at[at + delay], at, what,
+                       occupancy(at, first_word)));
+        return;
+      end
+  endfunction
+
+  // Cycle in which the last beat of block b of burst i was taken, or -1
+  function automatic int block_taken(int i, int b);
+    int lane = (det_lane[i] + b) % LANES;
+    int beat = det_beat_low[i][lane] + BEATS_PER_BLOCK * (b / LANES) + BEATS_PER_BLOCK - 1;
+    if (i >= det_count || b >= det_blocks[i] || beat >= beat_next[lane]) return -1;
+    return take_cycle[lane * BEAT_DEPTH + beat];
+  endfunction
+
+  // Lane 0 takes block 0's last beat in cycle a0 + T: F is a0 up to that cycle and a0 + 8 after it.
+  function automatic void check_last_beat();
+    int a0 = det_a0[0], taken = block_taken(0, 0), delay;
+    if (taken != hold_until) begin
+      fail($sformatf("the last beat of block 0 was taken in cycle %0d, not in %0d as the case needs", taken,
+                     hold_until));
+      return;
+    end
+    delay = level_delay(a0, a0 + 40, a0 + 100);
+    if (delay < 0) begin
+      fail($sformatf("st_level does not count the words from a0 (cycle %0d) while block 0 is held", a0));
+      return;
+    end
+    expect_level(taken - 4, taken, a0, delay, "block 0 held");
+    expect_level(taken + 1, taken + 12, a0 + BLOCK_WORDS, delay, "block 1 held");
+  endfunction
+
   task automatic finish_run();
     int expected_bursts = int'(counts_mem[0][63:48]);
     int expected_nowin = int'(counts_mem[0][47:32]);
@@ -578,6 +642,7 @@ module bsa_port_tb;
 
     if (level_now !== '0) fail($sformatf("st_level %0d after the drain, with no burst pending", level_now));
     measure_latency();
+    if (hold_until >= 0) check_last_beat();
 
     $display("case %s: %0d cycles, %0d windows, %0d bursts, %0d resets, drained by cycle %0d", case_name, case_length,
              window_count, det_count, reset_count, cycle);
@@ -634,6 +699,7 @@ module bsa_port_tb;
     offset_latency_max = 0;
     bursts_timed = 0;
     bursts_behind = 0;
+    foreach (level_at[i]) level_at[i] = '0;
 
     load_case();
     if (event_count > 0 && case_length > 0) plan_case();
@@ -688,6 +754,7 @@ module bsa_port_tb;
       check_lanes();
       check_status();
     end
+    if (cycle >= 0 && cycle < RX_DEPTH) level_at[cycle] = level_now;
 
     if (cycle == case_length) draining = 1;
     if (draining && drain_done_at < 0 && all_delivered()) begin
