@@ -48,7 +48,7 @@
       "+case=port_backpressure",
       "+case=port_capacity_o0,port_last_beat_127,port_last_beat_128",
       "+case=port_capacity_o15",
-      "+case=port_stall_two",
+      "+case=port_stall_two,port_hold_release,port_hold_wrap",
       "+case=port_enable_cut",
       "+case=port_window_edges",
       "+case=port_no_preamble",

@@ -616,6 +616,23 @@ def by_rule(rx, result, delivered):
     result.counts.overflow = sum(1 for burst in result.bursts if burst.cut)
 
 
+def place(stream, wanted, tries=12):
+    """Move each burst until its n0 is the wanted sample, return the rx words and the n0s."""
+    moves = [0] * len(stream.bursts)
+    for _ in range(tries):
+        rx = stream.quantized()
+        found = peaks(rx, stream.bursts)
+        if found == wanted:
+            return rx, found
+        for number, (burst, n0, target) in enumerate(zip(stream.bursts, found, wanted)):
+            if n0 != target:
+                burst.start += target - n0
+                moves[number] += 1
+                if moves[number] % 3 == 0:
+                    burst.delay = round((burst.delay + 0.3) % 1.0, 3)
+    raise RuntimeError("bursts do not settle on their n0")
+
+
 # DIRECTED PORT CASES
 
 def port_last_beat(take):
@@ -648,6 +665,43 @@ def port_last_beat_127():
 
 def port_last_beat_128():
     return port_last_beat(128)
+
+
+def port_hold(name, release, third, wrap, seed):
+    """Lane 1 holds block 1 of burst A until cycle a0 + release, so the ring refuses from a0 + 136. Burst B, whose
+    window starts at a0 + 114, is cut after two blocks and waits on lane 1 behind A. Burst C's window starts at
+    a0 + third.
+
+    The bench checks that A's block 1 has been taken before C's first word, and B's block 0 too when A's has been
+    held more than 256 words (wrap). The rule is applied with those takes as late as the bench allows: F stays on A's
+    block 1 up to C's first word, and from there it is B's block 0, or C's own first word when wrap is set.
+    """
+    a0 = 42
+    n0s = [16 * a0 + 4, 16 * (a0 + 116) + 4, 16 * (a0 + third + 2) + 4]
+    stream = Stream(a0 + third + 90, seed=seed)
+    for number, (n0, blocks) in enumerate(zip(n0s, [5, 4, 3])):
+        stream.add(Burst(start=n0 + 1 - REPETITIONS * PERIOD, blocks=blocks, seed=1200 + 10 * seed + number,
+                         **style(number)))
+    rx, found = place(stream, n0s)
+    first_c = a0 + third + 2
+    events = [window(a0 - 2, 4, 5), window(a0 + 114, 4, 10), window(a0 + third, 4, 3),
+              Event(a0 - 20, model.READY, 0, mask=0x2, value=0),
+              Event(a0 + release, model.READY, 0, mask=0x2, value=1)]
+
+    def deliver(bursts):
+        behind = first_c if wrap else a0 + 116
+        missing = refused(a0, stream.words - 1, lambda t: a0 + model.BLOCK_WORDS if t < first_c else behind)
+        return [complete_blocks(burst, missing) for burst in bursts]
+    return Case(name, [rx], events, stream.words, [model.PortSetup()], {0: (3, 0, 1, 0, [5, 2, 3])},
+                strict=False, deliver=deliver)
+
+
+def port_hold_release():
+    return port_hold("port_hold_release", 171, 213, False, 24)
+
+
+def port_hold_wrap():
+    return port_hold("port_hold_wrap", 300, 418, True, 25)
 
 
 # TOP CASES
@@ -982,7 +1036,7 @@ BUILDERS = [port_smoke, top_smoke, port_workload, port_backpressure, port_capaci
             port_stall_two, port_enable_cut, port_window_edges, port_no_preamble, port_restart, port_fit,
             port_queue_skew, top_workload, top_backpressure, top_capacity_o0, top_capacity_o15, top_stall_two,
             top_window_edges, top_no_preamble, top_grants, top_reset_smp, top_reset_cfg, top_registers,
-            port_last_beat_127, port_last_beat_128]
+            port_last_beat_127, port_last_beat_128, port_hold_release, port_hold_wrap]
 
 
 def main():

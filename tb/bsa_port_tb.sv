@@ -624,6 +624,33 @@ module bsa_port_tb;
     expect_level(taken + 1, taken + 12, a0 + BLOCK_WORDS, delay, "block 1 held");
   endfunction
 
+  // Bursts A, B and C in order. Lane 1 holds A's block 1 until its release, then B's block 0. Once A's block is
+  // taken the ring must take words again as soon as F is less than the ring behind, however far back A's block was.
+  function automatic void check_hold(bit wrap);
+    int first = det_a0[0] + BLOCK_WORDS, later = det_a0[1];
+    int held = block_taken(0, 1), next = block_taken(1, 0), delay;
+    if (det_count < 3 || held < 0 || next < 0) begin
+      fail("the case needs three bursts, with A's block 1 and B's block 0 taken on lane 1");
+      return;
+    end
+    if (!wrap && held - first < 192)
+      fail($sformatf("A's block 1 was taken %0d words after its first word, fewer than the case needs", held - first));
+    if (!wrap && held >= det_a0[2])
+      fail($sformatf("A's block 1 was taken in cycle %0d, not before C's first word in %0d", held, det_a0[2]));
+    if (wrap && held - first <= 256)
+      fail($sformatf("A's block 1 was taken %0d words after its first word, not more than 256", held - first));
+    if (wrap && next + 8 >= det_n0[2])
+      fail($sformatf("B's block 0 was taken in cycle %0d, less than 8 cycles before C's n0 in %0d", next, det_n0[2]));
+    delay = level_delay(first, det_a0[0] + 120, det_a0[0] + 134);
+    if (delay < 0) begin
+      fail($sformatf("st_level does not count the words from %0d while A's block 1 is held", first));
+      return;
+    end
+    expect_level(det_a0[0] + 120, held, first, delay, "A's block 1 held");
+    expect_level(held + 1, next, later, delay, "B's block 0 held");
+    if (wrap) expect_level(next + 1, next + 8, -1, delay, "nothing held");
+  endfunction
+
   task automatic finish_run();
     int expected_bursts = int'(counts_mem[0][63:48]);
     int expected_nowin = int'(counts_mem[0][47:32]);
@@ -643,6 +670,8 @@ module bsa_port_tb;
     if (level_now !== '0) fail($sformatf("st_level %0d after the drain, with no burst pending", level_now));
     measure_latency();
     if (hold_until >= 0) check_last_beat();
+    if (case_name == "port_hold_release") check_hold(0);
+    if (case_name == "port_hold_wrap") check_hold(1);
 
     $display("case %s: %0d cycles, %0d windows, %0d bursts, %0d resets, drained by cycle %0d", case_name, case_length,
              window_count, det_count, reset_count, cycle);
