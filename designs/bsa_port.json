@@ -53,7 +53,7 @@
       "+case=port_window_edges",
       "+case=port_no_preamble",
       "+case=port_restart",
-      "+case=port_fit",
+      "+case=port_fit,port_fit_flat",
       "+case=port_queue_skew"
     ]
   },

@@ -704,6 +704,46 @@ def port_hold_wrap():
     return port_hold("port_hold_wrap", 300, 418, True, 25)
 
 
+# Every window holds the same preamble, q = +-2 on the first 24 samples of the period and 0 on the last 8, so M rises
+# in equal steps over most of the inverted period. A window of one word lies on its first word, whose last sample is
+# the peak with D = 0 when that word is searched with the threshold at FLAT_LOW and the next one at FLAT_HIGH. The
+# interface leaves open which word first sees a new threshold, so window k raises it k cycles after its word, and
+# exactly one window finds a burst whichever it is.
+FLAT_SEGMENT = 40
+FLAT_PREAMBLE = 14
+FLAT_WINDOWS = 16
+FLAT_LOW = 0x100
+FLAT_HIGH = 0xFFFFF
+
+
+def port_fit_flat():
+    rng = np.random.default_rng(23)
+    period = np.where(rng.integers(0, 2, size=(PERIOD, 4)) == 1, 16, -16)
+    period[24:] = 0
+    preamble = np.tile(period, (REPETITIONS, 1))
+    preamble[-PERIOD:] *= -1
+    segment = np.zeros((FLAT_SEGMENT * 16, 4), dtype=np.int64)
+    first = FLAT_PREAMBLE * 16
+    segment[first:first + len(preamble)] = preamble
+    segment[first + len(preamble):first + len(preamble) + 9 * 16] = rng.integers(-24, 24, size=(9 * 16, 4))
+    rx = np.tile(segment, (FLAT_WINDOWS, 1)).reshape(-1, 16, 4)
+    on_edge = FLAT_PREAMBLE + 2 * (REPETITIONS - 1)
+    events = []
+    for delay in range(FLAT_WINDOWS):
+        start = FLAT_SEGMENT * delay + on_edge
+        events += [window(start, 1, 1), Event(start - RUNIN - 3, model.THRESHOLD, 0, value=FLAT_LOW),
+                   Event(start + 1 + delay, model.THRESHOLD, 0, value=FLAT_HIGH)]
+    metric, _ = model.metric_of(rx, PERIOD)
+
+    def check(ports):
+        burst = ports[0].bursts[0]
+        before, peak, after = (int(metric[burst.n0 + step]) for step in (-1, 0, 1))
+        if (burst.index, burst.frac) != (15, 0) or 2 * peak - before - after != 0 or after <= before:
+            raise AssertionError(f"no peak with D = 0: index {burst.index}, M {before} {peak} {after}")
+    return Case("port_fit_flat", [rx], events, len(rx), [model.PortSetup(threshold=FLAT_LOW)],
+                {0: (1, FLAT_WINDOWS - 1, 0, 0, [1])}, check, strict=False)
+
+
 # TOP CASES
 
 class Top:
@@ -1036,7 +1076,7 @@ BUILDERS = [port_smoke, top_smoke, port_workload, port_backpressure, port_capaci
             port_stall_two, port_enable_cut, port_window_edges, port_no_preamble, port_restart, port_fit,
             port_queue_skew, top_workload, top_backpressure, top_capacity_o0, top_capacity_o15, top_stall_two,
             top_window_edges, top_no_preamble, top_grants, top_reset_smp, top_reset_cfg, top_registers,
-            port_last_beat_127, port_last_beat_128, port_hold_release, port_hold_wrap]
+            port_last_beat_127, port_last_beat_128, port_hold_release, port_hold_wrap, port_fit_flat]
 
 
 def main():

@@ -93,6 +93,8 @@ module bsa_port_tb;
   logic [13:0] window_plan [SETUP + RX_DEPTH];  // arm, open, blocks by bench cycle
 
   int case_length, event_count, det_count, window_count;
+  int window_starts [EVENT_DEPTH];
+  int window_lengths [EVENT_DEPTH];
   int beat_count [LANES];
   int reset_count;
   int reset_at [RESET_LIMIT];
@@ -140,6 +142,7 @@ module bsa_port_tb;
   logic [41:0] report_held;
   int level_max = 0, lane_latency_max = 0, offset_latency_max = 0, bursts_timed = 0, bursts_behind = 0;
   logic [7:0] level_at [RX_DEPTH];
+  bit report_from_window = 0;
   int hold_until = -1;
 
   // outputs of the current cycle
@@ -235,6 +238,8 @@ module bsa_port_tb;
   // Windows are laid out per bench cycle ahead of the run, so a run-in may begin before case cycle 0.
   task automatic plan_case();
     int block, next_reset, most_blocks, lane_blocks [LANES];
+    int threshold_changes [EVENT_DEPTH];
+    int threshold_count = 0;
 
     foreach (window_plan[i]) window_plan[i] = '0;
     window_count = 0;
@@ -247,6 +252,8 @@ module bsa_port_tb;
         int start = int'(event_mem[i][79:64]);
         int length = int'(event_mem[i][63:52]);
         logic [11:0] blocks = event_mem[i][51:40];
+        window_starts[window_count] = start;
+        window_lengths[window_count] = length;
         window_count++;
         if (start - RUNIN < -SETUP + SETUP_RESET + 4 || start + length > RX_DEPTH) begin
           fail($sformatf("window at %0d (length %0d) does not fit the bench", start, length));
@@ -261,6 +268,8 @@ module bsa_port_tb;
         else fail("too many RESET_SMP events");
       end else if (kind == READY || kind == RANDOM_READY) begin
         ready_events = 1;
+      end else if (kind == THRESHOLD) begin
+        threshold_changes[threshold_count++] = when;
       end else if (!(kind inside {GRANT, TSYNC, ENABLE, RESET_CFG, CONFIG, THRESHOLD, END})) begin
         fail($sformatf("unknown event kind %h in line %0d", kind, i));
       end
@@ -298,6 +307,15 @@ module bsa_port_tb;
         long_burst = i;
       end
     end
+
+    // The interface leaves open which words of a search see a threshold that changes while it runs, so the case
+    // cannot tell which window finds a burst. Each report is then timed from the window in which it falls.
+    report_from_window = 0;
+    for (int t = 0; t < threshold_count; t++)
+      for (int w = 0; w < window_count; w++)
+        if (threshold_changes[t] >= window_starts[w] - RUNIN &&
+            threshold_changes[t] <= window_starts[w] + window_lengths[w] + OFFSET_BOUND)
+          report_from_window = 1;
 
     // In a case named port_last_beat_T, lane 0 takes 31 beats of the first block and its last beat in cycle
     // a0 + T, whatever its ready events say before then.
@@ -456,7 +474,14 @@ module bsa_port_tb;
       if (i >= det_count) fail($sformatf("cycle %0d: extra detection report (index %0d frac %0d peak %0d)", cycle,
                                          index_now, $signed(frac_now), peak_now));
       else begin
-        int latency = cycle - det_n0[i];
+        int latency;
+        if (report_from_window) begin
+          int w = 0;
+          while (w + 1 < window_count && window_starts[w + 1] <= cycle) w++;
+          det_n0[i] = window_starts[w] + int'(index_now) / 16;
+          det_a0[i] = window_starts[w] + (int'(index_now) + 1) / 16;
+        end
+        latency = cycle - det_n0[i];
         if ({index_now, frac_now, peak_now} !== det_mem[i][75:34])
           fail($sformatf("report %0d cycle %0d: expected index %0d frac %0d peak %0d, got index %0d frac %0d peak %0d",
                          i, cycle, det_mem[i][75:60], $signed(det_mem[i][59:54]), det_mem[i][53:34], index_now,

@@ -71,6 +71,12 @@ def test_fit_zero_denominator():
     assert model.fit_frac(700, 700, 700) == 0
 
 
+def test_fit_zero_denominator_on_a_slope():
+    # a threshold raised during the search can leave the peak on a straight rise
+    assert model.fit_frac(4096, 3840, 4352) == 0
+    assert model.fit_frac(4096, 4352, 3840) == 0
+
+
 # PEAK SEARCH
 
 def test_clean_burst_peaks_on_its_last_sample():
