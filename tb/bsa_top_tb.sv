@@ -27,6 +27,11 @@ module bsa_top_tb;
   localparam int SMP_SYNC_STAGES = 2;           // request synchronizer into clk_smp
   localparam int CFG_SYNC_STAGES = 2;           // acknowledge synchronizer into clk_cfg
   localparam int SMP_SETTLE_CYCLES = 8;         // clk_smp cycles after a reset before an access is timed
+  localparam real TRIAL_RESET_DELAY_NS = 0.3;   // from a clk_cfg edge to rst_smp_n falling
+  localparam int TRIAL_RESET_SHORTEST = 2;      // clk_smp cycles
+  localparam int TRIAL_RESET_LONGEST = 7;
+  localparam int TRIAL_PHASES = 5;
+  localparam real TRIAL_PHASE_STEP_NS = 0.2;    // keeps clk_cfg's edges off the clk_smp grid
   localparam int WATCHDOG_CYCLES = 150000;      // beyond the case and its drain
   localparam int MESSAGE_LIMIT = 120;
   localparam int LANE_MESSAGE_LIMIT = 6;
@@ -40,6 +45,7 @@ module bsa_top_tb;
                  LAST_FRAC = 7, LAST_PEAK = 8, ARRIVAL = 9, HIGH_WATER = 10, STATUS = 11;
   localparam logic [31:0] ID_VALUE = 32'h4253_4101;
   localparam logic [31:0] SCRATCH_MARK = 32'h5A5A_0001;
+  localparam logic [31:0] TRIAL_CTRL = 32'h0000_0051;      // R = 5, enabled
 
   localparam logic [111:0] BEAT_FILL = {1'b1, 111'd0};      // never a legal line
   localparam logic [127:0] DET_FILL = 128'd1;
@@ -56,7 +62,9 @@ module bsa_top_tb;
   real period_ns = 1.0;
   logic clk_smp = 1'b0;
   logic clk_cfg = 1'b0;
-  logic rst_smp_n = 1'b0;
+  logic smp_reset_n = 1'b0;                     // boot and case resets, on clk_smp edges
+  logic smp_trial_reset = 1'b0;                 // the register port's trials, on clk_cfg edges
+  wire rst_smp_n = smp_reset_n && !smp_trial_reset;
   logic cfg_boot_reset = 1'b1;
   logic cfg_trial_reset = 1'b0;
   logic cfg_event_reset = 1'b0;
@@ -68,15 +76,27 @@ module bsa_top_tb;
   end
 
   // Every clk_smp edge lies on the half-picosecond grid for a period in whole picoseconds. clk_cfg is placed
-  // 0.1 ps off that grid so that no edges of the two clocks coincide at any such period.
+  // 0.1 ps off that grid so that no edges of the two clocks coincide at any such period. cfg_stretch lengthens one
+  // low phase of clk_cfg to move its edges against clk_smp's.
+  real cfg_stretch = 0.0;
+  realtime cfg_first_edge = CFG_OFFSET_NS + CFG_PERIOD_NS / 2.0;
+
   initial begin
+    real stretch;
     #CFG_OFFSET_NS;
-    forever #(CFG_PERIOD_NS / 2.0) clk_cfg = ~clk_cfg;
+    forever begin
+      stretch = cfg_stretch;
+      cfg_stretch = 0.0;
+      #(CFG_PERIOD_NS / 2.0 + stretch);
+      cfg_first_edge += stretch;
+      clk_cfg = 1'b1;
+      #(CFG_PERIOD_NS / 2.0) clk_cfg = 1'b0;
+    end
   end
 
   // Rising edges of clk_cfg, numbered from the first
   function automatic int cfg_edge();
-    return int'(($realtime - CFG_OFFSET_NS - CFG_PERIOD_NS / 2.0) / CFG_PERIOD_NS);
+    return int'(($realtime - cfg_first_edge) / CFG_PERIOD_NS);
   endfunction
 
   // DUT
@@ -511,13 +531,13 @@ module bsa_top_tb;
     end
 
     // resets
-    rst_smp_n <= !(smp_boot_reset || smp_reset_left > 0);
+    smp_reset_n <= !(smp_boot_reset || smp_reset_left > 0);
     cfg_event_reset <= cfg_event_left > 0;
     if (cfg_event_left > 0) cfg_event_left--;
 
     // A grant offered in the first cycle after a reset of clk_smp must wait for mac_grant_ready. When the
     // case offers none there, a zero-length grant to port 0 is offered, which LATE[0] counts.
-    if (smp_reset_left == 0 && !rst_smp_n && !smp_boot_reset && case_cycle >= 0) begin
+    if (smp_reset_left == 0 && !smp_reset_n && !smp_boot_reset && case_cycle >= 0) begin
       if (grant_queue.size() == 0) begin
         grant_queue.push_back('{port: 3'd0, start: 16'd0, len: 12'd0, blocks: 12'd1});
         grants_offered++;
@@ -1363,6 +1383,157 @@ module bsa_top_tb;
     reg_expect(port_reg(0, LATE), data + 1, "one count after a cut clear");
   endtask
 
+  // RESET OF CLK_SMP AROUND AN ACCESS
+  // rst_smp_n falls TRIAL_RESET_DELAY_NS after a clk_cfg edge and rises 2 to 7 clk_smp cycles later. An access whose
+  // cfg_ack has risen before the reset is complete, so the reset clears its register and it is not applied again.
+  // An access still waiting for cfg_ack when the reset ends is served once after it, against the reset values, and
+  // its cfg_ack stays low until then.
+  realtime trial_fall = 0.0, trial_release = 0.0, ack_rise = 0.0;
+  int trials_acked = 0, trials_waiting = 0;
+
+  always @(posedge cfg_ack) ack_rise = $realtime;
+
+  task automatic trial_reset(input int cycles);
+    #TRIAL_RESET_DELAY_NS;
+    trial_fall = $realtime;
+    trial_release = $realtime + cycles * period_ns;
+    smp_trial_reset = 1'b1;
+    #(cycles * period_ns) smp_trial_reset = 1'b0;
+  endtask
+
+  // One edge after cfg_ack was seen low the port is idle, and the block takes the request on the next edge.
+  task automatic trial_request(input bit write, input logic [11:0] address, input logic [31:0] value);
+    @(posedge clk_cfg);
+    cfg_we <= write;
+    cfg_addr <= address;
+    cfg_wdata <= write ? value : '0;
+    cfg_request <= 1'b1;
+    cfg_busy = 1;
+  endtask
+
+  task automatic trial_wait_ack(input string what, output bit seen);
+    int waited = 0;
+    seen = 1;
+    do begin
+      @(posedge clk_cfg);
+      if (++waited > ACK_LIMIT) begin
+        fail($sformatf("no cfg_ack for the %s", what));
+        cfg_request <= 1'b0;
+        cfg_busy = 0;
+        cfg_dead = 1;
+        seen = 0;
+        return;
+      end
+    end while (cfg_ack !== 1'b1);
+  endtask
+
+  task automatic trial_close(input string what);
+    int waited = 0;
+    while (cfg_ack !== 1'b0 && !cfg_dead) begin
+      @(posedge clk_cfg);
+      if (++waited > ACK_LIMIT) begin
+        fail($sformatf("cfg_ack stays high after the %s", what));
+        cfg_dead = 1;
+      end
+    end
+    cfg_busy = 0;
+    cfg_free_time = $realtime;
+    cfg_lowered_known = 0;
+  endtask
+
+  function automatic logic [31:0] reset_value_at(input logic [11:0] address);
+    return address == REG_SCRATCH ? '0 : reset_value(int'(address[3:0]));
+  endfunction
+
+  // The requester sees cfg_ack, the reset falls just after that edge, and cfg_req is held hold edges longer.
+  task automatic acked_then_reset(input logic [11:0] address, input logic [31:0] value, input int cycles,
+                                  input int hold);
+    string what = $sformatf("write of 0x%08h to %s acknowledged, a clk_smp reset of %0d cycles, cfg_req held %0d more",
+                            value, reg_name(address), cycles, hold);
+    bit seen;
+    if (cfg_dead) return;
+    trial_request(1, address, value);
+    trial_wait_ack(what, seen);
+    if (!seen) return;
+
+    fork
+      trial_reset(cycles);
+    join_none
+    if (hold == 0) cfg_request <= 1'b0;
+    for (int k = 1; k <= hold + 1; k++) begin
+      @(posedge clk_cfg);
+      if (cfg_ack !== 1'b1)
+        fail($sformatf("cfg_ack low %0d clk_cfg edges after it was seen, before cfg_req was sampled low (%s)", k,
+                       what));
+      if (k == hold) cfg_request <= 1'b0;
+    end
+    @(posedge clk_cfg);
+    if (cfg_ack !== 1'b0) fail($sformatf("cfg_ack still high two clk_cfg edges after cfg_req fell (%s)", what));
+    trial_close(what);
+    trials_acked++;
+
+    wait (!smp_trial_reset);
+    reg_expect(address, reset_value_at(address), what);
+    if (address == REG_SCRATCH) scratch_value = '0;
+  endtask
+
+  // The reset falls just after clk_cfg edge fall_edge, counted from the edge after which cfg_req rose, which is
+  // before cfg_ack can rise.
+  task automatic waiting_across_reset(input bit write, input logic [11:0] address, input logic [31:0] value,
+                                      input int fall_edge, input int cycles);
+    string what = $sformatf("%s, with a clk_smp reset of %0d cycles from clk_cfg edge %0d of the access",
+                            write ? $sformatf("write of 0x%08h to %s", value, reg_name(address)) :
+                                    $sformatf("read of %s", reg_name(address)), cycles, fall_edge);
+    logic [31:0] data;
+    bit seen;
+    if (cfg_dead) return;
+    if (!write) reg_write(address, value);
+    trial_request(write, address, value);
+    fork
+      begin
+        repeat (fall_edge) @(posedge clk_cfg);
+        trial_reset(cycles);
+      end
+    join_none
+    trial_wait_ack(what, seen);
+    if (!seen) return;
+    data = cfg_rdata;
+    if (ack_rise <= trial_release)
+      fail($sformatf("cfg_ack rose at %.3f ns, and the clk_smp reset lasted from %.3f to %.3f ns (%s)", ack_rise,
+                     trial_fall, trial_release, what));
+    cfg_request <= 1'b0;
+    trial_close(what);
+    trials_waiting++;
+
+    if (write) reg_expect(address, value, what);
+    else if (data !== reset_value_at(address)) begin
+      register_checks++;
+      fail($sformatf("%s: read 0x%08h, expected the reset value 0x%08h", what, data, reset_value_at(address)));
+    end
+    if (address == REG_SCRATCH) scratch_value = write ? value : '0;
+  endtask
+
+  // Each phase moves clk_cfg's edges TRIAL_PHASE_STEP_NS later against clk_smp's.
+  task automatic reset_around_access();
+    int order = 0;
+    for (int phase = 0; phase < TRIAL_PHASES; phase++) begin
+      if (phase > 0) begin
+        cfg_stretch = TRIAL_PHASE_STEP_NS;
+        repeat (3) @(posedge clk_cfg);
+      end
+      for (int cycles = TRIAL_RESET_SHORTEST; cycles <= TRIAL_RESET_LONGEST; cycles++) begin
+        for (int hold = 0; hold <= 2; hold++)
+          if ((cycles + hold + phase) % 2 == 0) acked_then_reset(port_reg(1, CTRL), TRIAL_CTRL, cycles, hold);
+          else acked_then_reset(REG_SCRATCH, 32'h5C00_0000 | 32'(order++), cycles, hold);
+        for (int fall_edge = 0; fall_edge < 4; fall_edge++)
+          if ((cycles + fall_edge + phase) % 2 == 0)
+            waiting_across_reset(0, port_reg(1, CTRL), TRIAL_CTRL, fall_edge, cycles);
+          else if (phase % 2 == 0) waiting_across_reset(1, port_reg(1, CTRL), TRIAL_CTRL, fall_edge, cycles);
+          else waiting_across_reset(1, REG_SCRATCH, 32'h5C00_0000 | 32'(order++), fall_edge, cycles);
+      end
+    end
+  endtask
+
   // FIGURES
   // Lane samples per cycle: every lane of a port is timed from its first to its last beat of a long burst, and
   // the four lane rates are added, so the ramp in and out of the four-lane stagger does not count as a gap.
@@ -1510,6 +1681,9 @@ module bsa_top_tb;
     if (cut_trials > 0)
       $display("  clk_cfg resets in mid-access: %0d, of which %0d had already seen cfg_ack", cut_trials,
                cut_applied);
+    if (trials_acked + trials_waiting > 0)
+      $display("  clk_smp resets around an access: %0d after cfg_ack was seen, %0d while it was awaited", trials_acked,
+               trials_waiting);
     $display("  lane latency: %0d bursts timed, %0d behind a busy lane; offset latency over %0d reports",
              lane_latency_timed, lane_latency_untimed, dets_checked);
     check_latency_spread();
@@ -1611,6 +1785,7 @@ module bsa_top_tb;
     end
     if (case_name == "top_reset_cfg") cut_counter_clear();
     if (case_name == "top_grants") check_late_chain();
+    if (case_name == "top_reset_smp") reset_around_access();
     repeat (QUIET_CYCLES) @(posedge clk_smp);
     finish_run();
   end
