@@ -701,7 +701,7 @@ def port_hold_release():
 
 
 def port_hold_wrap():
-    return port_hold("port_hold_wrap", 300, 418, True, 25)
+    return port_hold("port_hold_wrap", 380, 500, True, 25)
 
 
 # Every window holds the same preamble, q = +-2 on the first 24 samples of the period and 0 on the last 8, so M rises
