@@ -632,7 +632,7 @@ module bsa_port_tb;
     return take_cycle[lane * BEAT_DEPTH + beat];
   endfunction
 
-  // Lane 0 takes block 0's last beat in cycle a0 + T: F is a0 up to that cycle and a0 + 8 after it.
+  // Lane 0 takes block 0's last beat in cycle a0 + T, so F is a0 up to that cycle and a0 + 8 after it.
   function automatic void check_last_beat();
     int a0 = det_a0[0], taken = block_taken(0, 0), delay;
     if (taken != hold_until) begin
