@@ -46,14 +46,14 @@
       "+case=port_workload",
       "+case=port_smoke",
       "+case=port_backpressure",
-      "+case=port_capacity_o0",
+      "+case=port_capacity_o0,port_last_beat_127,port_last_beat_128",
       "+case=port_capacity_o15",
-      "+case=port_stall_two",
+      "+case=port_stall_two,port_hold_release,port_hold_wrap",
       "+case=port_enable_cut",
       "+case=port_window_edges",
       "+case=port_no_preamble",
       "+case=port_restart",
-      "+case=port_fit",
+      "+case=port_fit,port_fit_flat",
       "+case=port_queue_skew"
     ]
   },
