@@ -19,3 +19,9 @@ lib = { slow = "build/bsa_port/final/views/bsa_port_slow.lib", fast = "build/bsa
 [[extra_bench]]
 top = "bsa_frac_reset_tb"
 files = ["bench/bsa_frac_reset_tb.sv"]
+
+# FAULTS
+# The register port's fault that release 1.5 mends, planted again: the bench must fail on it.
+[[fault]]
+patch = "tests/faults/regport_served_again.patch"
+fails = "bench"
