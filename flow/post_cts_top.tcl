@@ -36,6 +36,24 @@ foreach bterm [$block getBTerms] {
   }
 }
 source [file join [file dirname [info script]] scan_reorder.tcl]
+
+# SCAN ENABLE LEAVES
+# The scan_en tree was grouped on the first global placement, so a group's
+# loads can lie 300 um apart once placement is done. Case analysis holds
+# scan_en in the functional constraints, so repair never sees the tree's slew,
+# and a BUFx4 on such a group broke the limit at a partition's scan_en pin by
+# 30 ps (signoff-top-13). The first level takes the tree's upper buffer.
+set scan_en_upper [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set scan_en_swapped 0
+foreach inst [$block getInsts] {
+  if {[string match scan_en_buffer_* [$inst getName]] && [[$inst getMaster] getName] ne "BUFx12f_ASAP7_75t_L"} {
+    $inst setDoNotTouch 0
+    $inst swapMaster $scan_en_upper
+    $inst setDoNotTouch 1
+    incr scan_en_swapped
+  }
+}
+puts "scan_en tree: $scan_en_swapped first-level buffers now BUFx12f"
 detailed_placement
 repair_design_helper
 
