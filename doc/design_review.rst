@@ -190,4 +190,16 @@ DR-28  One layout serves both grades, and the top's    moderate  The G900 top na
        levels check accepts a passing run of the                 [[macro]] report, each grade's runs have their own
        block on the same GDS, so the G900 top passes             folders, flat timing runs at 0.9 ns as an own check,
        on the 1.0 GHz partition run, with its power              and the hand-off names both grades' runs
+DR-29  A block held F for one cycle after its last     serious   A block stops holding F for the full decision in the  port_last_beat_127 and port_last_beat_128,
+       beat, so the full rule refused a word that it             cycle after its last beat; the level keeps its        and the fault planted again in the
+       admits and the burst lost a block                         holders (plan, Buffer full)                           sign-off
+DR-30  Positions mod 256 and a ring-wide overrun flag  serious   Each holder of F carries its own age, counted up to   port_hold_release and port_hold_wrap, and
+       held the ring full once any block was 192                 511, so the ring is full exactly while F is 128       the fault planted again in the sign-off
+       words back, until nothing was held                        words back (plan, Buffer full)
+DR-31  The fit gave +31 at D = 0 with Mp > Mm, which   minor     D = 0 is tested before the sign and gives 0 (plan,    port_fit_flat, tests/test_model.py, and
+       a THRESHOLD write during a search can leave               Fit)                                                  the fault planted again
+DR-32  An acknowledged register write was applied      serious   The clk_smp side serves a request only after it has   top_reset_smp (210 accesses met by short
+       again after a reset of clk_smp alone                      seen it low since its reset; the clk_cfg side drops   clk_smp resets), and the fault planted
+                                                                 and retakes a request not yet acknowledged            again
+                                                                 (interface, Reset)
 =====  ==============================================  ========  ====================================================  ==========================================
