@@ -152,6 +152,10 @@ module bsa_top_tb;
 `undef BSA_LANE
 
   // CASE DATA
+  string case_list [$];
+  int case_number = 0;
+  int case_first_error = 0;
+  int case_start_cycle = 0;
   string case_name = "";
   string case_dir = "";
   int case_length = 0;
@@ -790,7 +794,7 @@ module bsa_top_tb;
 
     drive_next_cycle();
 
-    if (sim_cycle > case_length + DRAIN_LIMIT + WATCHDOG_CYCLES) begin
+    if (sim_cycle - case_start_cycle > case_length + DRAIN_LIMIT + WATCHDOG_CYCLES) begin
       fail("watchdog: the run did not finish");
       finish_run();
     end
@@ -1647,8 +1651,8 @@ module bsa_top_tb;
                      low, low_port, high, high_port, lane_latency_spread));
   endtask
 
-  // END OF RUN
-  task automatic finish_run();
+  // END OF CASE
+  task automatic report_case();
     int missing = 0;
     for (int lane = 0; lane < LANE_COUNT; lane++)
       if (case_cycle >= 0 && beat_next[lane] < beat_total[lane]) begin
@@ -1689,22 +1693,60 @@ module bsa_top_tb;
     check_latency_spread();
     $display("  feedthrough: %0d cycles checked", ft_checked);
     if (high_waters != "") $display("  HIGH_WATER by port:%s", high_waters);
-    if (lane_latency_max >= 0) $display("FIGURE lane_latency_cycles %0d", lane_latency_max);
-    if (lane_latency_spread >= 0) $display("FIGURE lane_latency_spread_cycles %0d", lane_latency_spread);
-    if (offset_latency_max >= 0) $display("FIGURE offset_latency_cycles %0d", offset_latency_max);
-    if (ft_max >= 0) $display("FIGURE feedthrough_cycles %0d", ft_max);
-    if (samples_per_cycle >= 0.0) $display("FIGURE samples_per_cycle %.3f", samples_per_cycle);
-    if (buffer_samples >= 0) $display("FIGURE buffer_samples %0d", buffer_samples);
+    if (case_number == 0) begin
+      if (lane_latency_max >= 0) $display("FIGURE lane_latency_cycles %0d", lane_latency_max);
+      if (lane_latency_spread >= 0) $display("FIGURE lane_latency_spread_cycles %0d", lane_latency_spread);
+      if (offset_latency_max >= 0) $display("FIGURE offset_latency_cycles %0d", offset_latency_max);
+      if (ft_max >= 0) $display("FIGURE feedthrough_cycles %0d", ft_max);
+      if (samples_per_cycle >= 0.0) $display("FIGURE samples_per_cycle %.3f", samples_per_cycle);
+      if (buffer_samples >= 0) $display("FIGURE buffer_samples %0d", buffer_samples);
+    end
+    $display("case %s %s", case_name, errors == case_first_error ? "passed" :
+             $sformatf("failed with %0d errors", errors - case_first_error));
+  endtask
+
+  task automatic finish_run();
+    report_case();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   endtask
 
-  // MAIN SEQUENCE
-  initial begin : main
-    bit drained;
+  // Everything that one case leaves behind is cleared here, so that the next one starts as after boot.
+  task automatic clear_case();
+    case_first_error = errors;
+    case_start_cycle = sim_cycle;
+    messages = 0;
+    case_cycle = -1;
+    case_armed = 0;
+    case_over = 0;
+    event_next = 0;
+    smp_reset_left = 0;
+    cfg_event_left = 0;
+    last_activity = 0;
+    smp_reset_cycles.delete();
+    smp_release_cycles.delete();
+    smp_resets = 0;
 
-    foreach (rx_data[p]) rx_data[p] = '0;
+    grant_queue.delete();
+    grants_offered = 0;
+    grants_taken = 0;
+    grants_since_reset = 0;
+    grants_flushed = 0;
+    probe_grant_issue = -1;
+    probe_grant_wait = -1;
+    ready_low_cycles = 0;
+    ready_full_checks = 0;
+    ready_random = '0;
+    ready_fixed = '1;
+
+    ft_errors = 0;
+    x_errors = 0;
+    quiet_errors = 0;
+    ft_min = 1000;
+    ft_max = -1;
+    ft_checked = 0;
+
     foreach (beat_next[i]) begin
       beat_next[i] = 0;
       lane_messages[i] = 0;
@@ -1716,6 +1758,9 @@ module bsa_top_tb;
       ready_probability[i] = 65536;
     end
     foreach (take_cycle[i]) take_cycle[i] = 0;
+    beats_checked = 0;
+    beat_mismatches = 0;
+    beats_extra = 0;
     foreach (first_seen[p]) begin
       first_seen[p] = 0;
       last_seen[p] = 0;
@@ -1723,71 +1768,132 @@ module bsa_top_tb;
       extra_late[p] = 0;
       port_backpressured[p] = 0;
       port_enabled[p] = 0;
+      queued_runin[p].delete();
+      queued_taken[p].delete();
       queued_end[p] = -1000000;
+      port_dets[p].delete();
+      port_delivering[p].delete();
+      burst_first_take[p].delete();
+      burst_last_take[p].delete();
+      idle_latency_min[p] = 1 << 30;
+      idle_latency_max[p] = -1;
+      idle_bursts[p] = 0;
     end
-    foreach (ft_history[d]) ft_history[d] = '0;
+    lane_latency_max = -1;
+    lane_latency_timed = 0;
+    lane_latency_untimed = 0;
+    lane_latency_spread = -1;
+    dets_checked = 0;
+    det_mismatches = 0;
+    dets_extra = 0;
+    offset_latency_max = -1;
 
-    if (!$value$plusargs("case=%s", case_name)) begin
+    cfg_accesses = 0;
+    cfg_ack_min = 1 << 30;
+    cfg_ack_max = 0;
+    acks_timed = 0;
+    takes_timed = 0;
+    ack_timing_errors = 0;
+    take_timing_errors = 0;
+    register_checks = 0;
+    scratch_value = '0;
+    reconfig_done = 1;
+    reconfig_cycle = -1;
+    cut_trials = 0;
+    cut_applied = 0;
+    trials_acked = 0;
+    trials_waiting = 0;
+    samples_per_cycle = -1.0;
+    high_waters = "";
+    buffer_samples = -1;
+  endtask
+
+  // MAIN SEQUENCE
+  // +case takes one case or several separated by commas, run one after another with both resets applied again
+  // between them. Only the first case prints figures.
+  initial begin : main
+    string names;
+    bit drained;
+
+    foreach (rx_data[p]) rx_data[p] = '0;
+    foreach (ft_history[d]) ft_history[d] = '0;
+    if (!$value$plusargs("case=%s", names)) begin
       fail("no +case=NAME given");
       finish_run();
     end
-    case_dir = {"tests/cases/", case_name};
-    load_case();
-    if (errors > 0) finish_run();
+    for (int from = 0, at = 0; at <= names.len(); at++)
+      if (at == names.len() || names[at] == ",") begin
+        if (at > from) case_list.push_back(names.substr(from, at - 1));
+        from = at + 1;
+      end
 
-    // boot reset
-    repeat (4) @(posedge clk_cfg);
-    #0.73 cfg_boot_reset = 1'b0;
-    set_access_windows();                         // after time 0, once +period_ns has been read
-    repeat (8) @(posedge clk_smp);
-    smp_boot_reset = 0;
-    repeat (8) @(posedge clk_smp);
+    for (case_number = 0; case_number < case_list.size(); case_number++) begin
+      case_name = case_list[case_number];
+      clear_case();
+      case_dir = {"tests/cases/", case_name};
+      load_case();
+      if (errors > case_first_error) finish_run();
 
-    // set-up
-    if (case_name == "top_registers") begin
-      check_reset_values();
-      check_read_write();
-      check_read_only();
-      check_unmapped();
-    end
-    reg_write(REG_SCRATCH, SCRATCH_MARK);
-    write_config();
-    if (cfg_dead) finish_run();
+      // boot reset
+      if (case_number > 0) begin
+        @(posedge clk_cfg);
+        #0.73 cfg_boot_reset = 1'b1;
+        smp_boot_reset = 1;
+      end
+      repeat (4) @(posedge clk_cfg);
+      #0.73 cfg_boot_reset = 1'b0;
+      if (case_number == 0) set_access_windows();   // after time 0, once +period_ns has been read
+      repeat (8) @(posedge clk_smp);
+      smp_boot_reset = 0;
+      repeat (8) @(posedge clk_smp);
 
-    // case
-    @(posedge clk_smp);
-    case_armed = 1;
-    wait (case_cycle >= 0);
-    serve_smp_resets();
-    if (case_name == "top_reset_cfg") cut_scratch_writes();
-    wait (case_over);
+      // set-up
+      if (case_name == "top_registers") begin
+        check_reset_values();
+        check_read_write();
+        check_read_only();
+        check_unmapped();
+      end
+      reg_write(REG_SCRATCH, SCRATCH_MARK);
+      write_config();
+      if (cfg_dead) finish_run();
 
-    // drain
-    drained = 0;
-    while (!drained && case_cycle < case_length + DRAIN_LIMIT) begin
+      // case
       @(posedge clk_smp);
-      drained = grant_queue.size() == 0 && case_cycle - last_activity > QUIET_CYCLES;
-      for (int lane = 0; lane < LANE_COUNT; lane++)
-        if (beat_next[lane] < beat_total[lane]) drained = 0;
-      for (int port = 0; port < PORTS; port++)
-        if (det_next[port] < port_dets[port].size()) drained = 0;
-    end
+      case_armed = 1;
+      wait (case_cycle >= 0);
+      serve_smp_resets();
+      if (case_name == "top_reset_cfg") cut_scratch_writes();
+      wait (case_over);
 
-    // end of case
-    check_counters();
-    measure_samples_per_cycle();
-    if (case_name == "top_capacity_o0" || case_name == "top_capacity_o15") measure_buffer_samples();
-    if (case_name == "top_registers") begin
-      check_last_burst();
-      check_status();
-      check_clear_once();
-      check_counter_clear();
+      // drain
+      drained = 0;
+      while (!drained && case_cycle < case_length + DRAIN_LIMIT) begin
+        @(posedge clk_smp);
+        drained = grant_queue.size() == 0 && case_cycle - last_activity > QUIET_CYCLES;
+        for (int lane = 0; lane < LANE_COUNT; lane++)
+          if (beat_next[lane] < beat_total[lane]) drained = 0;
+        for (int port = 0; port < PORTS; port++)
+          if (det_next[port] < port_dets[port].size()) drained = 0;
+      end
+
+      // end of case
+      check_counters();
+      measure_samples_per_cycle();
+      if (case_name == "top_capacity_o0" || case_name == "top_capacity_o15") measure_buffer_samples();
+      if (case_name == "top_registers") begin
+        check_last_burst();
+        check_status();
+        check_clear_once();
+        check_counter_clear();
+      end
+      if (case_name == "top_reset_cfg") cut_counter_clear();
+      if (case_name == "top_grants") check_late_chain();
+      if (case_name == "top_reset_smp") reset_around_access();
+      repeat (QUIET_CYCLES) @(posedge clk_smp);
+      if (case_number + 1 < case_list.size()) report_case();
+      else finish_run();
     end
-    if (case_name == "top_reset_cfg") cut_counter_clear();
-    if (case_name == "top_grants") check_late_chain();
-    if (case_name == "top_reset_smp") reset_around_access();
-    repeat (QUIET_CYCLES) @(posedge clk_smp);
-    finish_run();
   end
 
 endmodule
