@@ -62,7 +62,7 @@
     "seconds": 40,
     "plusargs": [
       "+case=top_workload",
-      "+case=top_smoke",
+      "+case=top_smoke,top_lane_ages",
       "+case=top_backpressure",
       "+case=top_capacity_o0",
       "+case=top_capacity_o15",

@@ -252,7 +252,11 @@ class Case:
 def run(case):
     events = sorted(case.events)
     if case.top:
-        return model.simulate_top(case.rx, events, case.setups, PERIOD, case.length, strict=True).ports
+        if not case.strict:
+            # The strict run leaves out the stalls, so it still judges the grants and the detection.
+            steady = [event for event in events if event.kind != model.READY]
+            model.simulate_top(case.rx, steady, case.setups, PERIOD, case.length, strict=True)
+        return model.simulate_top(case.rx, events, case.setups, PERIOD, case.length, strict=case.strict).ports
     result = model.simulate_port(case.rx[0], events, case.setups[0], PERIOD, case.length, 0, strict=case.strict)
     if case.deliver:
         by_rule(case.rx[0], result, case.deliver(result.bursts))
@@ -1072,11 +1076,71 @@ def top_registers():
     return top.case(expect, first_lane(0, 1, 1))
 
 
+# Each port takes 16 bursts of 5 blocks. The lane of block 0 is held until well after block 4 has been dealt to it,
+# and the other lanes are ready, so block 0 alone holds F and the ring refuses words from a0 + 128 until the lane is
+# released. Block 4 is 32 words younger, so a lane slot that took block 4's age for block 0 would let the ring write
+# over block 0. With 5 blocks a burst the held lane and its tail slot step through all 16 pairs.
+AGE_BURSTS = 16
+AGE_BLOCKS = 5
+AGE_RELEASE = 184                                       # words after a0, 24 past the words block 4's age would allow
+AGE_GUARD = 266
+
+
+def held_slots(ports):
+    """Every refusal starts at a0 + 128 of a held burst and ends clear of the next burst's words, and block 0 of
+    each port's bursts sits once in every lane slot."""
+    for port, result in enumerate(ports):
+        dealt = [0] * model.LANES
+        pairs = set()
+        for burst in result.bursts:
+            pairs.add((burst.lane_first, dealt[burst.lane_first] % 4))
+            for block in range(burst.delivered):
+                dealt[(burst.lane_first + block) % model.LANES] += 1
+        if len(pairs) != model.LANES * 4:
+            raise AssertionError(f"port {port} holds block 0 in {len(pairs)} lane slots")
+
+        words = np.array(result.refused)
+        runs = np.split(words, np.flatnonzero(np.diff(words) > 1) + 1) if len(words) else []
+        if len(runs) != len(result.bursts):
+            raise AssertionError(f"port {port}: {len(runs)} refusals for {len(result.bursts)} bursts")
+        for number, (run, burst) in enumerate(zip(runs, result.bursts)):
+            if int(run[0]) != burst.first_word + model.RING_WORDS:
+                raise AssertionError(f"port {port} burst {number}: refusal starts at {run[0]}")
+            following = result.bursts[number + 1:number + 2]
+            if following and int(run[-1]) + model.MARGIN > following[0].first_word:
+                raise AssertionError(f"port {port} burst {number}: refusal ends at {run[-1]}, close to the next")
+
+
+def top_lane_ages():
+    top = Top("top_lane_ages", 40 + 7 * model.PORTS + AGE_BURSTS * 320 + 300, 12)
+    for port in range(model.PORTS):
+        offsets = [(3 * port + 5 * number) % 16 for number in range(AGE_BURSTS)]
+        top.bursts(port, 40 + 7 * port, [AGE_BLOCKS] * AGE_BURSTS, offsets, guard=AGE_GUARD, seed=10000 + 100 * port)
+    top.settle()
+    wanted = []
+    last = 0
+    for port in range(model.PORTS):
+        for number, burst in enumerate(top.streams[port].bursts):
+            a0 = (top.found[port][number] + 1) // model.WORD_SAMPLES
+            held = 1 << number % model.LANES
+            top.events += [Event(burst.start // 16 - 10, model.READY, port, mask=held, value=0),
+                           Event(a0 + AGE_RELEASE, model.READY, port, mask=held, value=1)]
+            wanted.append(top.around(port, number, 40 + 3 * port))
+            last = max(last, a0 + AGE_RELEASE)
+    top.grants(wanted)
+    top.length = last + 40
+    case = top.case({port: (AGE_BURSTS, 0, 0, 0, [AGE_BLOCKS] * AGE_BURSTS) for port in range(model.PORTS)},
+                    held_slots)
+    case.strict = False
+    return case
+
+
 BUILDERS = [port_smoke, top_smoke, port_workload, port_backpressure, port_capacity_o0, port_capacity_o15,
             port_stall_two, port_enable_cut, port_window_edges, port_no_preamble, port_restart, port_fit,
             port_queue_skew, top_workload, top_backpressure, top_capacity_o0, top_capacity_o15, top_stall_two,
             top_window_edges, top_no_preamble, top_grants, top_reset_smp, top_reset_cfg, top_registers,
-            port_last_beat_127, port_last_beat_128, port_hold_release, port_hold_wrap, port_fit_flat]
+            port_last_beat_127, port_last_beat_128, port_hold_release, port_hold_wrap, port_fit_flat,
+            top_lane_ages]
 
 
 def main():
