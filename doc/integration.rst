@@ -5,6 +5,23 @@ These notes are for the chip that places bsa_top. The ports, protocols and regis
 block is built with the preamble period P = 32 samples, so the detector's run-in ahead of a grant window, RUNIN, is 9
 cycles (interface, Conventions). Both are fixed in the layout.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 mends four faults of the RTL and lays both levels out again from it (README, Release 1.5). The chip sees:
+
+* Function: a word that the full rule admits in the cycle after a block's last beat is written, the ring takes
+  words again as soon as F is less than 128 words back (plan, Buffer full), a fit with D = 0 gives frac 0, and a
+  register access whose cfg_ack has risen is not applied again after a reset of clk_smp alone (interface, Reset).
+* GDS, netlists and SPEF of both levels are new: 42,167 placed cells a partition (41,263 in release 1.4) and
+  31,964 at the top's own level (31,328). The scan chains are stitched again, so the flops' order in each chain
+  changes. Each partition's chains hold 9,687 scan flops, and the top's chains 0 to 7 hold 9,680 or 9,688
+  (runs/runs.rst, Release 1.5).
+* The outline, pins, pin order, layers and supply straps of both levels are those of release 1.1.
+* Liberty: each partition counts 75.42 mW at TT (75.00 mW before), and the arcs at the ports moved with the new
+  layouts (README, Targets and results). The clocks reach the registers later than in release 1.4 (below).
+* The clk_cfg side of the register port now sees rst_smp_n through a synchronizer of its own.
+
 Changes in release 1.4
 ----------------------
 
@@ -66,16 +83,16 @@ Clocks and resets
 * clk_smp runs at 1.0 GHz and clk_cfg at 200 MHz, asynchronous to each other. Both enter on the north edge at
   the spine (x = 187.2 and 188.4 um).
 * Inside the block the clocks reach the registers after an insertion delay that the chip's tree must allow for
-  (flat timing on signoff-top-11 with the eight copies of signoff-port-11, release 1.3, mean over the register clock
+  (flat timing on signoff-top-14 with the eight copies of signoff-port-14, release 1.5, mean over the register clock
   pins):
 
   =======  ===================  ===============  ===============
   clock    clock pins           SS (ps)          FF (ps)
   =======  ===================  ===============  ===============
-  clk_smp  the top's registers  488 (438-541)    303 (271-343)
-  clk_smp  the partitions'      496 (404-572)    314 (260-363)
-  clk_smp  the register files   443 (354-513)    281 (229-327)
-  clk_cfg  the top's registers  191 (176-206)    118 (107-130)
+  clk_smp  the top's registers  547 (489-604)    339 (300-377)
+  clk_smp  the partitions'      527 (427-598)    332 (273-380)
+  clk_smp  the register files   472 (372-545)    299 (236-346)
+  clk_cfg  the top's registers  152 (138-166)    95 (87-104)
   =======  ===================  ===============  ===============
 
   The ranges run from the earliest arrival with the early derates to the latest with the late ones. The timing
@@ -94,8 +111,8 @@ Clocks and resets
 Port timing
 -----------
 
-Budgets count from the mean arrival of the clock at the top's own registers (the sign-off's convention, 488 ps at
-SS and 303 ps at FF in the table above), not from the clock pin, with a BUFx4_ASAP7_75t_L driving every input and
+Budgets count from the mean arrival of the clock at the top's own registers (the sign-off's convention, 547 ps at
+SS and 339 ps at FF in the table above), not from the clock pin, with a BUFx4_ASAP7_75t_L driving every input and
 5 fF on every output. The chip's launching and capturing registers are taken to see the clock at that mean arrival.
 Every minimum delay is 0:
 
@@ -186,7 +203,7 @@ micro-bumps with 16 um pads:
   diagonal (90 VDD and 90 VSS bumps, VDD at the south-west corner),
 * each bump joined to every strap of its rail that lies whole under its pad, two or three straps.
 
-The die draws about 0.62 W at the typical corner (eight partitions at 75.00 mW each and the top's own logic), 0.89 A
+The die draws about 0.63 W at the typical corner (eight partitions at 75.42 mW each and the top's own logic), 0.89 A
 on each rail or about 10 mA a bump. The static drop is judged with the straps fed at three points under each pad,
 6 um apart (scripts/bump_sources.py writes them into the sign-off configuration from the routed DEF).
 
