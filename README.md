@@ -5,22 +5,84 @@ The burst-mode sample aligner terminates eight coherent PON upstream ports of an
 delay-and-correlate metric, measures its integer and fractional offset, and deals the aligned payload in 128-sample
 blocks to four equalizer lanes. The top adds a register port, the MAC's grant windows, burst statistics and a 512-bit
 two-stage feedthrough. It is built on ASAP7 as eight hardened port partitions (bsa_port, twelve fakeregfile_64x64
-macros each) in a top (bsa_top). Both levels, bsa_port and bsa_top, are signed off in release 1.4.
+macros each) in a top (bsa_top). Both levels, bsa_port and bsa_top, are signed off in release 1.5.
 
 <img src="runs/images/bsa_top_routed.png" width="320" alt="bsa_top routed, eight partitions in two columns of four">
 
-**Both levels are signed off.** The ECO configurations of bsa_port and bsa_top each give SIGNOFF PASS in `signoff
-run --release`, from a clean clone of commit 0abeb3e where the lock check runs: release 1.4 (runs/runs.rst,
-release-port-5 and release-top-5). Release 1.4 is release 1.3's routed layout with one functional ECO, which makes
-the lane frac outputs known after reset. It places 41,263 cells a partition and 31,328 at the top's own level,
-361,432 in all, and draws 75.00 mW a partition and 622.43 mW in all at TT on the workload (signoff-port-frac-4 and
-signoff-top-frac-3, commit 0abeb3e). Releases 1.3, 1.2 and 1.1 signed off both levels, release 1.0 bsa_port alone.
-RTL freeze is declared at commit 8dcbacc; release 1.2 changed rtl/ under it for the power report, and release 1.4
-changes the RTL by a patch in eco/ that make applies to a copy (runs/runs.rst, RTL freeze).
+**Both levels are signed off.** bsa_port and bsa_top each give SIGNOFF PASS in `make signoff` and in `signoff run
+--release`: release 1.5 (runs/runs.rst, Release 1.5). Release 1.5 mends four faults of release 1.4's RTL at their
+causes and lays both levels out again from the mended RTL. It places 42,167 cells a partition and 31,964 at the
+top's own level, 369,300 in all, and draws 75.42 mW a partition and 626.0 mW in all at TT on the
+workload (signoff-port-14 and signoff-top-14). Releases 1.4, 1.3, 1.2 and 1.1 signed off both levels, release 1.0
+bsa_port alone. RTL freeze is declared at commit 8dcbacc; releases 1.2 and 1.5 changed rtl/ under it, for the power report and
+for the four faults (runs/runs.rst, RTL freeze). Releases 1.3 and 1.4 build at commit de136fc.
 
 A faster grade, G900, with clk_smp at 0.90 ns, is planned and **not yet built**. Its first step changed the benches
-so that they run at any clk_smp period, and timed release 1.4 at 0.90 ns. Release 1.4 is still signed off under the
-changed benches (The 0.90 ns grade, step 1, below).
+so that they run at any clk_smp period, and timed release 1.4 at 0.90 ns (The 0.90 ns grade, step 1, below).
+
+## Release 1.5
+
+Release 1.5 mends four faults that driving bsa_port and bsa_top at their ports against the interface note and the
+plan had found in release 1.4's RTL. Each is mended at its cause (commit ef2796c), and each has a test in the
+project's own benches that fails on release 1.4's RTL and passes on release 1.5's (runs/runs.rst, tests-15-1).
+
+| fault in release 1.4 | what was seen at the ports | mend | test |
+|---|---|---|---|
+| F released a cycle late | the word that the full rule admits in the cycle after a block's last beat was refused, and the burst lost a block | a block stops holding F for the full decision in the cycle after its last beat; the level keeps its holders (plan, Buffer full) | port_last_beat_127, with port_last_beat_128 on the edge's other side |
+| the ring stayed full after a block had been held 192 words back | every word was refused until nothing at all was held, and a later burst was dropped | each holder of F carries its own age in words, up to 511, in place of positions mod 256, so the ring takes words again as soon as F is less than 128 words back | port_hold_release, and port_hold_wrap with a block held more than 256 words |
+| frac +31 at D = 0 | a peak that a THRESHOLD write during the search left with D = 0 and Mp > Mm reported +31 | D = 0 is tested before the sign of Mp - Mm | port_fit_flat |
+| a register write applied again after a reset of clk_smp alone | an acknowledged write took effect again after the reset | the clk_smp side serves a request only after it has seen it low since its reset; the clk_cfg side sees the clk_smp reset, drops a request that is not yet acknowledged, and takes it again after the reset | top_reset_smp, whose register part meets 210 accesses with short clk_smp resets |
+
+The interface's Reset section now states the register port's rule once: an access whose cfg_ack has risen is
+complete and is not applied again, and a request that has not been acknowledged when the reset ends is served once,
+against the reset values. Without a reset the handshake keeps its edges, so the access times of the Register port
+section stand. The sign-off's faults check plants each fault again on the mended RTL (tests/faults): the
+partition's bench fails on all three of its faults and the top's on the register port's, in every whole run. The port
+bench now takes several cases in one run (`+case=a,b,c`), since each bench already had the twelve runs that the
+sign-off's design check allows. The new cases are described in runs/runs.rst, since tests/cases/README.rst is
+locked. Release 1.4's held_frac reset is now in rtl/bsa_lane.sv, and the four-state bench in tb/ holds the lane frac
+outputs itself.
+
+**A new layout, not an ECO.** The ages add 180 flops and their incrementers to each partition, so both levels were laid
+out again from the RTL with the flow, on release 1.1's outlines, pins and pin order. Two flow scripts changed for it:
+the stitch of the scan chains by clock leaf now follows clock inverters on the shift path (a CKINVDCx20 there had
+stopped the partition's tree stage), and the top's scan_en tree takes BUFx12f on its first level, since its groups
+spread once placement is done and one broke the slew limit at u_port1's scan_en pin by 30 ps. Case analysis hides
+that tree from the repair's timer.
+
+| figure | release 1.4 | release 1.5 |
+|---|---|---|
+| bsa_port setup (SS) / hold (FF) | +52.5 / +9.2 ps | +56.6 / +8.9 ps |
+| bsa_top setup (SS) / hold (FF) | +83.7 / +8.1 ps | +10.4 / +8.1 ps |
+| flat setup (SS) / hold (FF) | +51.8 / +8.1 ps | +10.7 / +6.7 ps |
+| bsa_port power at TT (register files / sequential / combinational / clock tree) | 75.00 mW (58.34 / 8.455 / 5.648 / 2.555) | 75.42 mW (58.26 / 8.71 / 5.80 / 2.65) |
+| bsa_top power at TT | 622.43 mW | 626.0 mW |
+| static drop, bsa_port VDD / VSS | 0.19% / 0.18% | 0.24% / 0.18% |
+| static drop, bsa_top VDD / VSS | 1.32% / 1.33% | 1.33% / 1.34% |
+| placed cells, bsa_port / bsa_top's own | 41,263 / 31,328 | 42,167 / 31,964 |
+| cell area, bsa_port / bsa_top's own | 6,894.6 / 4,528.9 um2 | 7,025.7 / 4,566.8 um2 |
+
+The top's worst setup end is now scan_in[4] into u_port6 in the functional mode, where the new partition's timing
+model asks 64.8 ps of setup at the pin. It is a shift path that the functional constraints still time. By the flow's
+timer the next end has +36.8 ps (scan_in[5] into u_port6), the worst rx input +47.0 ps and the worst path inside the
+top's own logic +55.6 ps.
+
+| level | run | result |
+|---|---|---|
+| bsa_port | `make signoff` (signoff-port-14) | SIGNOFF PASS, 30 passed, record 20 of 20, faults 3 of 3 (runs/signoff/bsa_port.txt) |
+| bsa_top | `make signoff` (signoff-top-14) | SIGNOFF PASS, 31 passed, levels 1 of 1, faults 1 of 1 (runs/signoff/bsa_top.txt) |
+| bsa_port | `signoff run --release` (release-port-6) | SIGNOFF PASS, 30 passed, 13 min 9 s (runs/signoff/bsa_port.release-1.5.txt) |
+| bsa_top | `signoff run --release` (release-top-6) | SIGNOFF PASS, 31 passed, 52 min 13 s (runs/signoff/bsa_top.release-1.5.txt) |
+
+`make signoff` and the release runs ran in the project's own build, one after another; `.ci/run` passed on clean clones with an empty HOME at bde3e3e (20 min 48 s) and at 03bad9a, with the top's new case (24 min 53 s), beside those runs (ci-15-1, ci-15-2). The own checks passed on
+both layouts: the floorplan and SLVT check, the scan shift through every chain of both levels, the four-state run
+with the lane frac outputs, and flat timing in both modes. The hand-off MANIFESTs (runs/handoff) name the release
+runs.
+
+The port bench and, from fee28ae, the top bench take several cases in one run. The top's mutant run of make signoff
+left survivor 98 among its control draw, a lane slot of u_port2 that takes the age of every block dealt to its lane; the new
+case top_lane_ages, in the top_smoke run, holds an older block in each of the 16 lane slots of every port while a
+later block is dealt to its lane, and fails on that fault in every slot. In ci-15-2 and release-top-6 the top's mutant check caught all 20 of the control draw with it.
 
 ## The 0.90 ns grade, step 1: benches at any period
 
@@ -46,8 +108,9 @@ doc/design_review.rst.
   only adds a cycle (periods-top-1). From commit 303f904 the top bench also holds the eight ports' lane latencies of
   bursts found on an idle port within the 0 to 3 cycles of the lane slot's wait of one another. That catches it and
   still passes a stage added in every port.
-- make check also runs both benches at 0.90 ns on release 1.4's RTL (make bench-g900-bsa_port, bench-g900-bsa_top),
-  and make bench-period-LEVEL PERIOD=N runs them at any period.
+- make check also runs both benches at 0.90 ns on the RTL (make bench-g900-bsa_port, bench-g900-bsa_top), and make
+  bench-period-LEVEL PERIOD=N runs them at any period. From release 1.5 they run on rtl/ with
+  signoff/LEVEL.period.toml.
 
 **Release 1.4 is still signed off under the changed benches:**
 
@@ -152,10 +215,10 @@ machine's shutdown during the top's release run, and the whole sequence was run 
 drc found no judged marker on the default windows or seeds 1 and 2 at either level. The hand-off MANIFESTs name
 commit 0abeb3e and the two release runs (runs/handoff); the hand-off views are the ECO's.
 
-**Building either release.** `make signoff` builds release 1.3's layouts from the RTL, applies the ECO and signs off
-release 1.4's configurations, with the own checks on the ECO's layouts; `make signoff-1.3` signs off release 1.3's
-layouts with its own configurations and four-state bench. `make layouts` builds release 1.3 alone (build/LEVEL/final)
-and `make layouts-frac` adds release 1.4 (build/LEVEL/frac).
+**Building release 1.4.** At commit de136fc, `make signoff` builds release 1.3's layouts from the RTL, applies the
+ECO and signs off release 1.4's configurations, with the own checks on the ECO's layouts, and `make signoff-1.3` signs
+off release 1.3. From release 1.5 the ECO's patches (eco/), scripts (flow/frac_eco.tcl, flow/frac_top.tcl,
+tools/eco.mk) and configurations (signoff/*.frac*.toml) stay in the tree for that commit, outside the build and CI.
 
 ## Release 1.3
 
@@ -387,8 +450,8 @@ Release 1.1 (above) closes that item: the markers were the partition's own vias,
 ## Rebank results
 
 The rebank doubles the register files to twelve per port. The bench runs each case against the reference model,
-and the sign-off's bench check reads the figures from every run at both levels (signoff-port-frac-4 and
-signoff-top-frac-3, release 1.4's clean run, as in signoff-port-12 and signoff-top-12):
+and the sign-off's bench check reads the figures from every run at both levels (signoff-port-14 and signoff-top-14,
+release 1.5's runs, as in release 1.4's):
 
 | figure | required | measured | testbench runs |
 |---|---|---|---|
@@ -397,75 +460,78 @@ signoff-top-frac-3, release 1.4's clean run, as in signoff-port-12 and signoff-t
 
 ## Targets and results
 
-The figures come from `make signoff` on the clean clone of release 1.4, commit 0abeb3e (signoff-port-frac-4 and
-signoff-top-frac-3 in [runs/runs.rst](runs/runs.rst)), whose layouts are those of signoff-port-frac-3 and
-signoff-top-frac-2. Cell area, hold cells and utilization are release 1.3's rows where the ECO leaves them.
+The figures come from `make signoff` on release 1.5's layouts (signoff-port-14 and signoff-top-14 in
+[runs/runs.rst](runs/runs.rst)), and from its own checks.
 
 | target | required | measured | from |
 |---|---|---|---|
-| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port: setup +52.5 ps (SS), hold +9.2 ps (FF); bsa_top: setup +83.7 ps (SS), hold +8.1 ps (FF); flat across both levels: setup +51.8 ps, hold +8.1 ps | signoff-port-frac-4, signoff-top-frac-3, flat-timing |
-| power at TT on the workload | bsa_port at most 84 mW, bsa_top about 695 mW (release 1.2); at most release 1.3's and what the ECO's cells draw (release 1.4) | bsa_port 75.0030 mW, bsa_top 622.433 mW (75.0028 and 622.431 in release 1.3; 0.16 uW a partition over the new cells' 0.071 uW, Release 1.4 above) | signoff-port-frac-4, signoff-top-frac-3 |
+| clk_smp, SS 0.63 V 100 C, 5% OCV | 1.0 GHz | bsa_port: setup +56.6 ps (SS), hold +8.9 ps (FF); bsa_top: setup +10.4 ps (SS), hold +8.1 ps (FF); flat across both levels: setup +10.7 ps, hold +6.7 ps | signoff-port-14, signoff-top-14, flat-timing |
+| power at TT on the workload | bsa_port at most 84 mW, bsa_top about 695 mW (release 1.2) | bsa_port 75.42 mW, bsa_top 626.0 mW | signoff-port-14, signoff-top-14 |
 | throughput with every lane ready | 16 samples a cycle | 16.0 | top bench, top_workload |
 | last preamble sample to offsets | at most 24 cycles | 16 | top bench, every run |
 | first payload sample to its lane | at most 34 cycles | 24 | top bench, every run |
 | feedthrough | exactly 2 cycles | 2 | top bench, every run |
 | buffer capacity | 2,048 samples | 2,048 | top_capacity_o0, top_capacity_o15 |
-| placed cells | about 214,000; release 1.3 at most 37,500 a partition and 30,000 at the top's own level | 361,432 (8 x 41,263 + 31,328, routed): **missed** (Release 1.3 above) | signoff-port-frac-4, signoff-top-frac-3 |
-| frozen design (release 1.4) | no placed cell moved; cells added at most what the patch needs | bsa_port: 24 added, 0 moved, removed or resized, 50 nets routed again; bsa_top: no change | signoff-port-frac-4, signoff-top-frac-3 |
-| cell area | lower than release 1.2's at both levels | 6,894.6 um2 a partition (6,996.2), 4,528.9 um2 at the top (4,612.2) | make hold-buffers |
-| hold cells | (cut at their causes) | 632 in the partition, 2,168 at the top (957 and 2,318 in release 1.2) | make hold-buffers, runs/runs.rst |
-| clock insertion delay at SS | (for the chip) | mean 488 ps at the top's registers, 496 ps at the partitions', 443 ps at the register files; skew 218 ps over all 81,194 clock pins | flat-timing |
-| partition utilization | 52% at start | 52.0% floorplan (release 1.1's outline), 58.9% after placement | signoff-port-12, check-routed-bsa_port |
+| placed cells | about 214,000; release 1.3 at most 37,500 a partition and 30,000 at the top's own level | 369,300 (8 x 42,167 + 31,964, routed): **missed** (Release 1.3 above) | signoff-port-14, signoff-top-14 |
+| cell area | (release 1.3 cut it below release 1.2's) | 7,025.7 um2 a partition, 4,566.8 um2 at the top | signoff-port-14, signoff-top-14 |
+| partition utilization | 52% at start | 52.0% floorplan (release 1.1's outline), 59.7% routed | signoff-port-14, check-routed-bsa_port |
 | channels between partitions | at most 12 um | 10.64 um | check-routed-bsa_top |
 | top outline | 1:1.2 | 376.7 x 452.0 um | check-routed-bsa_top |
-| SLVT share | at most 35% | 10.9% bsa_port, 14.0% bsa_top (routed) | check-routed-bsa_port, check-routed-bsa_top |
-| static drop, per rail | at most 2.5% (the specification); the project's budget is 0.5% in bsa_port and 2.0% in bsa_top, since the drops add | bsa_port 0.19% VDD, 0.18% VSS (fed at its pins, worst at a register file); bsa_top 1.32% VDD, 1.33% VSS (fed at the bumps of doc/integration.rst) | signoff-port-frac-4, signoff-top-frac-3 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 20, bsa_top 28 and 20 with the locked benches alone (survivors 21 and 29, Open); the same with the changed benches at 1.0 and 0.90 ns | signoff-port-frac-4, signoff-top-frac-3, periods-port-1, mutants-top-2 |
-| coverage | 90% of lines and branches | bsa_port 100%, bsa_top 100% of lines, 264 of 266 branches | signoff, both levels |
-| scan | every chain shifts | bsa_port 8 chains, bsa_top 10 chains (81,063 flops), 0 wrong, 0 unknown | scan-shift-bsa_port, scan-shift-bsa_top |
-| control outputs after reset | never X | 138 known and idle from four edges after the resets rise | four-state-bsa_top |
-| lane frac after reset (release 1.4) | known, and the RTL's value | 32 known and 0 from four edges after the resets rise; unknown in all 32 on release 1.3's netlists | four-state-frac-1, four-state-frac-2 |
-| sign-off | SIGNOFF PASS at both levels | bsa_port_frac SIGNOFF PASS, 30 passed (runs/signoff/bsa_port.frac.txt); bsa_top_frac SIGNOFF PASS, 31 passed (runs/signoff/bsa_top.frac.txt); both again with the release bars | signoff-port-frac-4, signoff-top-frac-3, release-port-5, release-top-5 |
+| SLVT share | at most 35% | 12.9% bsa_port, 13.6% bsa_top (routed) | check-routed-bsa_port, check-routed-bsa_top |
+| static drop, per rail | at most 2.5% (the specification); the project's budget is 0.5% in bsa_port and 2.0% in bsa_top, since the drops add | bsa_port 0.24% / 0.18% VDD / VSS (fed at its pins); bsa_top 1.33% / 1.34% VDD / VSS (fed at the bumps of doc/integration.rst) | signoff-port-14, signoff-top-14 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | bsa_port 30 and 19 (survivor 108, equivalent, Open); bsa_top 28 and 20 with the design's own benches (survivors 21 and 29, Open) | signoff-port-14, signoff-top-14 |
+| coverage | 90% of lines and branches | bsa_port 100% of lines and branches, bsa_top 100% of lines and 99.3% of branches | signoff-port-14, signoff-top-14 |
+| faults planted again | each fails the bench | bsa_port 3 of 3, bsa_top 1 of 1 | signoff-port-14, signoff-top-14 |
+| scan | every chain shifts | bsa_port 8 chains of 1,210 or 1,211 flops, bsa_top 10 chains (82,328 flops), 0 wrong, 0 unknown | scan-shift-bsa_port, scan-shift-bsa_top |
+| control and lane frac outputs after reset | never X; frac 0 as in the RTL | 138 control outputs known and idle, and 32 lane frac outputs known and 0, from four edges after the resets rise | four-state-bsa_top |
+| sign-off | SIGNOFF PASS at both levels | bsa_port SIGNOFF PASS, 30 passed (runs/signoff/bsa_port.txt); bsa_top SIGNOFF PASS, 31 passed (runs/signoff/bsa_top.txt); both again with the release bars (runs/signoff/bsa_port.release-1.5.txt, bsa_top.release-1.5.txt) | signoff-port-14, signoff-top-14, release-port-6, release-top-6 |
 
 ## Closed in this pass
 
-- **The lane frac outputs are known after reset** in the routed netlists, as in the RTL (DR-23): held_frac is reset
-  by a functional ECO on release 1.3's routed layout, with 24 new cells, no placed cell moved and the top's layout
-  unchanged. The four-state run holds all 32 outputs to 0, and fails on release 1.3's netlists.
-- Release 1.4 has a sign-off configuration of its own at each level, with a [frozen] table and goals on its figures.
-  make signoff rebuilds release 1.3, applies the ECO and signs off release 1.4; make signoff-1.3 signs off release 1.3.
-- make compare-def and its script are retired, since the sign-off's frozen check judges what they compared.
+- **F is released in the cycle after a block's last beat**, as the full rule asks, and the ring takes words again as
+  soon as F is less than 128 words back, however far back a holder has been (port_last_beat_127, port_hold_release,
+  port_hold_wrap).
+- **The fit gives 0 at D = 0** also off its premise (port_fit_flat).
+- **An acknowledged register access is not applied again after a reset of clk_smp alone**, and one not yet
+  acknowledged is served once after it (top_reset_smp). The interface states the rule once.
+- Both levels are laid out anew from the RTL. Release 1.4's ECO is kept at commit de136fc, outside the build.
+- The interface, plan and integration notes state the built preamble period (P = 32, RUNIN = 9) and the rules at the
+  ports that a reader had to guess: bits outside a field, GRANTS, how far a lane runs ahead, when a burst leaves the
+  queue, the outcomes with a full queue, the fit off its premise, the partition's control inputs, late grants,
+  STATUS, and where a CTRL.enable write meets a word or a grant.
 
 ## Open
 
-- **The release 1.3 cell target is missed**: 41,239 a partition against at most 37,500, and 31,328 at the top's own
-  level against at most 30,000. The limits are in Release 1.3 above: the register-output inverters (4,758 a
-  partition, 1,865 at the top), which stay while the sign-off's rtl check pairs registers at their source's
-  polarity, the top's port buffers and long-wire buffers (13,972), and its port hold cells (2,064).
+- **The release 1.3 cell target is missed**: 42,167 a partition against at most 37,500, and 31,964 at the
+  top's own level against at most 30,000. The limits are in Release 1.3 above: the register-output inverters, which
+  stay while the sign-off's rtl check pairs registers at their source's polarity, the top's port buffers and
+  long-wire buffers, and its port hold cells. Release 1.5's ages add about 900 cells a partition.
 - The placed total is 1.7 times the 214,000-cell estimate; we build with P = 32. The causes are in the plan (Size).
+- The top's scan_en tree is grouped on the first global placement, and its groups spread once placement is done.
+  BUFx12f on its first level keeps the slews within their limits; grouping the tree again on the final placement
+  was not built.
+- The top's setup margin is +10.4 ps, on a shift path that the functional constraints time (Release 1.5).
 - The top's trunk is the tree builder's. A designed trunk would take out a quarter of the top's port hold cells at
   best (plan, Top tree), so none was built.
 - Ordering each scan chain's leaf groups by clock arrival would take out about 50 more hold cells a level, by a model
   of release 1.2's paths; it was not built.
-- 31 of the top's hold cells in release 1.2 met hold by 13.5 ps without them (put in on the tree's estimates), and
-  nothing removes a spare hold cell.
 - The router's timer reads the top's output ports 10 to 57 ps worse at setup than the sign-off, whatever the
-  parasitics, and two of the partition's setup ends 5.8 ps worse; these were left as they are.
+  parasitics (rcx-1); this was left as it is.
 - Mutant 21 (bit 18 of the peak's value) survives at the top; no input reaches it (plan, Peak search).
 - Mutant 29 (held_frac's reset value, bit 2 inverted) survives the design's own benches at the top, which read frac
-  only with valid. The top ECO configuration's extra bench (bench/bsa_frac_reset_tb.sv) catches it, but the release bars
-  count the design's own benches alone, so at a release it stays a survivor (28 of 30 caught).
-- The ECO draws 0.16 uW a partition more than its 24 new cells do, from the wiring that it changed (Release 1.4).
-- The top ECO configuration's frozen check judges a DEF that flow/frac_top.tcl writes again from release 1.3's top:
-  a byte-for-byte copy of release 1.3's DEF stopped the check ("frozen.start is the final layout itself").
-- The lock check of the ECO configurations runs 2 items (the locked files and the pending list; for this job the lock
-  holds the limits alone, and the testbench is to be locked again with the changed benches): its third item holds a
-  configuration to the locked limits file of its own name, and none is named bsa_port_frac or bsa_top_frac. Both
-  configurations include the partition's and the top's locked limits files.
-- The project's equivalence checker (tools/README.rst) gave no answer on the ECO's routed netlist against the
-  patched RTL: stopped after 30 minutes, then out of budget after 75 minutes with 24 compare points undecided and
-  after 38 minutes with other hints (runs/runs.rst, frac-equiv-1 to frac-equiv-3). The sign-off's equivalence
-  check proves that netlist against the patched RTL, resynthesized, in every run.
+  only with valid. The top's extra bench (bench/bsa_frac_reset_tb.sv) catches it, but the release bars count the
+  design's own benches alone, so at a release it stays a survivor (28 of 30 caught).
+- The partition's control mutant 108 (dealer_entry[0] stuck at 1 where the dealer's block takes entry 0's age)
+  survives and is equivalent: the loop visits entries 0, 1 and 2 in turn and dealer_entry is one-hot, so entry 1 or 2
+  overrides entry 0 whenever it is the dealer's. No test can catch it.
+- Tests of release 1.5 and their weaknesses: fault 1's level check passes on release 1.4's RTL, whose st_level already
+  follows the rule, so the block count catches it; port_fit_flat assumes that a threshold change reaches the search
+  0 to 15 cycles after its word; the hold and last-beat cases check their own lane timing as premises, so a much
+  faster or slower lane fails a premise and not the rule; that a waiting write is served once and not twice cannot be
+  told apart, since the writes are idempotent; and the clk_cfg edges on which a dropped request is taken again after
+  a clk_smp reset are stated in the interface but not checked.
+- The saturated ages' bound (above 350 after the dealer lowers them) is argued in the plan (Buffer full) and in the
+  RTL, and no test holds a block at the dealer 511 words back.
 - `make -n signoff` runs the sign-off: make runs a recipe line that calls $(MAKE) even under -n, and the signoff
   recipe is one shell line. Read the recipe instead of printing it with -n.
 - Every figure through the register file is an estimate, since it has typical views only.
@@ -473,8 +539,9 @@ signoff-top-frac-2. Cell area, hold cells and utilization are release 1.3's rows
   It is not taken: its enables change only the power, and neither the bench nor the clock-edge check would see them
   go wrong. It waits for a check of each case's read count against the reference model's.
 - **The 0.90 ns grade is not built.** Its limits are not written or locked, and the requirements do not yet state its
-  operating point (13.9 GBd at 17.8 GS/s, DR-24). The survey's SLVT swap ran in the timer only: no ECO applied it,
-  and FF setup, SS hold, noise and the sign-off were not run on it.
+  operating point (13.9 GBd at 17.8 GS/s, DR-24). Its survey timed release 1.4's layouts, not release 1.5's. The
+  survey's SLVT swap ran in the timer only: no ECO applied it, and FF setup, SS hold, noise and the sign-off were not
+  run on it.
 - The survey reads each level from the sign-off's final.def, since the router's timer does not read the database
   schema of the sign-off's final.odb (tools/README.rst).
 - The top bench finds a held-back take from cfg_ack through the acknowledge window, since only cfg_ack is seen. That
@@ -482,8 +549,8 @@ signoff-top-frac-2. Cell area, hold cells and utilization are release 1.3's rows
   is served and checked for its value but not timed. The windows assume that no clk_smp edge meets a clk_cfg edge,
   which the bench's clock placement ensures for periods in whole picoseconds.
 - The ports' lane latency spread check assumes that the eight ports are identical, so a fault in every port alike is
-  left to the bound of 34. It compares 2 to 8 ports a case, catches mutant 26 in 3 of the 12 cases, and reports a
-  run where fewer than two ports had a burst on an idle port without failing it.
+  left to the bound of 34. It compares 2 to 8 ports a case, and reports a run where fewer than two ports had a burst
+  on an idle port without failing it.
 - make rf-clocks-bsa_port runs the partition's bench only; the top's bench and the routed netlists were not run with
   the register-file clock checker.
 
@@ -494,21 +561,18 @@ lists, with the versions and the step that each runs. The flow runs on OpenROAD-
 hook scripts in flow/.
 
     make check        # the test command: what CI runs on every landing
-    make signoff      # release 1.3's layouts from RTL to GDS, the frac ECO on them (release 1.4), the sign-off
-                      # command on release 1.4's configuration at each level, and the own checks
-    make signoff-1.3  # the same on release 1.3's layouts, configurations and four-state bench
-    make handoff      # the views of both routed levels of release 1.4 for the chip, in build/handoff
-    make g900-survey  # release 1.4's layouts timed at the 0.90 ns grade's constraints, by path class
-    make bench-period-bsa_top PERIOD=0.93   # release 1.4's benches at any clk_smp period (also bsa_port)
+    make signoff      # both levels from RTL to GDS, the sign-off command at each level, and the own checks
+    make handoff      # the views of both routed levels for the chip, in build/handoff
+    make g900-survey  # the layouts timed at the 0.90 ns grade's constraints, by path class
+    make bench-period-bsa_top PERIOD=0.93   # the benches at any clk_smp period (also bsa_port)
 
 `make check` runs the model's unit tests, the pin-order script's tests, both benches with coverage
 and mutants, the register files' clock-edge check in the simulator, synthesis and the partition through global placement
 with its floorplan and scan check, equivalence of the placed netlist with the RTL, the early sign-off of both
-levels, the lock, design and bench checks of both ECO configurations on the patched RTL, and both benches at the
-0.90 ns grade's period on the patched RTL. `make signoff` took
-50 minutes 25 s in release 1.4's clean run (-j 8 and 8 router threads); its own checks
+levels, and both benches at the 0.90 ns grade's period. `make signoff` took 62 minutes 46 s in release 1.5's run
+(-j 8 and 8 router threads); its own checks
 (`make own-checks`) are the floorplan, pin, layer and SLVT check on both routed layouts, the scan shift through every
-chain of both levels, the four-state reset run (with the lane frac outputs, from release 1.4), flat timing and
+chain of both levels, the four-state reset run (with the lane frac outputs), flat timing and
 clock arrivals across both levels in both modes at SS and FF. Each fails on any miss, missing input or unread log line; the check that placed the top's DRC markers on the
 register files' supply bars (make check-markers-bsa_top) was retired in release 1.1, with the 'tool:' row that it stood
 in for. `make signoff` also writes the hand-off views, which the integration notes (Views) list. Other targets: `make
@@ -519,14 +583,14 @@ pictures, and `make probe-macro-regions` runs the kit's deck on the partition's 
 | folder | contents |
 |---|---|
 | doc/ | the plan (the specification), the interface, the review table |
-| rtl/ | the RTL, one module per file, as release 1.3 built it |
-| eco/ | release 1.4's changes to rtl/ and tb/, as patches that make applies to copies in build/frac |
+| rtl/ | the RTL, one module per file |
+| eco/ | release 1.4's changes to rtl/ and tb/ as patches, which make applies at commit de136fc |
 | tb/ | the partition and top benches, the four-state bench, the macro's model |
-| bench/ | the register-file clock checker and the top ECO's extra bench |
+| bench/ | the register-file clock checker and the top's extra bench |
 | model/ | the reference model and the case generator |
-| tests/ | the model's unit tests and the generated cases |
+| tests/ | the model's unit tests, the generated cases, and the faults that the sign-off plants again |
 | constraints/ | SDC by level and mode |
 | flow/ | kit set-up, floorplan, power grid, pins, scan, placement, routing and ECO scripts and settings |
-| signoff/ | sign-off configurations of both releases and of release 1.4 under the benches at other periods, their shared settings and the locked limits |
+| signoff/ | sign-off configurations of both levels and of the benches at other periods, release 1.4's (used at commit de136fc), their shared settings and the locked limits |
 | tools/ | everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | runs/ | the runs table and records, with pictures |
